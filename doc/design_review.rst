@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, each time against the requirements and the plan alone.
+Every finding below came with a concrete failing case. The plan was fixed for each, and the last column names the
+bench run (``test=NAME`` in the bench's plusargs), assertion or layout run that shows the fix. The status of each
+run is in the README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 12 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A FIFO that commits a whole packet moves its Gray write pointer by several codes at once. A ``dsp_clk`` edge
+       inside the bits' skew captures a code that decodes to a wrong count, and the reader takes stale words.
+     - blocks requirement 4
+     - Ordinary asynchronous FIFOs whose Gray pointers step one code per word. Framers on each side keep the packet
+       boundaries.
+     - assertion in ``cdc_fifo`` that each synchronized pointer changes at most one bit per edge, active in every
+       run; ``test=commands`` loads it under back-pressure
+   * - DR-2
+     - A 4-word FIFO receives a 7-word packet that commits only when complete. ``cmd_ready`` stays low and the stream
+       hangs. The 8-bit length allowed 255 words.
+     - blocks requirement 4
+     - Payload capped at 16 words, longer headers drained with an error report, twiddles loaded 8 to a packet, 8-word
+       FIFOs read word by word.
+     - ``test=commands`` (16-word packet, lengths 17 and 255, an 8-peak report with ``rpt_ready`` held low)
+   * - DR-3
+     - A DSP reset after three payload words of a predict leaves the host presenting word 4, which a fresh framer
+       reads as a header of length 127. A DSP reset inside a report leaves the host taking the next header as
+       payload.
+     - blocks the reset requirement
+     - The fabric framer outlives a DSP reset, discards the rest of a cut command and pads a cut report to its
+       length. The DSP side sends a reset report. A fabric reset resets both stream partners, and the DSP side
+       restarts at a packet boundary.
+     - ``test=dsp_reset`` and ``test=fabric_reset``: a predict cut at word 4 and a report at word 2, then a read in
+       the first cycle after ``cmd_ready`` returns, with one aligned reply
+   * - DR-4
+     - With frequency and rate on one 48-bit LSB, a rate added every sample steps in 67 Hz/s, so a 1 Hz/s predict
+       loads as 0.
+     - blocks requirement 2
+     - The frequency accumulator carries 24 fraction bits below its register and the rate is added there
+       (4.0 uHz/s per LSB).
+     - ``test=doppler_rate``: frequency after 65,536 samples of a 1 Hz/s predict, against the model
+   * - DR-5
+     - At R = 8 and an interval of one output, a 4-word loop report every update loads the report stream to 110% per
+       channel, and reports are lost in a pattern set by back-pressure.
+     - blocks requirements 5 and 6
+     - Loop reports every Kth update, periodic reports dropped whole and counted, sequence numbers, a latency
+       register per channel.
+     - ``test=loop_reports``: R = 8, interval 1, ``rpt_ready`` low for 10,000 cycles
+   * - DR-6
+     - With no decimator output in the two cycles after a correction is registered, the phase advances late and the
+       mixer sees the new rate after 17 edges.
+     - blocks requirement 6
+     - The NCO computes the next sample's sine and cosine every cycle. The bound is measured at the mixer's sine and
+       cosine register.
+     - ``test=if_gaps``: gaps in ``if_valid`` after an interval ends, latency at most 16
+   * - DR-7
+     - The host loads the twiddles before any start command, the idle engine's clock gate holds the table's clock
+       low, and the writes are lost.
+     - blocks requirement 3
+     - The acquisition gate is open while a command access is pending, through the read data register cycle.
+     - ``test=twiddle_reset``: twiddle load from reset, read back, one block against the model
+   * - DR-8
+     - 12,000 decimator cells fill 88% of a 500 x 500 um region before the tree and repairs, and the FFT buses also
+       crossed it.
+     - blocks requirement 12
+     - The region is sized from the synthesized decimator area at no more than 46%, and the buses run around it.
+     - placed density of the region in the floorplan check; zero global-route overflow with per-layer usage over
+       the region
+   * - DR-9
+     - With no full-adder cell, one channel and the loop filter alone may exceed the planned size, moving the
+       outline.
+     - redesign later
+     - Estimates raised, the outline derived from the counted area only, ``NUM_CHANNELS`` kept at 1 if one channel
+       exceeds the plan.
+     - the first synthesis' count per unit in the run record
+   * - DR-10
+     - The slow Liberty gives the SRAM enables up to 0.97 ns of setup, and address and data need up to 1.05 ns of
+       hold.
+     - minor
+     - The specification states both, with hold buffers at the macro inputs.
+     - slow- and fast-corner hold at the SRAM pins in sign-off timing
+   * - DR-11
+     - The latency table counted the mixer input register as the multiply cycle, which gives a different total.
+     - minor
+     - The bound counts edges from the one that loads the last sample into the phase detector to the one that loads
+       the mixer's sine and cosine register.
+     - ``test=workload``: ``FIGURE loop_update_cycles``
+   * - DR-12
+     - The chip's TopMetal2 drop adds to the block's, so a block at 1.9% leaves the cells near 3%.
+     - minor
+     - The grid is designed for 1%, the limit stays 2%, and the integration notes give the chip the other 1%.
+     - sign-off IR figure of each rail
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 12 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - Integer gains on a frequency LSB cannot express a 10 Hz third-order loop at R = 512 and 256 outputs per update
+       (K2 = 0.053, K3 = 0.0006), so the loop falls to first order.
+     - blocks requirement 2
+     - Integrators and correction carry 24 fraction bits below the frequency LSB, and each gain has its own binary
+       scale.
+     - ``test=doppler_rate`` with fractional gains, against the model
+   * - R2-2
+     - The split-symbol estimator summed the I arm, which carries the residual carrier, not the telemetry.
+     - blocks requirement 2
+     - The estimator sums symbol halves on the Q arm.
+     - ``test=snr``: phase-modulated carrier of known symbol SNR
+   * - R2-3
+     - A reset of one domain clears a FIFO pointer, which can reach the other side a cycle before the reset does, so
+       a stale word looks new.
+     - blocks the reset requirement
+     - Each synchronized pointer passes one flop more than the other domain's reset level, and that level blocks the
+       FIFO directly.
+     - ``test=dsp_reset`` and ``test=fabric_reset`` with the FIFOs holding old words
+   * - R2-4
+     - A predict that loads the phase of a tracking channel leaves the whole-cycle bits of the phase count unchanged,
+       so the count can lose a cycle.
+     - blocks requirement 2
+     - The signed 48-bit phase difference is added to the whole 64-bit count.
+     - ``test=doppler_rate``: phase-loading predict during tracking
+   * - R2-5
+     - A predict that arrives after its tag either waits for the 48-bit counter to wrap or applies a stale phase, and
+       the host cannot tell which.
+     - blocks requirement 2
+     - A tag less than 16 cycles ahead at arrival is late. The predict is discarded with an error report.
+     - ``test=doppler_rate``: late predict

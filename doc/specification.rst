@@ -1,0 +1,234 @@
+Tracking receiver core specification
+====================================
+
+The core turns a 550 MS/s real IF stream into tracked, decimated complex baseband for one deep-space carrier. A
+polyphase decimator at the centre of the block mixes the IF at a quarter of the sample rate down to baseband and
+decimates by four. A tracking channel follows it with a carrier NCO, a complex mixer and a CIC decimator, and a
+third-order loop filter closes the carrier loop. An acquisition engine captures 1,024 decimated samples, transforms
+them with a radix-2 FFT and accumulates bin powers for a peak search. Configuration, predicts and reports travel as
+packets on two 32-bit streams in the fabric clock domain. The ports, packets and registers are in the interface
+document.
+
+The block is hardened flat as one level, ``trk_core``, on IHP SG13G2 at 137.5 MHz.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Unit
+     - Modules
+     - Function
+   * - IF input
+     - ``if_rx``
+     - port register and one repeater stage toward the centre
+   * - Decimator
+     - ``poly_decim``
+     - fs/4 mixing, 32-tap symmetric low-pass in polyphase form, decimation by 4
+   * - Channel
+     - ``trk_channel``
+     - NCO, phase-to-amplitude converter, complex mixer, CIC, phase detector, phase count, SNR estimator
+   * - Loop filter
+     - ``loop_filter``
+     - third-order filter with one multiplier time-shared across channels
+   * - Acquisition
+     - ``fft_engine``, ``acq_capture``, ``fft_butterfly``, ``spec_accum``, ``peak_search``
+     - capture, in-place FFT, power accumulation, peak search
+   * - Control
+     - ``cmd_rx``, ``rpt_tx``, ``cfg_regs``, ``time_base`` and the framers
+     - packet decoding and encoding, registers, the 48-bit time base
+   * - Crossing
+     - ``cdc_fifo``, ``sync_2ff``, ``rst_sync``
+     - command and report FIFOs with Gray pointers, synchronizers
+   * - Wrappers
+     - ``clk_gate``, ``sram_2p_256x32``, ``sram_1p_256x64``, ``sram_1p_256x32``
+     - the kit's clock gate and SRAM macros
+
+``NUM_CHANNELS`` is 1. The counted cells of each unit and the decision behind that number are in the run record of
+the first synthesis.
+
+.. toctree::
+   :maxdepth: 1
+
+   spec/decimator
+   spec/channel
+   spec/loop_filter
+   spec/acquisition
+   spec/control
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+   * - ``u_fft_bank0`` to ``u_fft_bank3``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - FFT samples, 1,024 words of 16-bit I and Q, port A reads and port B writes
+   * - ``u_spec_bank0``, ``u_spec_bank1``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - spectrum, 1,024 bins of 32 bits, two bins to a word
+   * - ``u_twiddle``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - quarter-wave twiddle table, loaded by command
+
+The macros give read data 5.3 ns after the clock at the slow corner, which leaves about 1 ns of the period after
+uncertainty, derating and setup. Every read data pin therefore feeds a flip-flop with no logic between, and the
+logic starts after that register. The enables need up to 0.97 ns of setup and the address and data pins up to
+1.05 ns of hold at the slow corner, so the layout places hold buffers at the macro inputs where the tree leaves too
+little.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Domain
+   * - ``dsp_clk``
+     - ``dsp_clk``, west edge
+     - 7.2727 ns
+     - 0.2182 ns
+     - 0.05 ns
+     - every DSP unit, registers, time base, all SRAMs
+   * - ``fabric_clk``
+     - ``fabric_clk``, east edge
+     - 16.0 ns
+     - 0.48 ns
+     - 0.05 ns
+     - packet streams and the outer side of the FIFOs
+
+The clocks are asynchronous. ``dsp_clk`` is the ADC interface's divided sample clock, which also launches the IF
+bus, so the clock port itself is the boundary clock of the IF inputs and no phase signal is needed. The baseband
+outputs are timed to ``dsp_clk`` at the port, and the telemetry demodulator is clocked from the same chip net. Only
+the two FIFOs and the reset handshakes cross between the domains.
+
+Timing holds at the slow corner (1.08 V, 125 C) with 5% on-chip variation on cells and nets, and hold also at the
+fast corner (1.32 V, -40 C).
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget
+     - Share of the period
+   * - ``if_*``
+     - ``dsp_clk``
+     - 2.6 ns input delay
+     - 36%
+   * - ``bb_*``
+     - ``dsp_clk``
+     - 2.9 ns output delay
+     - 40%
+   * - ``cmd_*``, ``rpt_*``
+     - ``fabric_clk``
+     - 8.0 ns input and output delay
+     - 50%
+
+Every input is driven by ``sg13g2_buf_4`` and every output drives 15 fF. Port delays count from the mean clock
+arrival at the registers.
+
+Clock gates
+~~~~~~~~~~~
+
+Clock gates use the kit's gate with a test enable (``sg13g2_slgcp_1``) behind the ``clk_gate`` wrapper. They stop
+the acquisition engine together with its SRAM clocks when it is idle, the channel when it is disabled, the SNR
+estimator and the CIC comb section between their outputs, and the loop filter between updates. The acquisition gate
+is also open while a command access to its SRAMs is pending, through the read data register cycle, so a twiddle load
+with the engine idle is not lost. Each gate's enable comes from a flip-flop on the ungated clock.
+
+Resets
+------
+
+``dsp_rst_n`` and ``fabric_rst_n`` are active low, asserted asynchronously and released through a two-flop
+``rst_sync`` in their own domain. A reset of one domain alone is described in the interface document. The release
+timing and the crossing of each reset into the other domain are in the control section.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - ``scan_en``
+     - ``test_mode``
+     - Use
+   * - ``func``
+     - as above
+     - 0
+     - 0
+     - normal operation
+   * - ``shift``
+     - both clock ports at 40 ns (25 MHz)
+     - 1
+     - 1
+     - scan shift, every port with 16 ns input and output delay
+
+Every flip-flop is a scan flip-flop. There are eight chains, chains 0 to 6 on ``dsp_clk`` and chain 7 on
+``fabric_clk``, balanced within 10% in each domain, and no chain ends on a synchronizer's first stage. In shift mode
+the clock gates are open and the reset synchronizers are bypassed, so the tester drives the resets. ``scan_out`` is
+forced low when ``scan_en`` is 0. The RTL has the scan ports and the output gates, and the layout swaps the
+flip-flops for their scan twins and stitches the chains by location.
+
+Floorplan
+---------
+
+The die is a rectangle of 1.5:1 with a 150 x 150 um keep-out at its north-east corner for the chip's process
+monitor. The keep-out has no cells, wires or straps, and the hand-off LEF marks it. The core is sized so that cells
+and macros fill 46% of the core less the keep-out. The floorplan script derives the outline from the synthesized
+netlist's area, and the outline is fixed at RTL freeze.
+
+The SRAMs line the core's edges with their pin edges facing the logic and 40 um channels between macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Macros, west to east or south to north
+     - Orientation
+   * - south edge
+     - ``u_fft_bank0``, ``u_twiddle``, ``u_fft_bank1``
+     - flipped, pins facing north
+   * - north edge
+     - ``u_fft_bank2``, ``u_fft_bank3``, ending well short of the keep-out
+     - pins facing south
+   * - west edge, middle
+     - ``u_spec_bank0``, rotated
+     - pins facing east
+   * - east edge, middle
+     - ``u_spec_bank1``, rotated
+     - pins facing west
+
+The decimator's reduction network sits in a region at the core's centre, sized from the decimator's synthesized
+area at no more than 46% density. The FFT engine sits west of it between its four banks and over the twiddle table,
+the channel and loop filter east of it, and the control and FIFOs near the east edge. The IF pins sit on the west
+edge beside ``u_spec_bank0`` nearest the centre row. The baseband, command, report and scan pins sit on the east edge
+below the keep-out, all on Metal3. The FFT engine's buses to ``u_fft_bank1`` and ``u_fft_bank3`` and the spectrum bus
+to ``u_spec_bank1`` run in the bands between the network region and the macro rows, around the region rather than
+through it.
+
+Two sources make the centre wire-bound. The decimator's adder trees draw every input lane into every filter branch,
+and the FFT's bank permutation meets seven SRAM strips whose pins all sit on one edge. The run record of each global
+route gives the track usage per layer over the network region.
+
+Power
+-----
+
+Signals use Metal1 to Metal5. The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps,
+which are the block's supply pins. Metal5 straps cross the vertical Metal4 supply pins of the edge rows. The rotated
+spectrum banks have horizontal Metal4 supply pins, which TopMetal1 straps cross with stacked vias. TopMetal2 is left
+to the chip. The static IR drop limit is 2% of the supply on each rail. The chip's TopMetal2 grid adds its own drop
+to ours, so the block's grid is designed for 1% and the integration notes give the chip the other 1%.

@@ -148,14 +148,16 @@ module fft_engine
   logic        issue_twiddle;
   logic        issue_spectrum;
 
-  // Free clock: start, busy and the gate enable
+  // Free clock: start, busy and the gate enable.
+  // The gate is open in reset, so the engine's registers take their reset even when it is present from power-up
+  // with no falling edge, as a random-start simulation gives it.
   assign start_accept = start & ~busy & (start_channel < 8'(NUM_CHANNELS));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       start_pulse <= 1'b0;
-      gate_enable <= 1'b0;
+      gate_enable <= 1'b1;
     end else begin
       start_pulse <= start_accept;
       gate_enable <= start_accept | busy | mem.req;

@@ -136,7 +136,7 @@ module loop_filter
       term_valid <= 1'b0;
       term_channel <= '0;
       term_phase <= PHASE_K3;
-      gate_open <= 1'b0;
+      gate_open <= 1'b1;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
         pending[c] <= request[c] & ~(first && issue_channel == CHAN_W'(c));

@@ -1,0 +1,13 @@
+# Team tools, their options and the messages the flow stops on
+
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+PNR := laypnr -exit -no_init -no_splash -threads 8
+SIM := poppy
+EQUIV := eqcheck
+
+# Versions, part of every stage's input hash
+TOOL_VERSIONS = $(shell $(SYNTH) --version 2>/dev/null | head -1; laypnr --version 2>/dev/null | head -1)
+
+# Constraints that name no object, or exceptions that lose all their objects, stop a stage
+PNR_UNMATCHED := STA-03(49|51|61|63|66)|STA-047[0-9]|STA-3294

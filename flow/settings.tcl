@@ -1,0 +1,126 @@
+# Layout settings of trk_core, by stage
+
+# Kit views, from the flow's platform where it has them, as sign-off reads them, else from the PDK
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+proc kit_view {folder file} {
+  if {[file exists $::platform_dir/$folder/$file]} { return $::platform_dir/$folder/$file }
+  return [glob $::kit_dir/*/$folder/$file]
+}
+set tech_lef [kit_view lef sg13g2_tech.lef]
+set cell_lef [kit_view lef sg13g2_stdcell.lef]
+set cell_lib_slow [kit_view lib sg13g2_stdcell_slow_1p08V_125C.lib]
+set sram_masters {
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+set sram_lefs [lmap master $sram_masters { kit_view lef $master.lef }]
+set sram_libs_slow [lmap master $sram_masters { kit_view lib ${master}_slow_1p08V_125C.lib }]
+set layer_rc_file $platform_dir/setRC.tcl
+set site_name CoreSite
+
+# Cells kept out of the netlist and out of repair
+# The kit bars its clock gates, bus holder and the double-drive reset flop. Scan flops stay out until the scan
+# swap puts them in, latches and three-state drivers have no use here, and delay cells are for hold repair only.
+set kit_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set synth_dont_use [concat $kit_dont_use {sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_dlygate*}]
+set layout_dont_use [concat $kit_dont_use {sg13g2_sdfrbp_2 sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*}]
+
+# Build folders and constraints
+set synth_dir build/synth
+set pnr_dir build/pnr
+set netlist $synth_dir/trk_core.v
+set func_sdc constraints/trk_core_func.sdc
+
+# Floorplan
+set start_utilization 0.46
+set core_aspect 1.5
+set core_margin {4.8 3.78}
+set keepout_size 150.0
+set macro_channel 40.0
+set macro_halo 5.0
+set row_min_width 60.0
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set blocked_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+set track_pitch {0.48 0.42}
+
+# Macro rows: wrapper instance, edge, and the side its pins must face
+set macro_rows {
+  south {u_fft_bank0 u_twiddle u_fft_bank1} north
+  north {u_fft_bank2 u_fft_bank3} south
+  west {u_spec_bank0} east
+  east {u_spec_bank1} west
+}
+
+# Placement guides
+# The decimator's network region at the centre is sized for its synthesized cells, as scan flops, at the first
+# density. The floorplan check allows the second once repair buffers have joined them.
+set network_pattern u_decim/*
+set network_density 0.46
+set network_fill_limit 0.50
+
+# Soft guides for the other units: shares of the core's width, west to east, where their cells start the first
+# placement. On the first full netlist, where a channel is two and a half times its planned size, these guides
+# lengthened the placed wire by half and cost 2 ns of setup slack, so the placement starts free of them.
+set guide_units 0
+set unit_guides {
+  {0.00 0.45} {u_acq/*}
+  {0.55 1.00} {gen_channel* u_loop/*}
+  {0.80 1.00} {u_cmd_fifo/* u_rpt_fifo/* u_cfg/* u_cmd_rx/* u_rpt_tx/* u_cmd_framer/* u_rpt_framer/*}
+}
+set guide_seed 1
+
+# Pins: groups stacked away from the bank they sit beside, in this order
+set pin_layer Metal3
+set pin_cross_layer Metal2
+set pin_spacing 2.0
+set pin_group_gap 5.0
+# Pins keep clear of the bank's corner, where routes to the first ones would crowd over the macro
+set pin_bank_gap 30.0
+set pin_groups {
+  west below u_spec_bank0 {if_valid if_data[*]}
+  west above u_spec_bank0 {dsp_clk dsp_rst_n}
+  east above u_spec_bank1 {fabric_clk fabric_rst_n}
+  east above u_spec_bank1 {cmd_valid cmd_data[*] cmd_ready}
+  east above u_spec_bank1 {rpt_valid rpt_data[*] rpt_ready}
+  east below u_spec_bank1 {bb_valid[*] bb_i[*] bb_q[*]}
+  east below u_spec_bank1 {scan_en test_mode scan_in[*] scan_out[*]}
+}
+
+# Scan
+set scan_chains 8
+set dsp_chains 7
+set chain_balance 0.10
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_data_pin SCD
+set scan_enable_pin SCE
+set scan_buffer sg13g2_buf_4
+
+# Power grid
+set rail_width 0.44
+# The TopMetal1 pitch holds the worst static drop of the rails under 1% with input activity 0.1
+set topmetal1_strap {-width 2.2 -pitch 40.0 -offset 10.0}
+set bank_row_strap {-width 2.0 -pitch 20.0 -offset 5.0}
+
+# Placement
+# Cells are spread evenly at the design's own utilization. Against a target of 0.6 that costs an eighth more wire,
+# and keeps every gcell within what the router can fill.
+set place_density uniform
+set seed_placement_density uniform
+
+# Opening a saved stage, with the functional constraints unless told otherwise
+proc open_stage {odb {sdc default}} {
+  global cell_lib_slow sram_libs_slow layer_rc_file func_sdc layout_dont_use
+  read_liberty $cell_lib_slow
+  foreach lib $sram_libs_slow { read_liberty $lib }
+  read_db $odb
+  if {$sdc eq "default"} { set sdc $func_sdc }
+  if {$sdc ne ""} { read_sdc $sdc }
+  source $layer_rc_file
+  set_dont_use $layout_dont_use
+}

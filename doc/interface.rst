@@ -101,8 +101,14 @@ Every packet starts with a header word followed by its payload.
 A command header with a length over 16 is drained: its payload words are accepted and thrown away, and the core
 answers with an error report of code ``LENGTH``. A command of a known opcode whose length or argument is not one
 that the table below allows is drained in the same way and answered with code ``ARGUMENT``. A header with an unknown
-opcode is drained and answered with code ``OPCODE``. Each command gets exactly one answer (an acknowledge, read data
-or an error report), in the order the commands were sent.
+opcode is drained and answered with code ``OPCODE``. Where several apply, ``LENGTH`` comes before ``OPCODE`` and
+``OPCODE`` before ``ARGUMENT``. Each command gets exactly one answer (an acknowledge, read data or an error report),
+in the order the commands were sent.
+
+A ``WRITE_REG`` must name a range of writable registers, or it is drained with ``ARGUMENT``. Within such a range each
+value is judged alone. Values out of range are refused, the others are written, and the answer is then ``ERROR``
+with code ``ARGUMENT``. No 16 consecutive registers are writable, so a 16-word ``WRITE_REG`` is always answered with
+an error after its payload has been taken.
 
 Commands
 --------
@@ -242,8 +248,9 @@ Periodic reports
 previous one of its kind and channel still waiting is dropped whole, and the dropped count of the next one that is
 delivered says how many were lost (saturating at 255). Every periodic report of a kind and channel takes the next
 sequence number, whether it is delivered or dropped, so the host can tell which were lost. A channel emits a
-``LOOP`` report at every update whose number is a multiple of ``REPORT_EVERY`` (none when it is 0), and an ``SNR``
-report at the end of every estimate. Answers, ``RESET`` and ``PEAKS`` reports always wait for room and are never
+``LOOP`` report at every ``REPORT_EVERY``-th update, counted from the channel's enable or from its last report (none
+when it is 0), and an ``SNR`` report at the end of every estimate. A new ``REPORT_EVERY`` counts from the next
+update. Answers, ``RESET`` and ``PEAKS`` reports always wait for room and are never
 dropped. The order between reports of different kinds is free. Within one kind and channel it is the order of the
 events.
 
@@ -251,7 +258,7 @@ Registers
 ---------
 
 Registers are 32 bits wide and addressed by word. Unused bits read 0. Reading a ``_LO`` register takes a snapshot of
-the whole value, and the ``_HI`` register returns the upper bits of that snapshot.
+the whole value, and the ``_HI`` register returns the upper bits of that snapshot. Each pair has its own snapshot.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -305,7 +312,7 @@ the whole value, and the ``_HI`` register returns the upper bits of that snapsho
    * - 0x00C
      - ``ERROR_COUNT``
      - RO
-     - error reports sent since the DSP reset, saturating
+     - error reports sent since the DSP reset, 16 bits, saturating
 
 Channel ``c`` has its registers at ``0x100 + 0x40c``. Values outside the stated range are refused with an
 ``ARGUMENT`` error and leave the register unchanged.
@@ -382,7 +389,7 @@ Setting ``CTRL`` bit 0 arms the channel. It starts at the first predict applied 
 channel takes ``CIC_RATIO``, ``CIC_SHIFT``, ``PD_INTERVAL``, ``SNR_HALF`` and ``SNR_SYMBOLS`` and keeps them until it
 stops, and its CIC, update interval and symbol counts, its loop integrators and correction and its phase count all
 begin at zero. Gains, scales, the loop-closed bit and ``REPORT_EVERY`` take effect at once. Clearing bit 0 stops the
-channel at once and clears its state. A stopped channel produces no baseband, updates or reports.
+channel two edges after the write and clears its state one edge later. A stopped channel produces no baseband, updates or reports.
 
 Where requests meet
 -------------------
@@ -406,8 +413,16 @@ Where requests meet
    * - ``TWIDDLE_WRITE``, ``TWIDDLE_READ`` or ``SPECTRUM_READ`` while a block is transformed
      - held until the block's last spectrum write, then carried out. Nothing is lost, and later commands wait
        behind it
-   * - ``ACQ_START`` while a run is in progress
-     - refused with ``BUSY``; the run goes on
+   * - ``ACQ_START`` while a run is in progress, or while the last run's ``PEAKS`` report still waits
+     - refused with ``BUSY``, and the run goes on. A start with a bad channel, block count or peak count is refused
+       with ``ARGUMENT`` first
+   * - a predict whose tag comes while its channel is disabled
+     - dropped without a report. It was acknowledged when written. Clearing the enable does not drop a waiting
+       predict
+   * - ``TWIDDLE_READ`` or ``SPECTRUM_READ`` during the peak search
+     - a twiddle access goes ahead at once. A spectrum read waits at most one cycle
+   * - a command that the DSP side had taken whole when ``fabric_rst_n`` was asserted
+     - carried out and answered after the reset
    * - ``SPECTRUM_READ`` during a run
      - returns the bin as accumulated so far
    * - write to a channel's start-time register while it runs

@@ -46,8 +46,11 @@ Units
      - ``clk_gate``, ``sram_2p_256x32``, ``sram_1p_256x64``, ``sram_1p_256x32``
      - the kit's clock gate and SRAM macros
 
-``NUM_CHANNELS`` is 1. The counted cells of each unit and the decision behind that number are in the run record of
-the first synthesis.
+``NUM_CHANNELS`` is 1. The first synthesis counted 66,570 cells, of which one channel is 29,641 against the 12,000
+planned, because its CIC, mixer and SNR estimator are wide adders and full multipliers and the kit has no full-adder
+cell. One channel thus already exceeds the planned size of about 34,000 cells, so ``NUM_CHANNELS`` stays 1 and the
+planned size is corrected to the counted cells, with no function cut. The count per unit is in the run record
+synth-1.
 
 .. toctree::
    :maxdepth: 1
@@ -146,7 +149,7 @@ Clock gates use the kit's gate with a test enable (``sg13g2_slgcp_1``) behind th
 the acquisition engine together with its SRAM clocks when it is idle, the channel when it is disabled, the SNR
 estimator and the CIC comb section between their outputs, and the loop filter between updates. The acquisition gate
 is also open while a command access to its SRAMs is pending, through the read data register cycle, so a twiddle load
-with the engine idle is not lost. Each gate's enable comes from a flip-flop on the ungated clock.
+with the engine idle is not lost. Each gate's enable comes from a flip-flop on the gate's input clock, and every gate is open during reset.
 
 Resets
 ------
@@ -213,8 +216,11 @@ The SRAMs line the core's edges with their pin edges facing the logic and 40 um 
      - pins facing west
 
 The decimator's reduction network sits in a region at the core's centre, sized from the decimator's synthesized
-area at no more than 46% density. The FFT engine sits west of it between its four banks and over the twiddle table,
-the channel and loop filter east of it, and the control and FIFOs near the east edge. The IF pins sit on the west
+area at no more than 46% density. The plan put the FFT engine west of it, the channel and loop filter east of it and the control near the east edge.
+The counted channel is larger than the decimator and does not fit east of the region, and soft guides for that
+arrangement made the wire half as long again (run place-1). The other units are therefore placed freely around the
+region. The channel then lies south-west of the centre, the FFT engine north of it, the loop filter east and the
+control and FIFOs at the east edge. The IF pins sit on the west
 edge beside ``u_spec_bank0`` nearest the centre row. The baseband, command, report and scan pins sit on the east edge
 below the keep-out, all on Metal3. The FFT engine's buses to ``u_fft_bank1`` and ``u_fft_bank3`` and the spectrum bus
 to ``u_spec_bank1`` run in the bands between the network region and the macro rows, around the region rather than
@@ -227,8 +233,10 @@ route gives the track usage per layer over the network region.
 Power
 -----
 
-Signals use Metal1 to Metal5. The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps,
-which are the block's supply pins. Metal5 straps cross the vertical Metal4 supply pins of the edge rows. The rotated
+Signals use Metal1 to Metal5. The grid has Metal1 rails, vertical TopMetal1 straps of 2.2 um every 40 um, which
+are the block's supply pins, and horizontal Metal5 straps over the north and south macro rows, where they cross the
+vertical Metal4 supply pins of the SRAMs. Over the logic the rails reach TopMetal1 through via stacks, and Metal5 is
+left to the signals, which need it at the centre. The rotated
 spectrum banks have horizontal Metal4 supply pins, which TopMetal1 straps cross with stacked vias. TopMetal2 is left
 to the chip. The static IR drop limit is 2% of the supply on each rail. The chip's TopMetal2 grid adds its own drop
 to ours, so the block's grid is designed for 1% and the integration notes give the chip the other 1%.

@@ -1,4 +1,4 @@
-# trk_core: synthesis and the layout through placement
+# trk_core: synthesis, layout, GDS and the final views
 
 include tools/tools.mk
 
@@ -13,6 +13,9 @@ SETTINGS := flow/settings.tcl
 FUNC_SDC := constraints/trk_core_func.sdc
 SHIFT_SDC := constraints/trk_core_shift.sdc
 VIEWER := QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
+PYTHON_EXE ?= python3
+GDS_MERGE := $(PYTHON_EXE)
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 # Sources from design.json, or the package and then the other modules of rtl/ until it exists
 ifneq ($(wildcard design.json),)
@@ -24,7 +27,8 @@ RTL_INCLUDES ?=
 endif
 
 .PHONY: all check synth floorplan pins scan_swap pdn scan_stitch place check-floorplan check-floorplan-mutants \
-        check-constraints picture clean-pnr clean FORCE
+        check-constraints picture cts groute droute eco fill final gds layout check-region-usage check-region-usage-input \
+        routed-picture clean-pnr clean FORCE
 
 all: place check
 
@@ -98,6 +102,80 @@ $(PNR_DIR)/6_place.odb $(PNR_DIR)/6_place.def &: $(PNR_DIR)/6_place.hash
 	$(call layout_stage,place)
 	@cat $(PNR_DIR)/6_place_timing.summary
 
+# Clock trees, global route, detailed route, ECO, fill and the final views
+cts: $(PNR_DIR)/7_cts.odb
+groute: $(PNR_DIR)/8_groute.odb
+droute: $(PNR_DIR)/9_droute.odb
+eco: $(PNR_DIR)/9_eco.odb
+fill: $(PNR_DIR)/10_fill.odb
+final: $(PNR_DIR)/final.def
+gds: $(PNR_DIR)/final.gds
+layout: gds routed-picture check-region-usage
+
+BACK_END := flow/timing.tcl $(SETTINGS) $(FUNC_SDC)
+
+$(PNR_DIR)/7_cts.hash: flow/cts.tcl $(BACK_END) $(PNR_DIR)/6_place.odb FORCE
+	$(input_hash)
+$(PNR_DIR)/7_cts.odb: $(PNR_DIR)/7_cts.hash
+	$(call layout_stage,cts)
+	@cat $(PNR_DIR)/7_cts_timing.summary
+
+$(PNR_DIR)/8_groute.hash: flow/groute.tcl $(BACK_END) $(PNR_DIR)/7_cts.odb FORCE
+	$(input_hash)
+$(PNR_DIR)/8_groute.odb $(PNR_DIR)/8_groute.segments $(PNR_DIR)/8_groute_congestion.rpt &: $(PNR_DIR)/8_groute.hash
+	$(call layout_stage,groute)
+	@cat $(PNR_DIR)/8_groute_timing.summary
+
+# Track usage over the network region, and no overflow
+REGION_USAGE = python3 scripts/region_usage.py --lef $(TECH_LEF) --layers Metal1 Metal2 Metal3 Metal4 Metal5 \
+  --floorplan $(PNR_DIR)/floorplan.rpt --markers $(PNR_DIR)/8_groute_congestion.rpt
+
+check-region-usage: $(PNR_DIR)/8_groute_region.rpt
+
+$(PNR_DIR)/8_groute_region.rpt: $(PNR_DIR)/8_groute.segments $(PNR_DIR)/groute.log scripts/region_usage.py
+	$(REGION_USAGE) --segments $< --router-log $(PNR_DIR)/groute.log --output $@
+
+# The usage check must refuse a router log without its congestion report
+check-region-usage-input: $(PNR_DIR)/8_groute.segments
+	@for log in tests/cases/region_usage/*.log /nonexistent/groute.log; do \
+	  if $(REGION_USAGE) --segments $< --router-log $$log --output $(PNR_DIR)/mutants/region.rpt 2> $(PNR_DIR)/mutants/region.err; then \
+	    echo "region usage passed a bad router log: $$log"; exit 1; fi; \
+	  grep -H FAIL $(PNR_DIR)/mutants/region.err; \
+	done
+
+$(PNR_DIR)/9_droute.hash: flow/droute.tcl $(BACK_END) $(PNR_DIR)/8_groute.odb FORCE
+	$(input_hash)
+$(PNR_DIR)/9_droute.odb: $(PNR_DIR)/9_droute.hash
+	$(call layout_stage,droute)
+	@cat $(PNR_DIR)/9_droute_timing.summary
+
+$(PNR_DIR)/9_eco.hash: flow/eco.tcl $(BACK_END) $(PNR_DIR)/9_droute.odb FORCE
+	$(input_hash)
+$(PNR_DIR)/9_eco.odb: $(PNR_DIR)/9_eco.hash
+	$(call layout_stage,eco)
+	@cat $(PNR_DIR)/9_eco_timing.summary
+
+$(PNR_DIR)/10_fill.hash: flow/fill.tcl $(BACK_END) $(PNR_DIR)/9_eco.odb FORCE
+	$(input_hash)
+$(PNR_DIR)/10_fill.odb: $(PNR_DIR)/10_fill.hash
+	$(call layout_stage,fill)
+
+$(PNR_DIR)/final.hash: flow/final.tcl $(BACK_END) $(SHIFT_SDC) $(PNR_DIR)/10_fill.odb FORCE
+	$(input_hash)
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.sdc &: $(PNR_DIR)/final.hash
+	$(call layout_stage,final)
+	@MODE_SDC=$(SHIFT_SDC) $(PNR) flow/final.tcl > $(PNR_DIR)/final_shift.log 2>&1 || { tail -30 $(PNR_DIR)/final_shift.log; exit 1; }
+	@cat $(PNR_DIR)/final_timing.summary $(PNR_DIR)/final_shift_timing.summary
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py
+	$(GDS_MERGE) flow/gds.py $(PNR_DIR)/final.def $@ > $(PNR_DIR)/gds.log 2>&1 || { tail -20 $(PNR_DIR)/gds.log; exit 1; }
+	@tail -3 $(PNR_DIR)/gds.log
+
+routed-picture: $(PNR_DIR)/final.png
+
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.def flow/routed_picture.tcl
+	$(VIEWER) flow/routed_picture.tcl > $(PNR_DIR)/routed_picture.log 2>&1 || { tail -20 $(PNR_DIR)/routed_picture.log; exit 1; }
+
 # Checks of the placed design
 check-floorplan: $(PNR_DIR)/6_place.def
 	python3 scripts/check_floorplan.py $<
@@ -132,3 +210,11 @@ clean-pnr:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR)
+
+# Equivalence of the last netlist through placement against the RTL
+include tools/equiv.mk
+
+# Checks of every landing, as continuous integration runs them
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Checks of every landing: function, the flow through placement, equivalence and the early sign-off
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "== $name: FAILED after $((SECONDS - start)) s"
+  fi
+}
+
+# The sign-off command's verdict line decides, not only its exit code
+signoff_step() {
+  local out=$1
+  shift
+  signoff run signoff/trk_core.toml "$@" --out "$out" | tee "$out.log"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] && tail -1 "$out.log" | grep -Eq '^SIGNOFF (PASS|PARTIAL)'
+}
+
+mkdir -p build/signoff
+step function signoff_step build/signoff/ci_function --only lock,design,bench,mutants
+step flow make place
+step floorplan make check
+step equivalence make equiv
+step equivalence-mutant make equiv-mutant
+step early signoff_step build/signoff/ci_early --early build/pnr/6_place.def
+
+[ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -7,4 +7,4 @@ foreach lef $sram_lefs { read_lef $lef }
 read_def $pnr_dir/6_place.def
 
 # Cells, macros, pins and blockages, without the supply straps that would cover them
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $pnr_dir/6_place.png
+save_image -width 700 -display_option {Nets/Power false} -display_option {Nets/Ground false} $pnr_dir/6_place.png

@@ -32,6 +32,9 @@ endif
 
 all: place check
 
+# Scan shift simulation through every chain, and the four-state check of the outputs after reset
+include tools/scan.mk
+
 check: check-floorplan check-floorplan-mutants check-constraints
 
 # A stage runs again when the content of its inputs changes, not their dates. Each stage hashes its inputs into a

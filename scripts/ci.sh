@@ -37,6 +37,10 @@ step flow make place
 step floorplan make check
 step equivalence make equiv
 step equivalence-mutant make equiv-mutant
+step scan-shift make scan-shift
+step scan-shift-mutant make scan-shift-mutant
+step x-check make xcheck
+step x-check-mutant make xcheck-mutant
 step early signoff_step build/signoff/ci_early --early build/pnr/6_place.def
 
 [ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"

@@ -1,9 +1,12 @@
 include = "signoff/trk_core.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "final"
+
 [files]
 synth = "build/synth/trk_core.v"
-def = "build/pnr/final.def"
+def = "build/pnr/$layout.def"
 gds = "build/pnr/final.gds"
 
 [[macro]]
@@ -28,3 +31,20 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps flip-flops for scan flip-flops and stitches the chains after the first placement"
+
+# Crossings between dsp_clk and fabric_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_fifo.rd_gray", "u_cmd_fifo.wr_gray", "u_rpt_fifo.rd_gray", "u_rpt_fifo.wr_gray"]
+reason = "Gray pointers of the command and report FIFOs, stepping one code per word, each through a two-flop synchronizer and one more flop"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_fifo.store", "u_rpt_fifo.store"]
+reason = "FIFO words written in one domain and read in the other only once the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "reset"
+from = ["dsp_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "port resets, asserted asynchronously and released through the two-flop reset synchronizers of each domain"

@@ -574,12 +574,15 @@ def run_commands():
     s.read(base + p.CH_PREDICT_STATUS)
     s.read(p.REG_ERROR_COUNT)
 
-    # a run that waits for a stopped channel keeps the engine busy
+    # a run that waits for a stopped channel keeps the engine busy, and the results of the last finished run
+    # stay readable while it does
     s.cmd([p.header(p.OP_ACQ_START, 1, 0), 0xABC80001])
     s.read(p.REG_ACQ_STATUS)
     s.cmd(p.acq_start(0, 2, 4))
     s.read(p.REG_ACQ_STATUS)
     s.read(p.REG_ERROR_COUNT)
+    for address in ACQ_REGISTERS:
+        s.read(address)
     s.case.cmd_gaps(0)
     s.wait_answers()
     return s
@@ -618,12 +621,22 @@ def run_dsp_reset():
     s.case.dsp_reset(60)
     s.finish_epoch(cut=True)
 
-    # the framer drops the rest of the cut predict, and a read follows at once; the IF starts after the
-    # channel, so the decimator's first outputs show a window cleared by the reset
+    # the framer drops the rest of the cut predict, and a read follows at once
+    s.begin_epoch(idle(600))
+    s.case.rpt_ready(R_HIGH)
+    s.case.command(predict[4:])
+    s.cmd(p.read_reg(p.REG_SCRATCH))
+    s.wait_answers()
+
+    # The next reset finds the stream idle at a packet boundary, where the framer must send no fill word. A
+    # framer that lost count while padding the cut report would pad here.
+    s.case.dsp_reset(40)
+    s.finish_epoch()
+
+    # the IF starts after the channel, so the decimator's first outputs show a window cleared by the reset
     tone = if_words(carrier(9000, 600, 30e3, noise=100, seed=22))
     s.begin_epoch(idle(2400) + tone[2400:4600] + idle(800) + tone[5400:])
     s.case.rpt_ready(R_HIGH)
-    s.case.command(predict[4:])
     s.cmd(p.read_reg(p.REG_SCRATCH))
     s.wait_answers()
     reset_setup(s, 600)

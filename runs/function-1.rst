@@ -1,7 +1,7 @@
 function-1: bench, coverage and mutants on the RTL
 ==================================================
 
-The sign-off command's function checks ran on the RTL at commit 0f4b6c3 (``--only
+The sign-off command's function checks ran on the RTL at commit b470814 (``--only
 lock,design,bench,coverage,mutants``). All ten bench runs pass in 3.5 s together, line coverage is 99.49% and
 branch coverage 98.97%.
 
@@ -10,7 +10,7 @@ branch coverage 98.97%.
 
    * - Draw
      - First run (6def6b4)
-     - After the new tests (0f4b6c3)
+     - After the new tests (b470814)
      - Bar
    * - all modules
      - 27 of 30

@@ -24,8 +24,9 @@ First review
      - blocks requirement 4
      - Ordinary asynchronous FIFOs whose Gray pointers step one code per word. Framers on each side keep the packet
        boundaries.
-     - assertion in ``cdc_fifo`` that each synchronized pointer changes at most one bit per edge, active in every
-       run; ``test=commands`` loads it under back-pressure
+     - assertions in ``cdc_fifo`` that each Gray pointer changes exactly one bit per word at its source edge and
+       that neither side ever sees more than eight words in flight, active in every run; ``test=commands`` loads
+       them under back-pressure
    * - DR-2
      - A 4-word FIFO receives a 7-word packet that commits only when complete. ``cmd_ready`` stays low and the stream
        hangs. The 8-bit length allowed 255 words.

@@ -186,6 +186,11 @@ the clock gates are open and the reset synchronizers are bypassed, so the tester
 forced low when ``scan_en`` is 0. The RTL has the scan ports and the output gates, and the layout swaps the
 flip-flops for their scan twins and stitches the chains by location.
 
+The tester shifts with both clocks in phase at 40 ns. It first pulses both resets with ``test_mode`` at 1, then holds
+``scan_en`` at 1, changes ``scan_in`` at the falling edge and reads ``scan_out`` before the rising edge. The first bit
+shifted into a chain appears at its ``scan_out`` after exactly the chain's length in shifts, and chains 0 to 6 move
+only on ``dsp_clk`` and chain 7 only on ``fabric_clk``. The run record of each layout gives the chain lengths.
+
 Floorplan
 ---------
 

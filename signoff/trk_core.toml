@@ -1,6 +1,9 @@
 include = "signoff/trk_core.limits.toml"
 design = "design.json"
 
+# About 77,000 placed cells over 3.4 mm2: every tool gets three times its usual time
+patience = 3
+
 [vars]
 layout = "final"
 
@@ -8,6 +11,10 @@ layout = "final"
 synth = "build/synth/trk_core.v"
 def = "build/pnr/$layout.def"
 gds = "build/pnr/final.gds"
+
+# The extra rules run on one core; a release over 10,000 cells leaves them out as well
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

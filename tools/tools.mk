@@ -3,6 +3,8 @@
 SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 PNR := laypnr -exit -no_init -no_splash -threads 8
+# Options and checks of the layout router's own, for the back-end stages
+export LAYOUT_HOOKS := tools/laypnr_hooks.tcl
 SIM := poppy
 EQUIV := eqcheck
 

@@ -1,0 +1,17 @@
+# laypnr's own options and checks, which the layout scripts take from here when laypnr runs them
+
+# Clock trees keep to the flow's skew and slew bounds, as the tree builder spends skew on data paths otherwise
+proc cts_options {} {
+  list -max_skew $::cts_max_skew -max_slew $::cts_max_slew
+}
+
+# Repairs behind the tree leave the placement as it stands. Placing the die again undid a whole setup repair
+# once (RSZ-9930, WNS -4.5 ns when timed in full).
+proc repair_options {} {
+  list -skip_placing_again
+}
+
+# Router markers of the design as it stands, counted afresh into a report
+proc check_route_markers {report} {
+  detailed_route -check_only -output_drc $report
+}

@@ -115,7 +115,7 @@ final: $(PNR_DIR)/final.def
 gds: $(PNR_DIR)/final.gds
 layout: gds routed-picture check-region-usage
 
-BACK_END := flow/timing.tcl $(SETTINGS) $(FUNC_SDC)
+BACK_END := flow/timing.tcl flow/routing.tcl $(LAYOUT_HOOKS) $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
 
 $(PNR_DIR)/7_cts.hash: flow/cts.tcl $(BACK_END) $(PNR_DIR)/6_place.odb FORCE
 	$(input_hash)
@@ -163,12 +163,11 @@ $(PNR_DIR)/10_fill.hash: flow/fill.tcl $(BACK_END) $(PNR_DIR)/9_eco.odb FORCE
 $(PNR_DIR)/10_fill.odb: $(PNR_DIR)/10_fill.hash
 	$(call layout_stage,fill)
 
-$(PNR_DIR)/final.hash: flow/final.tcl $(BACK_END) $(SHIFT_SDC) $(PNR_DIR)/10_fill.odb FORCE
+$(PNR_DIR)/final.hash: flow/final.tcl $(BACK_END) $(PNR_DIR)/10_fill.odb FORCE
 	$(input_hash)
-$(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.sdc &: $(PNR_DIR)/final.hash
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final_func.sdc $(PNR_DIR)/final_shift.sdc &: $(PNR_DIR)/final.hash
 	$(call layout_stage,final)
-	@MODE_SDC=$(SHIFT_SDC) $(PNR) flow/final.tcl > $(PNR_DIR)/final_shift.log 2>&1 || { tail -30 $(PNR_DIR)/final_shift.log; exit 1; }
-	@cat $(PNR_DIR)/final_timing.summary $(PNR_DIR)/final_shift_timing.summary
+	@cat $(PNR_DIR)/final_timing.summary $(PNR_DIR)/final_clock.rpt
 
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py
 	$(GDS_MERGE) flow/gds.py $(PNR_DIR)/final.def $@ > $(PNR_DIR)/gds.log 2>&1 || { tail -20 $(PNR_DIR)/gds.log; exit 1; }

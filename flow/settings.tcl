@@ -124,3 +124,124 @@ proc open_stage {odb {sdc default}} {
   source $layer_rc_file
   set_dont_use $layout_dont_use
 }
+
+# Hooks: options and checks that only some tools have, which tools/ gives for the tool at hand
+proc cts_options {} { return {} }
+proc repair_options {} { return {} }
+proc check_route_markers {report} { error "this tool counts no router markers on a routed design" }
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
+
+# Corners and modes, from the clock tree on
+# Slow with the wires' largest capacitance for setup, fast with their least for hold. The SRAMs' views come from
+# the PDK, as the platform's copy of the 256x64 view gives its read data limit in farads. Both modes are timed
+# together, so that every repair sees the shift paths too: a scene of the first mode takes the corner's name, the
+# others add the mode's.
+set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set corners {
+  slow {sg13g2_stdcell_slow_1p08V_125C.lib slow_1p08V_125C 1.12}
+  fast {sg13g2_stdcell_fast_1p32V_m40C.lib fast_1p32V_m55C 0.88}
+}
+set modes [list func $func_sdc shift constraints/trk_core_shift.sdc]
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+proc corner_libs {corner} {
+  lassign [dict get $::corners $corner] cell_lib sram_suffix
+  concat [list [kit_view lib $cell_lib]] [lmap master $::sram_masters { string cat $::sram_lib_dir/${master}_$sram_suffix.lib }]
+}
+
+# Scene name, mode and corner of every scene
+proc scenes {} {
+  set found {}
+  foreach {mode sdc} $::modes {
+    foreach corner [dict keys $::corners] {
+      lappend found [expr {$mode eq [lindex $::modes 0] ? $corner : "${corner}_$mode"}] $mode $corner
+    }
+  }
+  return $found
+}
+
+# Constraints of every mode; behind the tree they follow the mean clock arrival
+proc read_modes {} {
+  foreach {mode sdc} $::modes {
+    read_sdc -mode $mode $sdc
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set_mode [lindex $::modes 0]
+}
+
+# Opening a stage in both modes at both corners
+proc open_corners {odb} {
+  define_corners {*}[dict keys $::corners]
+  foreach corner [dict keys $::corners] {
+    foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
+  }
+  read_db $odb
+  read_modes
+  foreach {scene mode corner} [scenes] {
+    if {$scene ne $corner} { define_scene $scene -mode $mode -liberty [corner_libs $corner] }
+  }
+  set_mode [lindex $::modes 0]
+  corner_wire_rc
+  set_dont_use $::layout_dont_use
+}
+
+# The platform's wire values for estimates, with each corner's capacitance spread
+proc corner_wire_rc {} {
+  set file [open $::layer_rc_file]
+  set lines [split [read $file] \n]
+  close $file
+  foreach {scene mode corner} [scenes] {
+    set scale [lindex [dict get $::corners $corner] 2]
+    foreach line $lines {
+      if {![regexp {^set_(layer|wire)_rc\s} $line]} continue
+      set options [lrange $line 1 end]
+      set index [lsearch $options -capacitance]
+      if {$index >= 0} { lset options $index+1 [expr {[lindex $options $index+1] * $scale}] }
+      [lindex $line 0] {*}$options -corner $scene
+    }
+  }
+}
+
+# Reset trees, built again before the clock tree
+set reset_tree_buffer sg13g2_buf_4
+set reset_tree_cluster 8
+set buffer_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Clock tree
+# Leaf clusters and every tree cell drive at most the kit's fanout limit of 8. The skew bound keeps the tree
+# builder from spending skew on data paths. The slew aim at the slow corner gives register clock pins up to 142 ps
+# at the typical one, against the limit of 150 ps.
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set cts_max_slew 0.25
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Timing repair behind the tree
+set setup_margin 0.05
+set hold_margin 0.05
+# The SRAMs' address and data need about 1 ns of hold at the slow corner, so their clock pins get a margin of their own
+set sram_hold_margin 0.1
+
+# Global route
+# Metal1 and Metal2 give up most of their tracks to the cells' pins and the rails, and the upper layers keep most
+# of theirs for the long wires around the network region. With 0.15 or 0.10 on Metal4, one or two gcell edges west
+# of the region, where the FFT engine's buses turn north and south, ended a track over.
+set routing_layers Metal1-Metal5
+set layer_adjustments {
+  Metal1 0.80
+  Metal2 0.60
+  Metal3 0.50
+  Metal4 0.05
+  Metal5 0.15
+}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# Fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO on the routed database
+set eco_rounds 2

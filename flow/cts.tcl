@@ -1,0 +1,138 @@
+# Reset trees, port buffers, clock trees, and timing repair in both modes at both corners
+
+source flow/settings.tcl
+source flow/timing.tcl
+open_corners $pnr_dir/6_place.odb
+estimate_parasitics -placement
+
+# Reset trees
+# Placement repair buffers a reset net by adding to its chains, which left the DSP reset 25 buffers deep and missing
+# recovery behind the tree. Each reset that reaches more than a few clusters is taken down to its sinks and built
+# again as a tree of clusters of 8, cut by location.
+set block [ord::get_db_block]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc is_buffer {inst} {
+  expr {$inst ne "" && ![$inst isDoNotTouch] && [[$inst getMaster] getName] in $::buffer_masters}
+}
+
+proc centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Groups of at most size loads, halved along the longer side until they fit
+proc cluster {loads size} {
+  if {[llength $loads] <= $size} { return [list $loads] }
+  set xs [lmap load $loads { lindex [centre $load] 0 }]
+  set ys [lmap load $loads { lindex [centre $load] 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lmap entry [lsort -integer -index 0 [lmap load $loads { list [lindex [centre $load] $axis] $load }]] { lindex $entry 1 }]
+  set groups [expr {([llength $loads] + $size - 1) / $size}]
+  set first [expr {round(double([llength $loads]) * ($groups / 2) / $groups)}]
+  concat [cluster [lrange $sorted 0 $first-1] $size] [cluster [lrange $sorted $first end] $size]
+}
+
+# Root drivers of the reset pins, through buffers
+set reset_sinks {}
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL" || [set net [$pin getNet]] eq "NULL"} continue
+  while {[is_buffer [set driver [driver_of $net]]]} { set net [[$driver findITerm A] getNet] }
+  if {$driver ne "" && ![string match *tie* [[$driver getMaster] getName]]} { dict incr reset_sinks [$net getName] }
+}
+
+dict for {root_name count} $reset_sinks {
+  if {$count <= $reset_tree_cluster * $reset_tree_cluster} continue
+  set driver [[driver_of [$block findNet $root_name]] getName]
+
+  # Old buffers out, so that every load hangs on the root net
+  set old {}
+  set nets [list [$block findNet $root_name]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+        lappend old [[$iterm getInst] getName]
+        lappend nets [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+  }
+  if {[llength $old]} { remove_buffers {*}$old }
+
+  # Levels of clusters, each buffer at the centre of its loads
+  set root [$block findInst $driver]
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} { set root_net [$iterm getNet] }
+  }
+  set loads [lmap iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  set level 0
+  set dbu [$block getDbUnitsPerMicron]
+  while {[llength $loads] > $reset_tree_cluster} {
+    set inputs {}
+    foreach group [cluster $loads $reset_tree_cluster] {
+      set xs [lmap load $group { lindex [centre $load] 0 }]
+      set ys [lmap load $group { lindex [centre $load] 1 }]
+      set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]]
+      set buffer [insert_buffer -buffer_cell $reset_tree_buffer -load_pins [lmap load $group { sta::db_to_sta_pin $load }] \
+        -location $location -buffer_name reset_tree -net_name reset_tree]
+      lappend inputs [[sta::sta_to_db_inst $buffer] findITerm A]
+    }
+    set loads $inputs
+    incr level
+  }
+  puts "Reset tree from $driver: $count reset pins, [llength $old] old buffers out, $level levels"
+}
+
+# Port buffers: every switching port meets a buffer before any logic, as the chip's wiring to it is unknown
+buffer_ports -inputs -outputs
+detailed_placement
+estimate_parasitics -placement
+
+# Clock gates and SRAM clock pins
+# The five gates stay in the tree as its inner nodes, and the tree balances the registers behind them against the
+# rest. The SRAMs' clock pins hang behind the acquisition gate as leaves balanced with the registers, so the read
+# data keeps the margin that the plan gives it, and the hold buffers at their inputs come from repair with the
+# SRAM margin.
+set gates [lmap inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+  $inst getName
+}]
+set sram_clock_pins [sram_clock_pins]
+puts "Clock gates: [llength $gates], SRAM clock pins: [llength $sram_clock_pins]"
+
+# Trees from the dsp_clk and fabric_clk ports
+clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size {*}[cts_options]
+set_propagated_clock [all_clocks]
+
+# Port budgets now follow the mean clock arrival
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+stage_report 7_cts_tree
+
+# Design rules, setup at the slow corner, hold at both
+repair_design
+repair_timing -setup -setup_margin $setup_margin {*}[repair_options]
+sram_hold_margin
+repair_timing -hold -hold_margin $hold_margin
+sram_hold_margin 0
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+stage_report 7_cts
+report_clock_skew > $pnr_dir/7_cts_skew.rpt
+report_design_area
+
+write_db $pnr_dir/7_cts.odb

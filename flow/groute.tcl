@@ -1,0 +1,43 @@
+# Global route on Metal1 to Metal5, timing repair on the routes and antenna diodes
+
+source flow/settings.tcl
+source flow/timing.tcl
+set ::clock_tree_built 1
+open_corners $pnr_dir/7_cts.odb
+
+set_routing_layers -signal $routing_layers
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -verbose
+estimate_parasitics -global_routing
+stage_report 8_groute_first "wires estimated from the first global routes"
+
+# Repair on the routed wires, rerouting what it touches
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin {*}[repair_options]
+sram_hold_margin
+repair_timing -hold -hold_margin $hold_margin
+sram_hold_margin 0
+detailed_placement
+check_placement
+global_route -end_incremental
+
+# Antenna diodes, from the global routes
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+check_placement
+
+# Routes of the final netlist, for detailed routing and the usage report. The router writes its congestion
+# markers only where a gcell was over, so an empty file stands for none.
+set markers $pnr_dir/8_groute_congestion.rpt
+file delete $markers
+global_route -congestion_report_file $markers -verbose
+if {![file exists $markers]} { close [open $markers w] }
+
+estimate_parasitics -global_routing
+stage_report 8_groute "wires estimated from the global routes"
+report_design_area
+
+write_global_route_segments $pnr_dir/8_groute.segments
+write_db $pnr_dir/8_groute.odb

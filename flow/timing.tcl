@@ -1,0 +1,161 @@
+# Timing summaries and repair margins of the stages behind the clock tree
+
+# Worst slack, total negative slack and endpoint count per scene, check and path group
+proc slack_lines {scene delay} {
+  set lines {}
+  foreach group [sta::path_group_names] {
+    if {$group eq "unconstrained"} continue
+    set ends [find_timing_paths -scenes $scene -path_delay $delay -path_group [list $group] \
+      -group_path_count 100000 -endpoint_path_count 1]
+    if {![llength $ends]} continue
+    set slacks [lmap end $ends { get_property $end slack }]
+    set total 0.0
+    foreach slack $slacks { if {$slack < 0} { set total [expr {$total + $slack}] } }
+    lappend lines [format "%-10s %-6s %-14s %9.3f %10.3f %7d" $scene [expr {$delay eq "max" ? "setup" : "hold"}] \
+      $group [tcl::mathfunc::min {*}$slacks] $total [llength $ends]]
+  }
+  return $lines
+}
+
+proc limit_count {kind} {
+  with_output_to_variable text { report_check_types -$kind -violators }
+  return [llength [regexp -all -inline -line {\(VIOLATED\)} $text]]
+}
+
+# Summary and worst paths of a stage, in both modes at both corners
+proc stage_report {stage {note "wires estimated from the placement"}} {
+  set summary [open $::pnr_dir/${stage}_timing.summary w]
+  puts $summary "Timing after $stage, $note, 5% OCV"
+  puts $summary [format "%-10s %-6s %-14s %9s %10s %7s" scene check group worst_ns total_ns ends]
+  foreach {scene mode corner} [scenes] {
+    foreach delay {max min} {
+      foreach line [slack_lines $scene $delay] { puts $summary $line }
+    }
+  }
+  foreach kind {max_slew max_capacitance max_fanout} {
+    puts $summary [format "%-15s %d violations" $kind [limit_count $kind]]
+  }
+  set cells 0
+  set buffers 0
+  set area 0.0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getName] in $::fill_cells} continue
+    incr cells
+    if {[$master getName] in $::buffer_masters} { incr buffers }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  puts $summary [format "cells %d, of them %d buffers, %.0f um2 without the SRAMs and fillers" $cells $buffers $area]
+  close $summary
+
+  set report $::pnr_dir/${stage}_timing.rpt
+  file copy -force $::pnr_dir/${stage}_timing.summary $report
+  foreach {scene mode corner} [scenes] {
+    foreach delay {max min} {
+      report_checks -scenes $scene -path_delay $delay -group_path_count 1 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 3 >> $report
+    }
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+  set file [open $::pnr_dir/${stage}_timing.summary]
+  puts [read $file]
+  close $file
+}
+
+# Extra hold uncertainty at the SRAM clock pins while hold is repaired, so that their inputs keep the SRAM margin
+# where the rest of the design keeps the general one. A pin's uncertainty replaces its clock's, so it starts from
+# the constraints' own hold uncertainty; an extra of 0 takes the margin off again for the reports.
+proc sram_clock_pins {} {
+  set srams [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+  get_pins -of_objects $srams -filter "name =~ *_CLK && name !~ *BIST*"
+}
+
+proc sram_hold_margin {{extra default}} {
+  if {$extra eq "default"} { set extra [expr {$::sram_hold_margin - $::hold_margin}] }
+  set pins [sram_clock_pins]
+  foreach {mode sdc} $::modes {
+    set file [open $sdc]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^set_clock_uncertainty -hold (\S+)} $text -> uncertainty]} {
+      error "no hold uncertainty in $sdc"
+    }
+    set_mode $mode
+    set_clock_uncertainty -hold [expr {$uncertainty + $extra}] $pins
+  }
+  set_mode [lindex $::modes 0]
+  return [llength $pins]
+}
+
+# Extracted parasitics for the timer, each corner's capacitance scaled from the nominal extraction rules by its
+# spread, through the SPEF's capacitance unit, and read for every scene
+proc extracted_parasitics {stem} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $stem.spef
+  dict for {corner view} $::corners {
+    set scale [lindex $view 2]
+    set source [open $stem.spef]
+    set target [open ${stem}_$corner.spef w]
+    set replaced 0
+    while {[gets $source line] >= 0} {
+      if {[regexp {^\*C_UNIT\s+1\s+PF} $line]} {
+        puts $target "*C_UNIT $scale PF"
+        set replaced 1
+        break
+      }
+      puts $target $line
+    }
+    fcopy $source $target
+    close $source
+    close $target
+    if {!$replaced} { error "$stem.spef has no capacitance unit of 1 PF" }
+  }
+  read_corner_spefs $stem
+}
+
+proc read_corner_spefs {stem} {
+  foreach {scene mode corner} [scenes] { read_spef -corner $scene ${stem}_$corner.spef }
+}
+
+# Clock arrival at the sinks of each clock, per corner: registers, SRAM clock pins and clock gates
+proc clock_arrival {corner pin} {
+  with_output_to_variable text { report_arrival -scene $corner $pin }
+  if {[regexp {\^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} { return [expr {($early + $late) / 2}] }
+  return ""
+}
+
+proc clock_report {file} {
+  set report [open $file w]
+  puts $report "Clock arrival at the sinks, midway between early and late, ns"
+  puts $report [format "%-11s %-5s %-9s %6s %7s %7s %7s" clock corner sinks count min mean max]
+  foreach clock [get_clocks *] {
+    set pins [all_registers -clock $clock -clock_pins -edge_triggered]
+    foreach corner [dict keys $::corners] {
+      set kinds {}
+      foreach pin $pins {
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match RM_IHPSG13_* $cell]} {
+          set kind sram
+        } else {
+          set kind register
+        }
+        set arrival [clock_arrival $corner $pin]
+        if {$arrival ne ""} { dict lappend kinds $kind $arrival }
+      }
+      set gates [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*"] -filter "name == CLK"]
+      foreach pin $gates {
+        if {[get_name $clock] ni [lmap found [get_property $pin clocks] { get_name $found }]} continue
+        set arrival [clock_arrival $corner $pin]
+        if {$arrival ne ""} { dict lappend kinds gate $arrival }
+      }
+      dict for {kind values} $kinds {
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        puts $report [format "%-11s %-5s %-9s %6d %7.3f %7.3f %7.3f" [get_name $clock] $corner $kind [llength $values] \
+          [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+      }
+    }
+  }
+  close $report
+}

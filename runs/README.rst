@@ -41,3 +41,25 @@ ideal clocks. Area is standard-cell area without the SRAMs.
      - 74,230
      - 1,102,636
      - :doc:`place-1`
+   * - signoff-1
+     - f969cc3 and the back-end scripts before their commit
+     - sign-off
+     - +0.567
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 77,519
+     - 1,147,223
+     - :doc:`signoff-1`
+   * - signoff-2
+     - 4ee533c
+     - sign-off, PASS
+     - +0.529
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 77,988
+     - 1,149,871
+     - :doc:`signoff-2`

@@ -6,43 +6,52 @@
 carriers with a 1,024-point FFT acquisition engine over seven 256-word SRAMs. Configuration and reports travel as
 packets on two 32-bit streams in a second clock domain.
 
-The block is **not signed off**. The RTL, testbench and the flow through placement are in place; the clock trees,
-routing and the sign-off run are the open work.
+The layout of commit 4ee533c gave **SIGNOFF PASS** in run signoff-2, in both modes at the slow and fast corners.
+The RTL is frozen at that commit. The hand-off set is not yet built from one clean run (see below).
 
-![Placed layout, run place-1](runs/place-1.png)
+![Routed layout, run signoff-2](runs/signoff-2.png)
 
 ## Targets and results
 
-| Target | Specification | Measured | Run, commit |
-| --- | --- | --- | --- |
-| Loop update latency | at most 16 cycles | 11 cycles | bench `test=workload`, 6def6b4 |
-| Acquisition block time | at most 5,400 cycles | 5,128 cycles | bench `test=workload`, 6def6b4 |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass, 27 of 30 and 15 of 20 | sign-off function checks, 6def6b4 |
-| Placed setup WNS, `func`, slow corner | within 5% of 7.27 ns before the tree (-0.36 ns) | -0.351 ns | place-1, 6254374 |
-| Start utilization | 46% | 46.06% | place-1, 6254374 |
-| Cells | about 34,000 planned, 68,000 ceiling | 66,570 synthesized, 74,230 placed | synth-1 and place-1, 6254374 |
-| Setup and hold, both modes, both corners | no negative slack | not yet run | |
-| Global-route overflow | 0 | not yet run | |
-| Static IR drop per rail | 2% (grid designed for 1%) | 0.73% estimate, input activity 0.1 | place-1, 6254374 |
-| DRC, LVS, antennas | clean | not yet run | |
-| Sign-off | SIGNOFF PASS | not yet run | |
+Every figure is from run signoff-2 (commit 4ee533c) unless the row says otherwise.
 
-The planned size of about 34,000 cells was corrected to the counted cells, because one channel alone synthesizes
-to 29,641 cells (run record synth-1). Run records are in [runs/](runs/README.rst).
+| Target | Specification | Measured |
+| --- | --- | --- |
+| Loop update latency, sustained workload | at most 16 cycles | 11 cycles |
+| Acquisition block time | at most 5,400 cycles | 5,128 cycles |
+| Setup, `func`, slow corner with 5% OCV | no negative slack at 7.2727 ns | +0.529 ns |
+| Setup, `shift`, slow corner | no negative slack at 40 ns | +1.533 ns |
+| Hold, both modes, fast and slow corners | no negative slack | +0.092 ns (fast), +0.179 ns (slow) |
+| Port budgets, skew at port registers | IF 2.6 ns, baseband 2.9 ns, streams 8 ns | met; port skew 0.203 ns |
+| Slew, capacitance, fanout | kit limits, fanout 8 | no violation |
+| Global-route overflow | 0 | 0; region usage Metal1 to Metal5: 1.0, 15.6, 19.9, 26.8, 28.8% |
+| Static IR drop per rail | 2% (grid designed for 1%) | 0.136% `VDD`, 0.130% `VSS` |
+| DRC, LVS, antennas, router markers | none | none (the kit's extra DRC rules not run) |
+| Start utilization | 46% | 46.06% (run place-1) |
+| Coverage | 90% of lines and branches | 99.5% and 99.0% |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 |
+| Power at the workload | | 73.3 mW |
+| Cells | about 34,000 planned, 68,000 ceiling | 66,563 synthesized, 77,988 placed |
+
+The planned size of about 34,000 cells was corrected to the counted cells, because one channel alone synthesizes to
+29,641 cells (run synth-1). The placed count is above the ceiling in the specification's limits, which no sign-off
+check bounds. Run records and the run table are in [runs/](runs/README.rst).
 
 ## What is closed and what is open
 
 Closed: the specification (doc/), the bit-exact model, the RTL of every unit, the self-checking testbench with ten
-runs, coverage and mutants at the sign-off bars, the equivalence of the placed netlist with the RTL, the floorplan,
-pins, scan chains, power grid and placement within 5% of the period.
+runs, coverage and mutants above the bars, the equivalence of the placed netlist with the RTL, the floorplan, pins,
+scan chains, power grid, placement, clock trees, routing, fill and GDS, and one whole sign-off run that passes.
 
-Open:
+Open, or checked only in part:
 
-- clock trees, routing, fill, GDS and the hand-off views;
-- the whole sign-off run in both modes at both corners;
-- six mutants survive (listed by the sign-off run), and each needs a better test or a written reason;
-- the scan shift simulation and the four-state X check;
-- the RTL is not frozen yet.
+- the hand-off views (LEF, Liberty at slow and fast, scan-inserted netlist, SDC) are not yet written by the
+  Makefile, and the set has not come from one clean run of `make signoff`;
+- four mutants survive because no activity at the ports shows them with one channel (run record function-1);
+- the scan shift simulation runs on the placed netlist without delays, not on the routed one;
+- the kit's extra DRC rules and metal density were not run, and the SRAMs are black boxes in DRC and LVS;
+- the `rtl` check rests on random cycles for 485 of its 25,283 compare points;
+- the design is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Building and testing
 
@@ -50,9 +59,12 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It runs the sign-off command's function checks (design, bench, mutants), the flow through placement, the floorplan
-and constraint checks, the equivalence check of the placed netlist and the early sign-off of the placed DEF.
-`make place` builds through placement, and `make all` adds the checks.
+It runs the sign-off command's function checks (design, bench, coverage, mutants), the flow through placement, the
+floorplan and constraint checks, the equivalence check of the placed netlist, the scan shift simulation, the
+four-state reset check, each with a run on a broken input that must fail, and the early sign-off of the placed DEF.
+
+`make place` builds through placement, `make layout` through routing and GDS, and `make signoff` runs the layout, the
+whole sign-off and the project's own checks.
 
 The project needs the `signoff` command, which is the project's sign-off, and the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), with the IHP SG13G2 kit in `$PDK_ROOT` and the
@@ -64,7 +76,7 @@ OpenROAD flow scripts' platform in `$FLOW_HOME`.
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact Python model and the vector generator |
-| `tb/`, `tests/cases/` | testbench and its generated vectors |
+| `tb/`, `tests/cases/` | testbenches and their generated vectors |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | layout scripts, one per stage, and their settings |
 | `tools/` | everything that names the team's tools |

@@ -220,3 +220,9 @@ include tools/equiv.mk
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Sign-off: the layout to GDS, the sign-off command, then the project's own checks
+.PHONY: signoff
+signoff: layout
+	signoff run signoff/trk_core.toml
+	$(MAKE) check check-region-usage-input scan-shift scan-shift-mutant xcheck xcheck-mutant

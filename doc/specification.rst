@@ -245,3 +245,11 @@ left to the signals, which need it at the centre. The rotated
 spectrum banks have horizontal Metal4 supply pins, which TopMetal1 straps cross with stacked vias. TopMetal2 is left
 to the chip. The static IR drop limit is 2% of the supply on each rail. The chip's TopMetal2 grid adds its own drop
 to ours, so the block's grid is designed for 1% and the integration notes give the chip the other 1%.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 4ee533c, whose layout passed sign-off in run signoff-2. The frozen netlist's 925,393 um2
+of cells and 620,916 um2 of SRAM at 46% of the core less the keep-out, at 1.5:1, give a core of 2,251.20 x 1,500.66 um
+in a die of 2,260.80 x 1,508.22 um. The floorplan settings now hold that core, so a later netlist changes only the
+utilization. A later change to the RTL needs a reason from a report, a review or a failing test, named in its commit.

@@ -39,6 +39,12 @@ set keepout_area [expr {$keepout_size * $keepout_size}]
 set core_area [expr {($cell_area + $macro_area) / $start_utilization + $keepout_area}]
 set core_height [snap [expr {sqrt($core_area / $core_aspect)}] $row_height]
 set core_width [snap [expr {$core_aspect * $core_height}] $site_width]
+puts [format "Derived core %.2f x %.2f um" $core_width $core_height]
+
+# The outline is fixed at RTL freeze, and a later netlist only changes the utilization
+if {[llength $frozen_core] == 2} {
+  lassign $frozen_core core_width core_height
+}
 lassign $core_margin margin_x margin_y
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]

@@ -35,6 +35,8 @@ set func_sdc constraints/trk_core_func.sdc
 
 # Floorplan
 set start_utilization 0.46
+# Core width and height fixed at RTL freeze, from the frozen netlist at 46% and 1.5:1 (an empty list derives them)
+set frozen_core {2251.20 1500.66}
 set core_aspect 1.5
 set core_margin {4.8 3.78}
 set keepout_size 150.0

@@ -32,7 +32,7 @@ signoff_step() {
 }
 
 mkdir -p build/signoff
-step function signoff_step build/signoff/ci_function --only lock,design,bench,mutants
+step function signoff_step build/signoff/ci_function --only lock,design,bench,coverage,mutants
 step flow make place
 step floorplan make check
 step equivalence make equiv

@@ -19,6 +19,31 @@ The verdict was SIGNOFF FAIL with two failing checks, ``electrical`` and ``recor
    ERROR record       0 of 1 items passed, 0 s
            error run: runs/signoff.csv has no row for trk_core: run once with --record, and commit it
 
+.. list-table:: Checks by class
+   :header-rows: 1
+
+   * - Class
+     - Outcome
+     - Fix planned
+   * - timing (slack, clocks, sdc, constrained, exceptions, corners, parasitics)
+     - pass
+     - none
+   * - electrical
+     - fail, 76 ports without a buffer
+     - a buffer on every switching port before the clock tree
+   * - routing, antenna
+     - pass
+     - none
+   * - drc, lvs
+     - pass
+     - none
+   * - power, ir
+     - pass, 73.2 mW and 0.16%
+     - none
+   * - record
+     - error, no row yet
+     - a run with ``--record`` once the rest passes
+
 Diagnosis and fix. Placement buffered only the ports whose nets the repair touched, so 76 ports of the command,
 report and baseband buses reached flip-flops or logic directly, which the kit's sign-off rule refuses. The clock
 tree stage now puts a buffer on every input and output port before the tree is built. The missing record row needs

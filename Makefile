@@ -178,6 +178,57 @@ routed-picture: $(PNR_DIR)/final.png
 $(PNR_DIR)/final.png: $(PNR_DIR)/final.def flow/routed_picture.tcl
 	$(VIEWER) flow/routed_picture.tcl > $(PNR_DIR)/routed_picture.log 2>&1 || { tail -20 $(PNR_DIR)/routed_picture.log; exit 1; }
 
+# Hand-off views: copies of the final layout's files, the LEF abstract and a Liberty model at each corner
+VIEWS_DIR := build/views
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/trk_core,.gds .v _func.sdc _shift.sdc _slow.spef _fast.spef .lef _slow.lib _fast.lib)
+LEF_READER := openroad -exit -no_init -no_splash -threads 4
+LIBERTY_READER := sta -no_init -no_splash -threads 4 -exit
+
+.PHONY: views
+views: $(VIEW_FILES) $(VIEWS_DIR)/views.check
+	@cat $(VIEWS_DIR)/views.check
+
+$(VIEWS_DIR)/trk_core.gds: $(PNR_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/trk_core.v: $(PNR_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/trk_core_%.sdc: $(PNR_DIR)/final_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The final stage writes both corners' parasitics beside the DEF
+$(VIEWS_DIR)/trk_core_%.spef: $(PNR_DIR)/final.def
+	@mkdir -p $(@D)
+	cp $(PNR_DIR)/final_$*.spef $@
+
+# The models are written without the input drivers, which name the slow library and would add the clock driver's
+# delay to every arc of both corners
+$(VIEWS_DIR)/func_model.sdc: $(PNR_DIR)/final_func.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+	@if grep -q set_driving_cell $@; then echo "$@ still sets a driving cell"; exit 1; fi
+
+$(VIEWS_DIR)/trk_core.lef: flow/views.tcl $(SETTINGS) $(PNR_DIR)/10_fill.odb
+	@mkdir -p $(@D)
+	VIEW=lef $(PNR) flow/views.tcl > $(VIEWS_DIR)/lef.log 2>&1 || { tail -20 $(VIEWS_DIR)/lef.log; exit 1; }
+
+$(VIEWS_DIR)/trk_core_%.lib: $(VIEWS_DIR)/func_model.sdc flow/views.tcl $(SETTINGS) $(PNR_DIR)/10_fill.odb $(PNR_DIR)/final.def
+	VIEW=$* $(PNR) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
+	@if grep -E '$(PNR_UNMATCHED)' $(VIEWS_DIR)/$*.log; then echo "$*: constraints name objects that are not there"; exit 1; fi
+
+# The abstract read back against the DEF, then each model in a session of its own, slow first
+$(VIEWS_DIR)/views.check: $(VIEWS_DIR)/trk_core.lef $(VIEWS_DIR)/trk_core_slow.lib $(VIEWS_DIR)/trk_core_fast.lib \
+                          $(PNR_DIR)/final.def flow/views.tcl
+	@VIEW=check_lef $(LEF_READER) flow/views.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@for corner in slow fast; do \
+	  VIEW=check_$$corner $(LIBERTY_READER) flow/views.tcl >> $@.log 2>&1 || { tail -20 $@.log; exit 1; }; \
+	done
+	@grep -E '^(LEF|signal|keep-out|slow|fast) ' $@.log > $@
+
 # Checks of the placed design
 check-floorplan: $(PNR_DIR)/6_place.def
 	python3 scripts/check_floorplan.py $<
@@ -221,8 +272,8 @@ include tools/equiv.mk
 ci:
 	bash scripts/ci.sh
 
-# Sign-off: the layout to GDS, the sign-off command, then the project's own checks
+# Sign-off: the layout to GDS and the hand-off views, the sign-off command, then the project's own checks
 .PHONY: signoff
-signoff: layout
+signoff: layout views
 	signoff run signoff/trk_core.toml
 	$(MAKE) check check-region-usage-input scan-shift scan-shift-mutant xcheck xcheck-mutant

@@ -11,6 +11,30 @@ The hand-off set is the GDS, the LEF abstract, the scan-inserted netlist, the SD
 the slow and fast corners, all from one clean run of ``make signoff``. Until the block is signed off the set is not
 handed over. The Makefile's ``views`` target builds it into ``build/views``.
 
+=========================  ====================================================  ===========
+File                       Contents                                              Corner
+=========================  ====================================================  ===========
+``trk_core.gds``           layout with fill, streamed from the final DEF         none
+``trk_core.lef``           abstract, signal pins on Metal3, supply on TopMetal1  none
+``trk_core.v``             routed netlist with the scan chains, fillers removed  none
+``trk_core_func.sdc``      functional mode as the layout was timed               both
+``trk_core_shift.sdc``     scan shift mode                                       both
+``trk_core_slow.spef``     extracted parasitics, maximum wire capacitance        slow
+``trk_core_fast.spef``     extracted parasitics, minimum wire capacitance        fast
+``trk_core_slow.lib``      timing model, functional mode                         slow
+``trk_core_fast.lib``      timing model, functional mode                         fast
+=========================  ====================================================  ===========
+
+Each Liberty model is written in a session that loads only its own corner's libraries and parasitics, because with
+both loaded the fast model takes the slow clock-to-output. The models come from the functional SDC without its
+``set_driving_cell`` lines, so the chip's own clock driver is not counted twice. They keep the SDC's 5% derates.
+The clock tree's latency sits on the model's clock pin, so the chip must time the block with propagated clocks. As
+an example, ``dsp_clk`` to ``bb_valid[0]`` into 15 fF reads 3.35 ns in the slow model and 1.33 ns in the fast one.
+
+The abstract covers the used part of each layer up to TopMetal1 with obstructions, the keep-out included, and leaves
+TopMetal2 free. The signal pins sit at the die edge, and the shapes behind them are obstructed up to about 0.3 um
+from the edge.
+
 Placement in the chip
 ---------------------
 

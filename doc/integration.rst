@@ -29,7 +29,8 @@ Each Liberty model is written in a session that loads only its own corner's libr
 both loaded the fast model takes the slow clock-to-output. The models come from the functional SDC without its
 ``set_driving_cell`` lines, so the chip's own clock driver is not counted twice. They keep the SDC's 5% derates.
 The clock tree's latency sits on the model's clock pin, so the chip must time the block with propagated clocks. As
-an example, ``dsp_clk`` to ``bb_valid[0]`` into 15 fF reads 3.35 ns in the slow model and 1.33 ns in the fast one.
+an example, in the views of the layout of run signoff-2, ``dsp_clk`` to ``bb_valid[0]`` into 15 fF reads 3.35 ns in
+the slow model and 1.33 ns in the fast one.
 
 The abstract covers the used part of each layer up to TopMetal1 with obstructions, the keep-out included, and leaves
 TopMetal2 free. The signal pins sit at the die edge, and the shapes behind them are obstructed up to about 0.3 um

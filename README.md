@@ -45,8 +45,8 @@ scan chains, power grid, placement, clock trees, routing, fill and GDS, and one 
 
 Open, or checked only in part:
 
-- the hand-off views (LEF, Liberty at slow and fast, scan-inserted netlist, SDC) are not yet written by the
-  Makefile, and the set has not come from one clean run of `make signoff`;
+- `make views` writes the hand-off set (GDS, LEF, Liberty at slow and fast, scan-inserted netlist, SPEF, SDC), but
+  the set has not yet come from one clean run of `make signoff`;
 - four mutants survive because no activity at the ports shows them with one channel (run record function-1);
 - the scan shift simulation runs on the placed netlist without delays, not on the routed one;
 - the kit's extra DRC rules and metal density were not run, and the SRAMs are black boxes in DRC and LVS;

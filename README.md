@@ -35,7 +35,7 @@ Every figure is from run signoff-2 (commit 4ee533c) unless the row says otherwis
 
 The planned size of about 34,000 cells was corrected to the counted cells, because one channel alone synthesizes to
 29,641 cells (run synth-1). The placed count is above the ceiling in the specification's limits, which no sign-off
-check bounds. Run records and the run table are in [runs/](runs/README.rst).
+check bounds. Run records and the run table are in `runs/`.
 
 ## What is closed and what is open
 
@@ -67,7 +67,7 @@ four-state reset check, each with a run on a broken input that must fail, and th
 whole sign-off and the project's own checks.
 
 The project needs the `signoff` command, which is the project's sign-off, and the synthesis, layout, simulation and
-equivalence tools named in [tools/README.rst](tools/README.rst), with the IHP SG13G2 kit in `$PDK_ROOT` and the
+equivalence tools that the notes in `tools/` name with their versions, with the IHP SG13G2 kit in `$PDK_ROOT` and the
 OpenROAD flow scripts' platform in `$FLOW_HOME`.
 
 ## Layout of the repository

@@ -29,12 +29,16 @@ XCHECK_MUTANT_FILE := rtl/rpt_framer.sv
 XCHECK_MUTATION := /if (!rst_n) begin/,/end else begin/{/rpt_valid <= 1'b0;/d}
 XCHECK_SIGNALS := 6
 
-.PHONY: scan-shift scan-shift-mutant xcheck xcheck-mutant
+.PHONY: scan-shift scan-shift-routed scan-shift-mutant xcheck xcheck-mutant
 
 comma := ,
 
 scan-shift: $(SCAN_DIR)/shift.f $(SCAN_DIR)/chains.f
 	$(call scan_sim,shift,scan_shift_tb,0,^scan shift: $(SCAN_CHAINS) passed$(comma) 0 failed$$)
+
+# The same shift through the routed netlist, clock tree and hold buffers included
+scan-shift-routed: $(SCAN_DIR)/shift_routed.f $(SCAN_DIR)/chains.f
+	$(call scan_sim,shift_routed,scan_shift_tb,0,^scan shift: $(SCAN_CHAINS) passed$(comma) 0 failed$$)
 
 # The broken chain must be the one failure.
 scan-shift-mutant: $(SCAN_DIR)/shift_mutant.f $(SCAN_DIR)/chains.f
@@ -96,6 +100,9 @@ endef
 
 # The netlist's testbench takes the channel count from the package.
 $(SCAN_DIR)/shift.f: $(SCAN_DIR)/trk_core_placed.v tools/scan.mk
+	$(call scan_file_list,tb/scan_shift_tb.sv,$(filter %_pkg.sv,$(RTL_FILES)) $<)
+
+$(SCAN_DIR)/shift_routed.f: $(PNR_DIR)/final.v tools/scan.mk | $(SCAN_DIR)
 	$(call scan_file_list,tb/scan_shift_tb.sv,$(filter %_pkg.sv,$(RTL_FILES)) $<)
 
 $(SCAN_DIR)/shift_mutant.f: $(SCAN_DIR)/trk_core_mutant.v tools/scan.mk

@@ -276,4 +276,4 @@ ci:
 .PHONY: signoff
 signoff: layout views
 	signoff run signoff/trk_core.toml
-	$(MAKE) check check-region-usage-input scan-shift scan-shift-mutant xcheck xcheck-mutant
+	$(MAKE) check check-region-usage-input scan-shift scan-shift-routed scan-shift-mutant xcheck xcheck-mutant

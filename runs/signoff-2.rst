@@ -110,13 +110,14 @@ The layer adjustments of the global router are 0.80, 0.60, 0.50, 0.05 and 0.15 o
 on Metal4, one or two gcell edges just west of the region ended a track over. The region is far from full. The
 tightest layers are Metal2 and Metal3 outside it, along the SRAM rows.
 
-The scan chains were checked by the project's shift simulation on the placed netlist (eight chains, each pattern out
-after exactly its length), and the four-state check found no unknown control output after reset.
+The scan chains were checked by the project's shift simulation on the placed netlist and on this run's routed
+netlist (eight chains, each pattern out after exactly its length), and the four-state check found no unknown control
+output after reset.
 
 What was not checked. The kit's extra DRC rules were left out (``extra_rules = false``) and density was not checked,
 because no metal fill is drawn. The SRAMs are black boxes in DRC and LVS. The ``rtl`` check rests on 20,000 random
-cycles for 485 of its 25,283 compare points, the CIC's comb registers among them. The shift simulation ran on the
-placed netlist, not the routed one, and without delays. No ``[[fault]]`` is listed, so ``faults`` had nothing to run.
+cycles for 485 of its 25,283 compare points, the CIC's comb registers among them. The shift simulation runs without
+delays. No ``[[fault]]`` is listed, so ``faults`` had nothing to run.
 The placed cell count, 77,988, is above the 68,000 ceiling of the specification's limits. No sign-off check bounds
 placed cells, and the synthesized netlist (66,563 cells) is within the ``size`` check's bar. Run synth-1 gives the
 reason.

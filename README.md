@@ -48,7 +48,8 @@ Open, or checked only in part:
 - `make views` writes the hand-off set (GDS, LEF, Liberty at slow and fast, scan-inserted netlist, SPEF, SDC), but
   the set has not yet come from one clean run of `make signoff`;
 - four mutants survive because no activity at the ports shows them with one channel (run record function-1);
-- the scan shift simulation runs on the placed netlist without delays, not on the routed one;
+- the scan shift simulation runs the placed and the routed netlists without delays, so it shows connections, order
+  and lengths, not shift timing (which sign-off's `shift` mode times);
 - the kit's extra DRC rules and metal density were not run, and the SRAMs are black boxes in DRC and LVS;
 - the `rtl` check rests on random cycles for 485 of its 25,283 compare points;
 - the design is one flat level, so flat timing across a hierarchy does not apply.

@@ -63,3 +63,14 @@ ideal clocks. Area is standard-cell area without the SRAMs.
      - 77,988
      - 1,149,871
      - :doc:`signoff-2`
+   * - release-1
+     - 94b9fb1
+     - clean ``make signoff``, PASS
+     - +0.529
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 77,988
+     - 1,149,871
+     - :doc:`release-1`

@@ -6,8 +6,9 @@
 carriers with a 1,024-point FFT acquisition engine over seven 256-word SRAMs. Configuration and reports travel as
 packets on two 32-bit streams in a second clock domain.
 
-The layout of commit 4ee533c gave **SIGNOFF PASS** in run signoff-2, in both modes at the slow and fast corners.
-The RTL is frozen at that commit. The hand-off set is not yet built from one clean run (see below).
+**Signed off.** The layout of commit 4ee533c gave SIGNOFF PASS in run signoff-2, in both modes at the slow and fast
+corners, and a clean `make signoff` of commit 94b9fb1 rebuilt the same layout and passed again (run release-1). The
+RTL is frozen at 4ee533c.
 
 ![Routed layout, run signoff-2](runs/signoff-2.png)
 
@@ -41,12 +42,14 @@ check bounds. Run records and the run table are in `runs/`.
 
 Closed: the specification (doc/), the bit-exact model, the RTL of every unit, the self-checking testbench with ten
 runs, coverage and mutants above the bars, the equivalence of the placed netlist with the RTL, the floorplan, pins,
-scan chains, power grid, placement, clock trees, routing, fill and GDS, and one whole sign-off run that passes.
+scan chains, power grid, placement, clock trees, routing, fill and GDS, and whole sign-off runs that pass, one of
+them from a clean checkout.
 
 Open, or checked only in part:
 
-- `make views` writes the hand-off set (GDS, LEF, Liberty at slow and fast, scan-inserted netlist, SPEF, SDC), but
-  the set has not yet come from one clean run of `make signoff`;
+- the hand-off set (GDS, LEF, Liberty at slow and fast, scan-inserted netlist, SPEF, SDC) was written by `make views`
+  in the clone of run release-1 on its unchanged layout, after `make signoff` there; `make signoff` now builds it
+  too, but no clean run has done all of it in one go;
 - four mutants survive because no activity at the ports shows them with one channel (run record function-1);
 - the scan shift simulation runs the placed and the routed netlists without delays, so it shows connections, order
   and lengths, not shift timing (which sign-off's `shift` mode times);

@@ -25,3 +25,7 @@ SPEF files and both SDC files, and read the LEF and both models back: 172 signal
 eight chains of the routed netlist.
 
 Not run: the kit's extra DRC rules and metal density, as in signoff-2.
+
+A second clean run, of commit 1f8122a, did all of it in one ``make signoff``: the same final DEF byte for byte, SIGNOFF
+PASS with 30 checks passed, the views with the same clock-to-output figures, the routed scan shift, and every own
+check with its broken copy.

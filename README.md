@@ -7,7 +7,9 @@ carriers with a 1,024-point FFT acquisition engine over seven 256-word SRAMs. Co
 packets on two 32-bit streams in a second clock domain.
 
 **Signed off.** The layout of commit 4ee533c gave SIGNOFF PASS in run signoff-2, in both modes at the slow and fast
-corners, and a clean `make signoff` of commit 94b9fb1 rebuilt the same layout and passed again (run release-1). The
+corners, and clean runs of `make signoff` at commits 94b9fb1 and 1f8122a rebuilt the same layout and passed again (run
+release-1). The second built the whole hand-off set (GDS, LEF, Liberty at slow and fast, scan-inserted netlist, SPEF,
+SDC) in the same run. The
 RTL is frozen at 4ee533c.
 
 ![Routed layout, run signoff-2](runs/signoff-2.png)
@@ -47,9 +49,6 @@ them from a clean checkout.
 
 Open, or checked only in part:
 
-- the hand-off set (GDS, LEF, Liberty at slow and fast, scan-inserted netlist, SPEF, SDC) was written by `make views`
-  in the clone of run release-1 on its unchanged layout, after `make signoff` there; `make signoff` now builds it
-  too, but no clean run has done all of it in one go;
 - four mutants survive because no activity at the ports shows them with one channel (run record function-1);
 - the scan shift simulation runs the placed and the routed netlists without delays, so it shows connections, order
   and lengths, not shift timing (which sign-off's `shift` mode times);

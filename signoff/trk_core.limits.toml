@@ -2,7 +2,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size is about 34,000 placed cells; this ceiling is twice that.
+# Ceiling on synthesized cells: twice the first estimate of about 34,000 cells.
 cells = 68000
 
 [limits]
@@ -73,3 +73,9 @@ max = 16
 [[goal]]
 figure = "bench_acq_block_cycles"
 max = 5400
+
+# Outline fixed at RTL freeze: cells and SRAMs at 46% of the core less the keep-out, 1.5:1,
+# die 2,260.80 x 1,508.22 um.
+[[goal]]
+figure = "die_area_um2"
+max = 3410000

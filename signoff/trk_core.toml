@@ -55,3 +55,24 @@ scheme = "reset"
 from = ["dsp_rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "port resets, asserted asynchronously and released through the two-flop reset synchronizers of each domain"
+
+# Committed hand-off views against the ones just built
+[[rebuilt]]
+committed = "views/trk_core.lef"
+built = "build/views/trk_core.lef"
+
+[[rebuilt]]
+committed = "views/trk_core_slow.lib"
+built = "build/views/trk_core_slow.lib"
+
+[[rebuilt]]
+committed = "views/trk_core_fast.lib"
+built = "build/views/trk_core_fast.lib"
+
+[[rebuilt]]
+committed = "views/trk_core_func.sdc"
+built = "build/views/trk_core_func.sdc"
+
+[[rebuilt]]
+committed = "views/trk_core_shift.sdc"
+built = "build/views/trk_core_shift.sdc"

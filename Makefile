@@ -117,7 +117,7 @@ layout: gds routed-picture check-region-usage
 
 BACK_END := flow/timing.tcl flow/routing.tcl $(LAYOUT_HOOKS) $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
 
-$(PNR_DIR)/7_cts.hash: flow/cts.tcl $(BACK_END) $(PNR_DIR)/6_place.odb FORCE
+$(PNR_DIR)/7_cts.hash: flow/cts.tcl flow/scan_reorder.tcl $(BACK_END) $(PNR_DIR)/6_place.odb FORCE
 	$(input_hash)
 $(PNR_DIR)/7_cts.odb: $(PNR_DIR)/7_cts.hash
 	$(call layout_stage,cts)
@@ -246,6 +246,29 @@ $(VIEWS_DIR)/views.check: $(VIEWS_DIR)/trk_core.lef $(VIEWS_DIR)/trk_core_slow.l
 	  VIEW=check_$$corner $(LIBERTY_READER) flow/views.tcl >> $@.log 2>&1 || { tail -20 $@.log; exit 1; }; \
 	done
 	@grep -E '^(LEF|signal|keep-out|slow|fast) ' $@.log > $@
+
+# Reports of the routed layout for the run records: the cells that the layout added, the worst paths with the port
+# budgets they use, and the placement coloured by unit
+REPORTS_DIR := build/reports
+REPORTER := openroad -exit -no_init -no_splash
+
+.PHONY: reports
+reports: $(REPORTS_DIR)/cell_report.txt $(REPORTS_DIR)/path_report.txt $(REPORTS_DIR)/unit_picture.png
+
+$(REPORTS_DIR)/cell_report.txt: flow/cell_report.tcl $(SETTINGS) $(SYNTH_DIR)/trk_core.v $(PNR_DIR)/final.def
+	@mkdir -p $(@D)
+	REPORT_DIR=$(@D) $(REPORTER) -threads 4 flow/cell_report.tcl > $(@D)/cell_report.log 2>&1 || { tail -20 $(@D)/cell_report.log; exit 1; }
+	@cat $@
+
+$(REPORTS_DIR)/path_report.txt: flow/path_report.tcl flow/timing.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $(PNR_DIR)/final.def
+	@mkdir -p $(@D)
+	REPORT_DIR=$(@D) $(REPORTER) -threads 1 flow/path_report.tcl > $(@D)/path_report.log 2>&1 || { tail -20 $(@D)/path_report.log; exit 1; }
+	@cat $@
+
+$(REPORTS_DIR)/unit_picture.png: scripts/unit_picture.py $(PNR_DIR)/final.def $(SYNTH_DIR)/trk_core.v
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/unit_picture.py --out $(@D) > $(@D)/unit_picture.log 2>&1 || { tail -20 $(@D)/unit_picture.log; exit 1; }
+	@cat $(@D)/unit_report.txt
 
 # Checks of the placed design
 check-floorplan: $(PNR_DIR)/6_place.def

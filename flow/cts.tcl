@@ -114,6 +114,10 @@ puts "Clock gates: [llength $gates], SRAM clock pins: [llength $sram_clock_pins]
 # Trees from the dsp_clk and fabric_clk ports
 clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size {*}[cts_options]
 set_propagated_clock [all_clocks]
+balance_clock_trees
+
+# Scan chains in tree order, before hold repair
+source flow/scan_reorder.tcl
 
 # Port budgets now follow the mean clock arrival
 set ::clock_tree_built 1

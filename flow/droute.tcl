@@ -6,7 +6,7 @@ source flow/routing.tcl
 set ::clock_tree_built 1
 open_corners $pnr_dir/8_groute.odb
 
-set_routing_layers -signal $routing_layers
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 lassign [split $routing_layers -] bottom_layer top_layer
 set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1]
 set markers $pnr_dir/9_droute_drc.rpt

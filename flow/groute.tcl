@@ -5,7 +5,7 @@ source flow/timing.tcl
 set ::clock_tree_built 1
 open_corners $pnr_dir/7_cts.odb
 
-set_routing_layers -signal $routing_layers
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 dict for {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -32,7 +32,7 @@ check_placement
 # markers only where a gcell was over, so an empty file stands for none.
 set markers $pnr_dir/8_groute_congestion.rpt
 file delete $markers
-global_route -congestion_report_file $markers -verbose
+global_route -congestion_report_file $markers -congestion_iterations $groute_congestion_iterations -verbose
 if {![file exists $markers]} { close [open $markers w] }
 
 estimate_parasitics -global_routing

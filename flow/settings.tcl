@@ -129,6 +129,7 @@ proc open_stage {odb {sdc default}} {
 
 # Hooks: options and checks that only some tools have, which tools/ gives for the tool at hand
 proc cts_options {} { return {} }
+proc balance_clock_trees {} {}
 proc repair_options {} { return {} }
 proc check_route_markers {report} { error "this tool counts no router markers on a routed design" }
 if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
@@ -190,20 +191,32 @@ proc open_corners {odb} {
   set_dont_use $::layout_dont_use
 }
 
-# The platform's wire values for estimates, with each corner's capacitance spread
+# The platform's wire values for estimates, with each corner's capacitance spread. Clock nets are routed on the
+# clock layers alone, so their estimate is the mean of those layers' values in place of the platform's clock wire.
 proc corner_wire_rc {} {
   set file [open $::layer_rc_file]
   set lines [split [read $file] \n]
   close $file
+  set clock_resistance {}
+  set clock_capacitance {}
+  foreach line $lines {
+    if {[regexp {^set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer r c] && $layer in $::clock_layers} {
+      lappend clock_resistance $r
+      lappend clock_capacitance $c
+    }
+  }
+  if {[llength $clock_resistance] != [llength $::clock_layers]} { error "no wire values for every clock layer in $::layer_rc_file" }
   foreach {scene mode corner} [scenes] {
     set scale [lindex [dict get $::corners $corner] 2]
     foreach line $lines {
-      if {![regexp {^set_(layer|wire)_rc\s} $line]} continue
+      if {![regexp {^set_(layer|wire)_rc\s} $line] || [regexp {^set_wire_rc\s+-clock} $line]} continue
       set options [lrange $line 1 end]
       set index [lsearch $options -capacitance]
       if {$index >= 0} { lset options $index+1 [expr {[lindex $options $index+1] * $scale}] }
       [lindex $line 0] {*}$options -corner $scene
     }
+    set_wire_rc -clock -resistance [expr {[tcl::mathop::+ {*}$clock_resistance] / [llength $clock_resistance]}] \
+      -capacitance [expr {[tcl::mathop::+ {*}$clock_capacitance] / [llength $clock_capacitance] * $scale}] -corner $scene
   }
 }
 
@@ -214,12 +227,17 @@ set buffer_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_b
 
 # Clock tree
 # Leaf clusters and every tree cell drive at most the kit's fanout limit of 8. The skew bound keeps the tree
-# builder from spending skew on data paths. The slew aim at the slow corner gives register clock pins up to 142 ps
-# at the typical one, against the limit of 150 ps.
+# builder from spending skew on data paths. The slew aim of 0.20 ns at the slow corner keeps register clock pins
+# well under the limit of 150 ps at the typical one. The two-fold buffer was left out because the tree builder
+# put it on long branch wires, where its slow edges made the latest leaves of the tree.
+# Clock nets are routed on Metal4 and Metal5 only. Routed lower, the channel's branches came out up to 0.14 ns later
+# than the tree had estimated and balanced them, which set most of the skew.
+set clock_layers {Metal4 Metal5}
+set clock_routing_layers Metal4-Metal5
 set cts_cluster_size 8
 set cts_max_skew 0.15
-set cts_max_slew 0.25
-set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_max_slew 0.20
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Timing repair behind the tree
 set setup_margin 0.05
@@ -239,6 +257,9 @@ set layer_adjustments {
   Metal4 0.05
   Metal5 0.15
 }
+# The last full route gets twice the router's default rounds on overflow, because with the default a single gcell
+# edge could end one track over where nothing is crowded.
+set groute_congestion_iterations 100
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 

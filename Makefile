@@ -117,7 +117,7 @@ layout: gds routed-picture check-region-usage
 
 BACK_END := flow/timing.tcl flow/routing.tcl $(LAYOUT_HOOKS) $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
 
-$(PNR_DIR)/7_cts.hash: flow/cts.tcl flow/scan_reorder.tcl $(BACK_END) $(PNR_DIR)/6_place.odb FORCE
+$(PNR_DIR)/7_cts.hash: flow/cts.tcl $(BACK_END) $(PNR_DIR)/6_place.odb FORCE
 	$(input_hash)
 $(PNR_DIR)/7_cts.odb: $(PNR_DIR)/7_cts.hash
 	$(call layout_stage,cts)

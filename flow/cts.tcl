@@ -116,9 +116,6 @@ clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_s
 set_propagated_clock [all_clocks]
 balance_clock_trees
 
-# Scan chains in tree order, before hold repair
-source flow/scan_reorder.tcl
-
 # Port budgets now follow the mean clock arrival
 set ::clock_tree_built 1
 read_modes

@@ -170,9 +170,19 @@ $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final_func.sdc $(PNR_DIR)/fin
 	$(call layout_stage,final)
 	@cat $(PNR_DIR)/final_timing.summary $(PNR_DIR)/final_clock.rpt
 
-$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py
+$(PNR_DIR)/final_cells.gds: $(PNR_DIR)/final.def flow/gds.py
 	$(GDS_MERGE) flow/gds.py $(PNR_DIR)/final.def $@ > $(PNR_DIR)/gds.log 2>&1 || { tail -20 $(PNR_DIR)/gds.log; exit 1; }
 	@tail -3 $(PNR_DIR)/gds.log
+
+# Density fill in the GDS alone, on every layer that the kit's density rules count except TopMetal2, which belongs
+# to the chip
+FILL_LAYERS := Activ,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1
+FILL_THREADS := 4
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final_cells.gds scripts/metal_fill.py
+	$(PYTHON_EXE) scripts/metal_fill.py --threads $(FILL_THREADS) --layers $(FILL_LAYERS) $< $@ \
+	  > $(PNR_DIR)/metal_fill.log 2>&1 || { tail -20 $(PNR_DIR)/metal_fill.log; exit 1; }
+	@tail -12 $(PNR_DIR)/metal_fill.log
 
 routed-picture: $(PNR_DIR)/final.png
 
@@ -330,7 +340,10 @@ endef
 signoff: layout views
 	$(call whole_run,trk_core,,PASS|OPEN)
 
+# The release goes on to the own checks and its record whatever the verdict, and the record then fails on any
+# verdict but SIGNOFF PASS
 release: layout views
-	$(call whole_run,release,--release,PASS)
-	@mkdir -p $(RELEASE_DIR)
+	@mkdir -p build/signoff $(RELEASE_DIR)
+	signoff run signoff/trk_core.toml --out build/signoff/release --release | tee build/signoff/release.log || true
+	$(MAKE) $(OWN_CHECKS)
 	python3 scripts/release_record.py --release --output $(RELEASE_DIR)/record.rst build/signoff/release/report.json

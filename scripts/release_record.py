@@ -218,13 +218,19 @@ def command_line():
 def record(arguments):
     report = read_report(arguments.report)
     verdict = str(report["verdict"])
-    if verdict != "PASS":
-        raise Fault(f"the verdict is SIGNOFF {verdict}, not SIGNOFF PASS")
     if arguments.release and report["release"] is not True:
         raise Fault("the run did not apply the release bars (no --release)")
+
+    # A verdict other than PASS still gets its record, with the failed items, and then fails
+    problems = []
+    if verdict != "PASS":
+        problems.append(f"the verdict is SIGNOFF {verdict}, not SIGNOFF PASS")
+    failed_items = []
     for name, check in report["checks"].items():
         if str(check["status"]).lower() not in ("pass", "n/a"):
-            raise Fault(f"check {name} is {check['status']} under a PASS verdict")
+            problems.append(f"check {name} is {check['status']}")
+            failed_items += [f"* ``{name}:{item.get('name', '')}``: {text(item.get('text', ''))}"
+                             for item in check["items"] if str(item.get("status", "")).lower() != "pass"]
 
     files = read_config(arguments.config)
     figure_table = figure_rows(report, files)
@@ -258,9 +264,11 @@ def record(arguments):
     if judged:
         lines += [f"The hand-off GDS is the one that sign-off judged ({literal(substitute(gds, variables))}, "
                   "the same SHA-256).", ""]
+    if failed_items:
+        lines += ["Items that failed:", ""] + failed_items + [""]
     not_run = not_run_lines(report)
     lines += ["Not run:", ""] + (not_run or ["* nothing"]) + [""]
-    return "\n".join(lines)
+    return "\n".join(lines), problems
 
 
 def main():
@@ -272,7 +280,7 @@ def main():
     parser.add_argument("--output", help="RST file to write, instead of standard output")
     arguments = parser.parse_args()
     try:
-        output = record(arguments)
+        output, problems = record(arguments)
     except Fault as fault:
         print(f"release record: FAIL {fault}", file=sys.stderr)
         return 1
@@ -280,6 +288,9 @@ def main():
         Path(arguments.output).write_text(output)
     else:
         sys.stdout.write(output)
+    if problems:
+        print(f"release record: FAIL {'; '.join(problems)}", file=sys.stderr)
+        return 1
     return 0
 
 

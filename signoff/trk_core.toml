@@ -12,9 +12,11 @@ synth = "build/synth/trk_core.v"
 def = "build/pnr/$layout.def"
 gds = "build/pnr/final.gds"
 
-# The extra rules run on one core; a release over 10,000 cells leaves them out as well
+# The extra rules run on one core; a release over 10,000 cells leaves them out as well. The GDS carries density
+# fill on every layer but TopMetal2, which belongs to the chip.
 [decks]
 extra_rules = false
+density = true
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

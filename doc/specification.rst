@@ -184,7 +184,7 @@ Every flip-flop is a scan flip-flop. There are eight chains, chains 0 to 6 on ``
 ``fabric_clk``, balanced within 10% in each domain, and no chain ends on a synchronizer's first stage. In shift mode
 the clock gates are open and the reset synchronizers are bypassed, so the tester drives the resets. ``scan_out`` is
 forced low when ``scan_en`` is 0. The RTL has the scan ports and the output gates, and the layout swaps the
-flip-flops for their scan twins and stitches the chains by location.
+flip-flops for their scan twins and stitches the chains by location after a first placement.
 
 The tester shifts with both clocks in phase at 40 ns. It first pulses both resets with ``test_mode`` at 1, then holds
 ``scan_en`` at 1, changes ``scan_in`` at the falling edge and reads ``scan_out`` before the rising edge. The first bit
@@ -221,15 +221,34 @@ The SRAMs line the core's edges with their pin edges facing the logic and 40 um 
      - pins facing west
 
 The decimator's reduction network sits in a region at the core's centre, sized from the decimator's synthesized
-area at no more than 46% density. The plan put the FFT engine west of it, the channel and loop filter east of it and the control near the east edge.
-The counted channel is larger than the decimator and does not fit east of the region, and soft guides for that
-arrangement made the wire half as long again (run place-1). The other units are therefore placed freely around the
-region. The channel then lies south-west of the centre, the FFT engine north of it, the loop filter east and the
-control and FIFOs at the east edge. The IF pins sit on the west
-edge beside ``u_spec_bank0`` nearest the centre row. The baseband, command, report and scan pins sit on the east edge
-below the keep-out, all on Metal3. The FFT engine's buses to ``u_fft_bank1`` and ``u_fft_bank3`` and the spectrum bus
-to ``u_spec_bank1`` run in the bands between the network region and the macro rows, around the region rather than
-through it.
+area at no more than 46% density. The plan put the FFT engine west of it, the channel and loop filter east of it and
+the control near the east edge. The counted channel is larger than the decimator and does not fit east of the
+region, and soft guides for that arrangement made the wire half as long again (run place-1). The other units are
+therefore placed freely around the region. The IF pins sit on the west edge beside ``u_spec_bank0`` nearest the centre
+row. The baseband, command, report and scan pins sit on the east edge below the keep-out, all on Metal3. The FFT
+engine's buses to ``u_fft_bank1`` and ``u_fft_bank3`` and the spectrum bus to ``u_spec_bank1`` run in the bands
+between the network region and the macro rows, around the region rather than through it.
+
+.. figure:: ../runs/signoff-3-units.png
+   :width: 100%
+
+   Placement of the layout of run signoff-3 coloured by unit. Grey cells were added by the layout (repair, clock
+   and reset trees, scan enable tree, tie cells).
+
+The picture shows where the data flow is followed and where it is not:
+
+- The IF samples enter on the west edge, and the input registers (``u_if_rx``) sit beside the pins. From there the
+  lanes run about 0.8 mm to the decimator at the centre.
+- The channel (28,281 cells) does not sit between the decimator and the baseband pins. It wraps around the region
+  over most of the die, with its centroid west of the centre, because it is two and a half times its planned size
+  and the free placement pulls its parts towards the decimator, the capture and the loop filter. The baseband
+  outputs therefore leave from the CIC decimator up to 2.2 mm from their pins, and the worst baseband path uses
+  4.5 ns of its 6.1 ns inside the block (run signoff-3).
+- The FFT engine with its capture and spectrum accumulation sits west of the region and north of it, between the
+  four FFT banks, as planned. Its path to ``u_spec_bank1`` on the east edge is the longest of its buses.
+- The loop filter sits in the south-east, beside the baseband pins, rather than east of the region.
+- The command FIFO, the framers and the reset synchronizers sit beside the stream pins at the north-east. The
+  configuration registers and the report sequencer sit nearer the centre, between the units that they serve.
 
 Two sources make the centre wire-bound. The decimator's adder trees draw every input lane into every filter branch,
 and the FFT's bank permutation meets seven SRAM strips whose pins all sit on one edge. The run record of each global

@@ -1,9 +1,11 @@
 Run records
 ===========
 
-Each row is one run of the flow that decided something. The commit is the one whose files made the run. Slacks are
-at the slow corner with 5% on-chip variation unless the row says otherwise, and hold before the clock tree is with
-ideal clocks. Area is standard-cell area without the SRAMs.
+Each row is one run of the flow that decided something. The commit is the one whose files made the run, with the
+change that the row names for a trial. Setup slack is at the slow corner with 5% on-chip variation, and hold slack
+is at the fast corner from the clock tree on, and at the slow corner with ideal clocks before it. Figures are
+sign-off's unless the row names the flow's own wire estimate or extraction. Overflow counts gcell edges over the
+global router's adjusted capacity. Area is standard-cell area without the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -74,3 +76,91 @@ ideal clocks. Area is standard-cell area without the SRAMs.
      - 77,988
      - 1,149,871
      - :doc:`release-1`
+   * - trial-1
+     - a3556f6 with balancing rounds
+     - clock tree
+     - +0.227 (estimate)
+     - 0
+     - +0.052 (estimate)
+     -
+     -
+     - 76,754
+     - 1,131,932
+     - :doc:`signoff-3`
+   * - trial-2
+     - a3556f6 with the tree cells, slew aim and rounds kept, chains in tree order
+     - ECO and fill
+     - +0.444 (flow extraction)
+     - 0
+     - +0.125 (flow extraction)
+     - 2 edges
+     - 0
+     - 77,238
+     - 1,145,690
+     - :doc:`signoff-3`
+   * - trial-3
+     - as trial-2, at most 200 um between tree cells
+     - ECO and fill
+     - +0.442 (flow extraction)
+     - 0
+     - +0.111 (flow extraction)
+     - 0
+     - 0
+     - 79,079
+     - 1,162,644
+     - :doc:`signoff-3`
+   * - trial-4
+     - as trial-1, synthesis buffers taken out
+     - global route
+     - +0.420 (estimate)
+     - 0
+     - +0.074 (estimate)
+     - 4 edges
+     -
+     - 78,338
+     - 1,154,051
+     - :doc:`signoff-3`
+   * - trial-5
+     - 006654b
+     - ECO and fill
+     - +0.534 (flow extraction)
+     - 0
+     - +0.122 (flow extraction)
+     - 1 edge
+     - 0
+     - 77,390
+     - 1,149,528
+     - :doc:`signoff-3`
+   * - trial-6
+     - 006654b with chains ordered in windows
+     - global route
+     - +0.249 (estimate)
+     - 0
+     - +0.080 (estimate)
+     - 2 edges
+     -
+     - 77,381
+     - 1,147,773
+     - :doc:`signoff-3`
+   * - trial-7
+     - 9389a34 with the SRAM clock pins moved up
+     - global route
+     - +0.192 (estimate)
+     - 0
+     - +0.085 (estimate)
+     - 6 edges
+     -
+     - 77,836
+     - 1,143,667
+     - :doc:`signoff-3`
+   * - signoff-3
+     - faf85a2
+     - sign-off, OPEN (TopMetal2 density)
+     - +0.596
+     - 0
+     - +0.086
+     - 0
+     - 1 (TM2.c, pending)
+     - 77,873
+     - 1,150,580
+     - :doc:`signoff-3`

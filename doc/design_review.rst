@@ -4,8 +4,8 @@ Design review
 The plan was reviewed twice before the RTL was written, each time against the requirements and the plan alone.
 Every finding below came with a concrete failing case. The plan was fixed for each, and the last column names the
 bench run (``test=NAME`` in the bench's plusargs), assertion or layout run that shows the fix. Every bench run and
-assertion named here passed in the sign-off runs function-1 and signoff-2, and the layout items are in the records
-of runs synth-1, place-1 and signoff-2.
+assertion named here passed in the sign-off runs function-1, signoff-2 and signoff-3, and the layout items are in the
+records of runs synth-1, place-1, signoff-2 and signoff-3.
 
 First review
 ------------

@@ -31,13 +31,16 @@ channel's branches (CIC, SNR estimator, NCO, mixer) came out 0.06 to 0.14 ns aft
 is spread over most of the die and has the longest branches. The tree also put two-fold buffers on long branch wires,
 where the slews reached 0.35 ns in the trials.
 
-Three changes went in, each at one of these causes:
+Two changes went in at these causes, and a third keeps the global route at zero overflow:
 
 - Clock nets above the leaves are routed on Metal4 and Metal5 only, and the estimate for clock wires is the mean of
   those two layers' values. The tree is now balanced on the wires it gets.
 - The tree is built from 4-, 8- and 16-fold buffers with a slew aim of 0.20 ns, and evened out afterwards in rounds
   judged by skew alone.
 - The last full global route gets 100 rounds on overflow in place of 50.
+
+At the fast corner the spread did not fall (0.127 to 0.134 ns), because there the wires weigh less against the
+cells, and the tree's cells, not its wires, set the balance.
 
 .. list-table:: Clock tree before and after (sign-off figures, slow corner unless stated)
    :header-rows: 1
@@ -48,6 +51,9 @@ Three changes went in, each at one of these causes:
    * - ``dsp_clk`` register arrivals, spread
      - 0.384 ns
      - 0.253 ns
+   * - ``dsp_clk`` register arrivals, spread, fast corner
+     - 0.127 ns
+     - 0.134 ns
    * - ``dsp_clk`` mean latency, slow / fast
      - 2.135 / 0.892 ns
      - 1.904 / 0.814 ns
@@ -112,14 +118,14 @@ cited. Spreads are of the register clock arrivals at the slow corner, on the wir
      - 0.301 ns after the tree, but 0.374 ns once routed, the channel's branches 0.06 to 0.14 ns late
      - cells and aim kept
    * - trial-3
-     - at most 200 um between tree cells
+     - 4-, 8- and 16-fold buffers, rounds, at most 200 um between tree cells
      - 0.169 ns after the tree and 0.265 ns routed, but 0.9 ns more latency, 699 hold cells at the tree stage
-       against 370 in trial-2, and 79,079 cells
+       against 378 in the flow of signoff-2, and 79,079 cells
      - no
    * - trial-4
      - the 2,386 synthesis buffers taken out before placement
-     - placed setup -0.351 to +0.038 ns with ideal clocks, but 854 hold cells at the tree stage against 367 in
-       trial-1, and 599 more cells there
+     - placed setup -0.351 to +0.038 ns with ideal clocks, but 854 hold cells at the tree stage against 378 in
+       the flow of signoff-2, and 566 more cells there
      - no
    * - trial-5
      - clock layers, as kept, with scan chains in tree order
@@ -310,7 +316,10 @@ own shapes against the kit's spacing and width before it writes. Given a TopMeta
 
    limits: global min-max / 800 um window min-max; windows: lowest-highest of the deck's 15 windows
 
-The density rules ran in sign-off. Every rule on Activ, Metal1 to Metal5 and TopMetal1 passed, global and in the 800 um windows. TopMetal2 belongs to the chip, so the block has no shapes on it,
+By the fill script's own measurement, which agrees with the kit's deck within 0.05%, the GDS without fill would
+have failed the global minimum on Activ, Metal1 to Metal5 and TopMetal1, and the 800 um window minimum on Metal2 to
+Metal5. Activ has the least margin, 35.3% against 35%: its fill can go only outside every cell and macro, in strips
+along the core margin and the macro halos. The density rules ran in sign-off. Every rule on Activ, Metal1 to Metal5 and TopMetal1 passed, global and in the 800 um windows. TopMetal2 belongs to the chip, so the block has no shapes on it,
 and the global TopMetal2 rule fails. That item is on the pending list, and the integration notes tell the chip to
 fill TopMetal2 over the block.
 

@@ -1,20 +1,24 @@
 Integration notes
 =================
 
-These notes are for the chip top that receives the hardened ``trk_core``. They grow with the layout. What is not yet
-delivered is said so plainly, and the README tells which run the current views come from.
+These notes are for the chip top that receives the hardened ``trk_core``. They cover what the chip needs to place,
+connect, time, power and test the block, and what it must check itself because the block could not. Every figure
+below comes from the release layout of run release-1.0 (commit e0fef3f), unless a sentence names another run. What
+each port carries is in the interface document (Interface of the tracking receiver core, section Ports).
 
 Views
 -----
 
-The hand-off set is the GDS, the LEF abstract, the scan-inserted netlist, the SDC of each mode and Liberty views at
-the slow and fast corners, all from one clean run of ``make signoff``. Until the block is signed off the set is not
-handed over. The Makefile's ``views`` target builds it into ``build/views``.
+The hand-off set comes from one clean run of ``make release`` at the release commit. The LEF abstract, the two
+Liberty models and the two SDC files are also kept in the repository under ``views/``, and every whole sign-off run
+holds them to the ones it has just built. The GDS, the netlist and the parasitics are not kept in the repository.
+The release record (run release-1.0) lists every file with its size and SHA-256 sum, so the chip can match what it
+received.
 
 =========================  ====================================================  ===========
 File                       Contents                                              Corner
 =========================  ====================================================  ===========
-``trk_core.gds``           layout with fill, streamed from the final DEF         none
+``trk_core.gds``           layout with filler cells and density fill             none
 ``trk_core.lef``           abstract, signal pins on Metal3, supply on TopMetal1  none
 ``trk_core.v``             routed netlist with the scan chains, fillers removed  none
 ``trk_core_func.sdc``      functional mode as the layout was timed               both
@@ -29,42 +33,217 @@ Each Liberty model is written in a session that loads only its own corner's libr
 both loaded the fast model takes the slow clock-to-output. The models come from the functional SDC without its
 ``set_driving_cell`` lines, so the chip's own clock driver is not counted twice. They keep the SDC's 5% derates.
 The clock tree's latency sits on the model's clock pin, so the chip must time the block with propagated clocks. As
-an example, in the views of the layout of run signoff-2, ``dsp_clk`` to ``bb_valid[0]`` into 15 fF reads 3.35 ns in
-the slow model and 1.33 ns in the fast one.
+an example, ``dsp_clk`` to ``bb_valid[0]`` into 15 fF reads 3.51 ns in the slow model and 1.38 ns in the fast one.
 
-The abstract covers the used part of each layer up to TopMetal1 with obstructions, the keep-out included, and leaves
-TopMetal2 free. The signal pins sit at the die edge, and the shapes behind them are obstructed up to about 0.3 um
-from the edge.
+To rebuild the views, check out the release commit with an empty build folder and run ``make release``, or ``make
+views`` for the views alone. ``make update-views`` copies the rebuilt abstract, models and constraints into
+``views/``.
 
-Placement in the chip
----------------------
+Outline and pins
+----------------
 
-The block is a rectangle of about 1.5:1. Its north-east corner has a 150 x 150 um keep-out with no cells, wires or
-straps, reserved for the chip's process monitor. The LEF marks it with obstructions on every layer up to TopMetal1,
-so the chip can place the monitor there and route to it over TopMetal2.
+The die is 2,260.80 x 1,508.22 um. Its north-east corner has a 150 x 150 um keep-out with no cells, wires, straps
+or fill, reserved for the chip's process monitor. The LEF obstructs it on every layer up to TopMetal1, so the chip
+may place the monitor there and route to it over TopMetal2.
 
-The IF bus (``if_valid``, ``if_data``), ``dsp_clk`` and ``dsp_rst_n`` are on the west edge, where the ADC interface
-abuts. Every other pin is on the east edge below the keep-out. All signal pins are on Metal3.
+All signal pins are on Metal3, 0.72 x 0.2 um at the die edge, on a 2.1 um pitch within a group. Within each group the
+pins run in the order below from the lower y to the higher. Coordinates are the pin centres from the die's south-west
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, first to last
+     - y of the first and last pin (um)
+   * - west
+     - ``if_valid``, ``if_data[0]`` to ``if_data[47]``
+     - 230.58 to 331.38
+   * - west
+     - ``dsp_clk``, ``dsp_rst_n``
+     - 1,179.78 to 1,181.88
+   * - east
+     - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
+     - 220.08 to 255.78
+   * - east
+     - ``bb_valid[0]``, ``bb_i[0]`` to ``bb_i[15]``, ``bb_q[0]`` to ``bb_q[15]``
+     - 264.18 to 331.38
+   * - east
+     - ``fabric_clk``, ``fabric_rst_n``
+     - 1,179.78 to 1,181.88
+   * - east
+     - ``cmd_valid``, ``cmd_data[0]`` to ``cmd_data[31]``, ``cmd_ready``
+     - 1,192.38 to 1,261.68
+   * - east
+     - ``rpt_valid``, ``rpt_data[0]`` to ``rpt_data[31]``, ``rpt_ready``
+     - 1,267.98 to 1,337.28
+
+The IF bus and ``dsp_clk`` face the ADC interface on the west. Everything else faces the chip's fabric and test
+access on the east, below the keep-out.
 
 Clocks and resets
 -----------------
 
 ``dsp_clk`` must be the same chip net that launches the IF bus in the ADC interface and clocks the telemetry
-demodulator, because the 2.6 ns input and 2.9 ns output budgets count from the mean clock arrival at our port
-registers. ``fabric_clk`` is asynchronous to it. Both resets may be asserted at any time and need no relation to
-either clock. The block synchronizes each one.
+demodulator. ``fabric_clk`` is asynchronous to it. The port budgets (2.6 ns for the IF inputs, 2.9 ns for the
+baseband outputs, 8 ns for the streams) count from the mean clock arrival at the block's port registers, so the chip
+must balance its own registers on these interfaces against the latencies below.
+
+.. list-table:: Clock latency from the clock pin to the registers
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean (ns)
+     - Spread over all registers (ns)
+   * - ``dsp_clk``
+     - slow
+     - 1.904
+     - 0.253
+   * - ``dsp_clk``
+     - fast
+     - 0.814
+     - 0.134
+   * - ``fabric_clk``
+     - slow
+     - 0.491
+     - 0.016
+   * - ``fabric_clk``
+     - fast
+     - 0.216
+     - 0.010
+
+Both resets may be asserted at any time and need no relation to either clock. The block synchronizes each one.
 
 Power
 -----
 
-The block's supply pins are its vertical TopMetal1 straps, ``VDD`` and ``VSS``. TopMetal2 belongs to the chip, which
-should drop its grid onto every TopMetal1 strap. The block's own grid is designed for 1% static drop at the
-sustained workload. The chip's TopMetal2 grid may add at most 1% more, so that the cells see no more than the 2% the
-specification allows.
+The block's supply pins are its vertical TopMetal1 straps, 2.2 um wide. ``VSS`` and ``VDD`` alternate every 20 um,
+each on a 40 um pitch, with the first ``VSS`` strap centred 14.8 um and the first ``VDD`` strap 34.8 um from the
+die's west edge. They run from the core's south edge to its north edge, except that the straps east of
+x = 2,110.8 um stop at y = 1,356.58 um, below the keep-out. TopMetal2 belongs to the chip, which must drop its grid
+onto every TopMetal1 strap with TopVia2 arrays.
+
+At the sustained workload of the testbench the block draws 73.8 mW at the typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Power (mW)
+   * - clock network
+     - 14.9
+   * - registers
+     - 42.4
+   * - logic
+     - 14.2
+   * - SRAMs
+     - 2.2
+
+Leakage is 0.016 mW of the total. The static IR drop at that workload, with the straps fed over their TopMetal1
+pins, is 0.065% on ``VDD`` and 0.068% on ``VSS``. The specification allows 2% per rail. The block's grid is designed
+for 1%, and the other 1% is the chip's: the drop of the chip's grid from its pads to the TopMetal1 straps over the
+block must stay within 1% of the supply at the same current.
 
 Test
 ----
 
-In scan shift both clocks run at 25 MHz with ``scan_en`` and ``test_mode`` at 1. There are eight chains, 0 to 6 on
-``dsp_clk`` and 7 on ``fabric_clk``. ``scan_out`` is 0 whenever ``scan_en`` is 0, so the chip may tie the scan
-outputs of a block that is not under test to an OR tree without masking.
+In scan shift both clocks run at 25 MHz with ``scan_en`` and ``test_mode`` at 1. The tester first pulses both
+resets with ``test_mode`` at 1, then holds ``scan_en`` at 1, changes ``scan_in`` at the falling edge and reads
+``scan_out`` before the rising edge. The first bit shifted into a chain appears at its ``scan_out`` after exactly the
+chain's length in shifts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+   * - 0 to 6
+     - ``dsp_clk``
+     - 1,057 or 1,058 each
+   * - 7
+     - ``fabric_clk``
+     - 351
+
+``scan_out`` is 0 whenever ``scan_en`` is 0, so the chip may tie the scan outputs of a block that is not under test
+to an OR tree without masking.
+
+Metal fill and density
+----------------------
+
+The GDS carries density fill, drawn on the kit's fill datatypes in the block's top cell, on Activ, Metal1 to Metal5
+and TopMetal1. The fill keeps out of the SRAMs and the keep-out. It is in the GDS alone, so the extracted parasitics
+and the timing views leave out its coupling. The kit's density rules were run on the block's GDS in sign-off:
+
+.. list-table:: Density of the block's GDS, fill included (800 um windows as the deck steps them)
+   :header-rows: 1
+
+   * - Layer
+     - Drawn
+     - With fill
+     - Lowest and highest window
+     - Kit's limits, global and window
+   * - Activ
+     - 34.3%
+     - 35.3%
+     - 33.4 to 36.0%
+     - 35 to 55%, 25 to 65%
+   * - Metal1
+     - 26.9%
+     - 42.6%
+     - 41.6 to 44.6%
+     - 35 to 60%, 25 to 75%
+   * - Metal2
+     - 14.7%
+     - 37.6%
+     - 34.8 to 39.1%
+     - 35 to 60%, 25 to 75%
+   * - Metal3
+     - 17.4%
+     - 39.1%
+     - 35.6 to 41.7%
+     - 35 to 60%, 25 to 75%
+   * - Metal4
+     - 14.4%
+     - 44.2%
+     - 39.8 to 46.6%
+     - 35 to 60%, 25 to 75%
+   * - Metal5
+     - 8.3%
+     - 41.3%
+     - 38.0 to 45.5%
+     - 35 to 60%, 25 to 75%
+   * - TopMetal1
+     - 10.9%
+     - 40.9%
+     - 39.8 to 49.0%
+     - 25 to 70%
+   * - TopMetal2
+     - 0%
+     - 0%
+     - 0%
+     - 25 to 70%
+
+Activ has little margin (35.3% against the kit's 35%), because its fill can only go outside every cell and macro.
+
+TopMetal2 has no shapes in the block, so the block alone fails the kit's global TopMetal2 rule (TM2.c, at least 25%).
+The chip must fill TopMetal2 over the block around its own grid to at least 25% over the block's area, and then run
+the density rules over the whole die. The chip must not draw metal fill of its own below TopMetal2 inside the block's
+outline.
+
+Keep-out
+--------
+
+The 150 x 150 um corner has no cells, wires, straps or fill of the block on any layer. The chip may put its process
+monitor and the monitor's wiring there on any layer, and route over it on TopMetal2.
+
+What the block did not check
+----------------------------
+
+- The kit's extra DRC rules were not run at the block, because on one core they take over an hour at this size. The
+  chip must run them over the whole die.
+- The SRAMs are black boxes in the block's DRC and LVS: their pins are compared and the spacing and shorts to their
+  metal are checked, but not their inside. The chip must run DRC and LVS with the SRAMs' full layouts.
+- TopMetal2 density is left to the chip, as above.
+- The fill's coupling is not in the timing views.

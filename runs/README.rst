@@ -99,7 +99,7 @@ global router's adjusted capacity. Area is standard-cell area without the SRAMs.
      - 1,145,690
      - :doc:`signoff-3`
    * - trial-3
-     - as trial-2, at most 200 um between tree cells
+     - a3556f6 with the tree cells and rounds of trial-2, at most 200 um between tree cells
      - ECO and fill
      - +0.442 (flow extraction)
      - 0
@@ -164,3 +164,14 @@ global router's adjusted capacity. Area is standard-cell area without the SRAMs.
      - 77,873
      - 1,150,580
      - :doc:`signoff-3`
+   * - release-1.0
+     - e0fef3f
+     - clean ``make release``, FAIL at the release bars on TopMetal2 density only
+     - +0.596
+     - 0
+     - +0.086
+     - 0
+     - 1 (TM2.c, pending)
+     - 77,873
+     - 1,150,580
+     - :doc:`release-1.0`

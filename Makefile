@@ -340,10 +340,46 @@ endef
 signoff: layout views
 	$(call whole_run,trk_core,,PASS|OPEN)
 
-# The release goes on to the own checks and its record whatever the verdict, and the record then fails on any
-# verdict but SIGNOFF PASS
+# The kit's density rules on the same GDS, as a record for the chip beside the block's verdict and not part of it:
+# the drc check of signoff/trk_core_density.toml. TopMetal2 belongs to the chip, so TM2.c (global TopMetal2
+# density) is the chip's rule and stands open on signoff/pending; any other broken rule fails. The record script
+# is then seen to fail on two bad inputs: TM2.c not named as the chip's, and a deck log without its density table.
+DENSITY_RUN := build/signoff/density
+CHIP_DENSITY_RULES := TM2.c
+.PHONY: density
+density: layout
+	@mkdir -p build/signoff
+	signoff run signoff/trk_core_density.toml --only drc --out $(DENSITY_RUN) | tee $(DENSITY_RUN).log
+	@tail -1 $(DENSITY_RUN).log | grep -Eq '^SIGNOFF (PASS|PARTIAL) ' || { echo "density: verdict not SIGNOFF PARTIAL"; exit 1; }
+	python3 scripts/density_record.py $(DENSITY_RUN) $(addprefix --chip ,$(CHIP_DENSITY_RULES)) \
+	  --output $(DENSITY_RUN).rst
+	@! python3 scripts/density_record.py $(DENSITY_RUN) > /dev/null 2>&1 || \
+	  { echo "density record passed with no rule named as the chip's"; exit 1; }
+	@rm -rf $(DENSITY_RUN)_bad && mkdir -p $(DENSITY_RUN)_bad/drc && cp $(DENSITY_RUN)/report.json $(DENSITY_RUN)_bad/ && \
+	  cp $(DENSITY_RUN)/drc/density.lyrdb $(DENSITY_RUN)_bad/drc/ && \
+	  sed '/Density %/d' $(DENSITY_RUN)/drc/density.log > $(DENSITY_RUN)_bad/drc/density.log && \
+	  ! python3 scripts/density_record.py $(DENSITY_RUN)_bad $(addprefix --chip ,$(CHIP_DENSITY_RULES)) \
+	    > /dev/null 2>&1 || { echo "density record passed on a log without its density table"; exit 1; }
+	@echo "density record: refused both bad inputs"
+
+# The GDS must repeat byte for byte from the same DEF, so that its SHA-256 names the layout: a second stream and
+# fill of the final DEF in a folder of its own, compared record by record with the hand-off GDS
+REPEAT_DIR := build/pnr/repeat
+.PHONY: gds-repeat
+gds-repeat: $(PNR_DIR)/final.gds
+	@rm -rf $(REPEAT_DIR) && mkdir -p $(REPEAT_DIR)
+	$(GDS_MERGE) flow/gds.py $(PNR_DIR)/final.def $(REPEAT_DIR)/final_cells.gds > $(REPEAT_DIR)/gds.log 2>&1 || { tail -20 $(REPEAT_DIR)/gds.log; exit 1; }
+	$(PYTHON_EXE) scripts/metal_fill.py --threads $(FILL_THREADS) --layers $(FILL_LAYERS) $(REPEAT_DIR)/final_cells.gds \
+	  $(REPEAT_DIR)/final.gds > $(REPEAT_DIR)/metal_fill.log 2>&1 || { tail -20 $(REPEAT_DIR)/metal_fill.log; exit 1; }
+	python3 scripts/gds_diff.py $(PNR_DIR)/final_cells.gds $(REPEAT_DIR)/final_cells.gds
+	python3 scripts/gds_diff.py $(PNR_DIR)/final.gds $(REPEAT_DIR)/final.gds
+
+# The release goes on to the own checks, the density record and its own record whatever the verdict, and the
+# record then fails on any verdict but SIGNOFF PASS. The verdict is the block's; the density record stands beside it.
 release: layout views
 	@mkdir -p build/signoff $(RELEASE_DIR)
 	signoff run signoff/trk_core.toml --out build/signoff/release --release | tee build/signoff/release.log || true
 	$(MAKE) $(OWN_CHECKS)
-	python3 scripts/release_record.py --release --output $(RELEASE_DIR)/record.rst build/signoff/release/report.json
+	$(MAKE) density gds-repeat
+	python3 scripts/release_record.py --release --density $(DENSITY_RUN).rst --output $(RELEASE_DIR)/record.rst \
+	  build/signoff/release/report.json

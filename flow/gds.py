@@ -77,7 +77,10 @@ def main():
     for cell in extra:
         cell.prune_cell()
 
-    layout.write(gds_file)
+    # No dates in the stream's library and cell headers, so that one DEF gives one file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(gds_file, save)
     instances = sum(1 for _ in top.each_inst())
     labels = 0
     for index in layout.layer_indexes():

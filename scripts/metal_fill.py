@@ -410,7 +410,12 @@ def fill_layer(layout, top, die, name, settings, macros, devices, keepout, argum
         raise Fault(f"{name} fill failed its self-check, so nothing was written")
 
     final_area, final_windows = measure(layout, top, die, settings, fill, arguments.threads, arguments.tile)
-    top.shapes(fill_index).insert(fill)
+    # The tiles come back in the order their threads end, so the shapes go in sorted by place: the same layout then
+    # gives the same stream
+    shapes = top.shapes(fill_index)
+    for polygon in sorted(fill.each(), key=lambda polygon: (polygon.bbox().bottom, polygon.bbox().left,
+                                                            polygon.bbox().top, polygon.bbox().right)):
+        shapes.insert(polygon)
 
     # Summary row
     die_area = die.area() * dbu * dbu
@@ -457,7 +462,10 @@ def main():
         row, found = fill_layer(layout, top, die, name, LAYERS[name], macros, devices, keepout, arguments)
         rows.append(row)
         broken += found
-    layout.write(arguments.output)
+    # No dates in the stream's library and cell headers, so that one layout gives one file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(arguments.output, save)
 
     # Summary
     header = ("layer", "drawn %", "fill shapes", "fill added %", "final %", "windows %", "limits %", "meets")

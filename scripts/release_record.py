@@ -269,6 +269,13 @@ def record(arguments):
         lines += ["Items that failed:", ""] + failed_items + [""]
     not_run = not_run_lines(report)
     lines += ["Not run:", ""] + (not_run or ["* nothing"]) + [""]
+    if arguments.density:
+        density = Path(arguments.density)
+        if not density.is_file():
+            raise Fault(f"density record {density} is missing")
+        lines += ["Beside the verdict, not part of it: the kit's density rules on the same GDS, from "
+                  f"{literal(density)}.", ""]
+        lines += density.read_text().splitlines() + [""]
     return "\n".join(lines), problems
 
 
@@ -278,6 +285,7 @@ def main():
     parser.add_argument("--views", default="build/views", help="folder of the hand-off files")
     parser.add_argument("--config", default="signoff/trk_core.toml", help="sign-off configuration")
     parser.add_argument("--release", action="store_true", help="the run must have applied the release bars")
+    parser.add_argument("--density", help="density record (RST) to put beside the verdict")
     parser.add_argument("--output", help="RST file to write, instead of standard output")
     arguments = parser.parse_args()
     try:

@@ -13,10 +13,10 @@ def = "build/pnr/$layout.def"
 gds = "build/pnr/final.gds"
 
 # The extra rules run on one core; a release over 10,000 cells leaves them out as well. The GDS carries density
-# fill on every layer but TopMetal2, which belongs to the chip.
+# fill on every layer but TopMetal2, which belongs to the chip. The kit's density rules judge the filled chip, so
+# they are not part of the block's sign-off: signoff/trk_core_density.toml runs them on the same GDS as a record.
 [decks]
 extra_rules = false
-density = true
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

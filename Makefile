@@ -243,10 +243,14 @@ $(VIEWS_DIR)/trk_core.lef: flow/views.tcl $(SETTINGS) $(PNR_DIR)/10_fill.odb
 	VIEW=lef $(PNR) flow/views.tcl > $(VIEWS_DIR)/lef.log 2>&1 || { tail -20 $(VIEWS_DIR)/lef.log; exit 1; }
 	$(call view_header,#)
 
+# The models say what their parasitics leave out
+LIB_NOTE := Parasitics extracted from the routed wires without the density fill, which is in the GDS alone; the fill_timing report of make reports bounds its effect
+
 $(VIEWS_DIR)/trk_core_%.lib: $(VIEWS_DIR)/func_model.sdc flow/views.tcl $(SETTINGS) $(PNR_DIR)/10_fill.odb $(PNR_DIR)/final.def
 	VIEW=$* $(PNR) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
 	@if grep -E '$(PNR_UNMATCHED)' $(VIEWS_DIR)/$*.log; then echo "$*: constraints name objects that are not there"; exit 1; fi
 	$(call view_header,/*, */)
+	sed -i '1a /* $(LIB_NOTE) */' $@
 
 # The abstract read back against the DEF, then each model in a session of its own, slow first
 $(VIEWS_DIR)/views.check: $(VIEWS_DIR)/trk_core.lef $(VIEWS_DIR)/trk_core_slow.lib $(VIEWS_DIR)/trk_core_fast.lib \
@@ -263,7 +267,19 @@ REPORTS_DIR := build/reports
 REPORTER := openroad -exit -no_init -no_splash
 
 .PHONY: reports
-reports: $(REPORTS_DIR)/cell_report.txt $(REPORTS_DIR)/path_report.txt $(REPORTS_DIR)/unit_picture.png
+reports: $(REPORTS_DIR)/cell_report.txt $(REPORTS_DIR)/path_report.txt $(REPORTS_DIR)/unit_picture.png \
+         $(REPORTS_DIR)/fill_timing.txt
+
+# The density fill is in the GDS alone, so the extracted timing leaves it out. This run puts the fill's metal into a
+# copy of the final database as grounded metal, which bounds its coupling from above, and times it again.
+$(REPORTS_DIR)/fill_timing.txt: flow/fill_timing.tcl flow/timing.tcl $(SETTINGS) scripts/fill_shapes.py \
+                                $(PNR_DIR)/final.gds $(PNR_DIR)/10_fill.odb $(PNR_DIR)/final.def
+	@mkdir -p $(@D)/fill_timing
+	$(PYTHON_EXE) scripts/fill_shapes.py $(PNR_DIR)/final.gds $(@D)/fill_timing/shapes.txt
+	FILL_SHAPES=$(@D)/fill_timing/shapes.txt FILL_TIMING_DIR=$(@D)/fill_timing $(PNR) flow/fill_timing.tcl \
+	  > $(@D)/fill_timing/fill_timing.log 2>&1 || { tail -20 $(@D)/fill_timing/fill_timing.log; exit 1; }
+	python3 scripts/fill_timing.py $(PNR_DIR)/final_timing.summary $(@D)/fill_timing/filled_timing.summary > $@
+	@cat $@
 
 $(REPORTS_DIR)/cell_report.txt: flow/cell_report.tcl $(SETTINGS) $(SYNTH_DIR)/trk_core.v $(PNR_DIR)/final.def
 	@mkdir -p $(@D)

@@ -254,6 +254,72 @@ Two sources make the centre wire-bound. The decimator's adder trees draw every i
 and the FFT's bank permutation meets seven SRAM strips whose pins all sit on one edge. The run record of each global
 route gives the track usage per layer over the network region.
 
+Placement by unit (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout of release 1.0 leaves every unit but the decimator free, and the channel spreads over the whole core
+(above). Release 1.1 places the units along the data flow: IF pins (west), IF receiver, decimator at the centre,
+channel, baseband pins (east), with the loop filter beside the channel and the stream side at the stream pins. The
+RTL, the outline, the keep-out, every pin, the macros and the TopMetal1 straps stay as in release 1.0.
+
+A fence holds its unit's cells, found by hierarchy (``gen_channel*`` for example), and keeps all other cells out.
+The tree builder and repair put each new cell at a legal place, which a fence is not for a cell outside its group,
+so the fences are lifted while cells are added and restored before each legalization. Each new cell inside a box
+then joins that fence. The cells that are not fenced are placed at a target density of 45%, so that they gather
+near what they connect to instead of spreading thinly over the rest of the core.
+
+Sizes are in um, with the core from (4.8, 3.78) to (2,256.0, 1,504.44). The SRAM pins along the macro rows and the
+west edge of ``u_spec_bank1`` keep a strip of 60 um free of every fence. The areas are those of the synthesized
+cells with their flip-flops as scan flip-flops, from the floorplan script.
+
+.. list-table:: Fences
+   :header-rows: 1
+   :widths: 14 26 40 20
+
+   * - Fence
+     - Members
+     - Boxes, x0 y0 x1 y1
+     - Member fill
+   * - decimator
+     - ``u_decim``
+     - the network region at the centre, 852.5, 476.3, 1,408.1, 1,031.9
+     - 140,364 um2, 45%
+   * - channel
+     - ``gen_channel*`` but the CIC's output registers
+     - east of the decimator: 1,448, 200.8, 2,077, 1,160; north of it, with a 60 um channel to it: 852.5, 1,092,
+       1,448, 1,307.5
+     - 432,691 um2, 59%
+   * - baseband
+     - the CIC's output registers
+     - the corner under ``u_spec_bank1``, beside the baseband pins: 2,087, 200.8, 2,256, 357.9
+     - 2,165 um2, 8%
+   * - loop filter
+     - ``u_loop``
+     - south of the decimator: 852.5, 200.8, 1,448, 436.3
+     - 71,447 um2, 52%
+
+Why this arrangement:
+
+- The decimator's region stays at the core's centre, where the requirements put the reduction network.
+- The channel (28,281 placed cells in release 1.0) needs about 750,000 um2 at 60%. East of the decimator there are
+  604,000 um2 between the region, the pin strip of ``u_spec_bank1`` and the macro rows, so the channel also takes
+  the band north of the decimator. A 60 um channel between that band and the region carries the routes from the
+  west of the core to the channel's east part. The stream side (FIFOs, framers, command decoder, report sequencer)
+  is left free, and gathers at the north-east beside its pins.
+- The CIC's output registers have a fence of their own in the corner beside the baseband pins (y = 264 to 332 on
+  the east edge), so every baseband output leaves from within about 0.3 mm of its pin.
+- The loop filter sits south of the decimator, beside the channel's east box: it exchanges only the phase error and
+  the correction with the channel, and its configuration with ``u_cfg``.
+- The butterfly and the bank permutation stay free. A fence in the band below the decimator would hold the bank
+  read registers away from the north banks, and a fence west of the twiddle table (run fence-12) routed worse and
+  lost setup slack. Instead, each flip-flop that an SRAM data output drives is put in front of its pin and held
+  there through global placement, so the read keeps its 1 ns and the placer puts the engine between the registers.
+- The configuration registers, the time base, the spectrum accumulation, the peak search and the capture stay free,
+  in the west and north-west of the core.
+
+The run record fence-trials gives each trial at placement and global route, and the design review's section on
+this placement the findings that shaped it.
+
 Power
 -----
 

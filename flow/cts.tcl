@@ -4,6 +4,7 @@ source flow/settings.tcl
 source flow/timing.tcl
 open_corners $pnr_dir/6_place.odb
 estimate_parasitics -placement
+lift_fences
 
 # Reset trees
 # Placement repair buffers a reset net by adding to its chains, which left the DSP reset 25 buffers deep and missing
@@ -96,6 +97,7 @@ dict for {root_name count} $reset_sinks {
 
 # Port buffers: every switching port meets a buffer before any logic, as the chip's wiring to it is unknown
 buffer_ports -inputs -outputs
+join_fences
 detailed_placement
 estimate_parasitics -placement
 
@@ -112,6 +114,7 @@ set sram_clock_pins [sram_clock_pins]
 puts "Clock gates: [llength $gates], SRAM clock pins: [llength $sram_clock_pins]"
 
 # Trees from the dsp_clk and fabric_clk ports
+lift_fences
 clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size {*}[cts_options]
 set_propagated_clock [all_clocks]
 balance_clock_trees
@@ -128,6 +131,7 @@ repair_timing -setup -setup_margin $setup_margin {*}[repair_options]
 sram_hold_margin
 repair_timing -hold -hold_margin $hold_margin
 sram_hold_margin 0
+join_fences
 detailed_placement
 check_placement
 

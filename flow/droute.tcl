@@ -15,7 +15,9 @@ detailed_route -output_drc $markers {*}$route_options
 
 # Antennas left on the detailed routes: diodes and jumpers, then the router again
 if {[check_antennas]} {
+  lift_fences
   repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  join_fences
   detailed_route -output_drc $markers {*}$route_options
 }
 

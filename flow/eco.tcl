@@ -41,11 +41,13 @@ while {[violations] && $round < $eco_rounds} {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
   }
   global_route -start_incremental
+  lift_fences
   repair_design
   repair_timing -setup -setup_margin $setup_margin {*}[repair_options]
   sram_hold_margin
   repair_timing -hold -hold_margin $hold_margin
   sram_hold_margin 0
+  join_fences
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
@@ -53,7 +55,9 @@ while {[violations] && $round < $eco_rounds} {
   global_route -end_incremental
   detailed_route -output_drc $markers {*}$route_options
   if {[check_antennas]} {
+    lift_fences
     repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    join_fences
     detailed_route -output_drc $markers {*}$route_options
   }
   mend_tie_markers $markers

@@ -233,6 +233,70 @@ set group [odb::dbGroup_create $region network]
 foreach inst $network_cells { $group addInst $inst }
 puts [format "Network region: %d cells, %.0f um2, %.1f um square at %.0f%%" [llength $network_cells] $network_area $network_side [expr {100 * $network_area / $network_side / $network_side}]]
 
+# Unit fences
+lassign $network_box net_lx net_ly net_ux net_uy
+set south_uy $core_ly
+set north_ly $core_uy
+set north_ux $core_lx
+foreach {edge wrappers facing} $macro_rows {
+  foreach wrapper $wrappers {
+    set box [dict get $placed [[find_macro $wrapper] getName]]
+    if {$edge eq "south"} { set south_uy [expr {max($south_uy, [lindex $box 3])}] }
+    if {$edge eq "north"} {
+      set north_ly [expr {min($north_ly, [lindex $box 1])}]
+      set north_ux [expr {max($north_ux, [lindex $box 2])}]
+    }
+  }
+}
+set east_bank [dict get $placed [[find_macro u_spec_bank1] getName]]
+set south_east_bank [dict get $placed [[find_macro u_fft_bank1] getName]]
+set south_strip [expr {$south_uy + $sram_pin_strip}]
+set north_strip [expr {$north_ly - $sram_pin_strip}]
+set east_strip [expr {[lindex $east_bank 0] - $sram_pin_strip}]
+set corner_lx [expr {[lindex $south_east_bank 2] + $macro_halo}]
+set corner_uy [expr {[lindex $east_bank 1] - $macro_halo}]
+set east_uy [expr {[lindex $east_bank 3] + $macro_halo}]
+lassign $keepout keep_lx keep_ly
+set fence_report {}
+
+foreach {name patterns boxes} $unit_fences {
+  set members {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+    foreach pattern $patterns {
+      if {![string match $pattern [$inst getName]]} continue
+      set master [$inst getMaster]
+      if {[dict exists $scan_twins [$master getName]]} {
+        set master [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
+      }
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      lappend members $inst
+      break
+    }
+  }
+  if {![llength $members]} { error "fence $name: no cells match $patterns" }
+  set region [odb::dbRegion_create $block $name]
+  set box_area 0.0
+  set coordinates {}
+  foreach box $boxes {
+    set corners [lmap value $box { expr [subst $value] }]
+    lassign $corners x0 y0 x1 y1
+    set x0 [snap_up $x0 $site_width]
+    set x1 [snap $x1 $site_width]
+    set y0 [snap_up $y0 $row_height]
+    set y1 [snap $y1 $row_height]
+    if {$x1 <= $x0 || $y1 <= $y0} { error "fence $name: empty box $box" }
+    odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
+    set box_area [expr {$box_area + ($x1 - $x0) * ($y1 - $y0)}]
+    lappend coordinates [format "%.3f %.3f %.3f %.3f" $x0 $y0 $x1 $y1]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members { $group addInst $inst }
+  puts [format "Fence %s: %d cells, %.0f um2 in %.0f um2, %.0f%%" $name [llength $members] $area $box_area [expr {100 * $area / $box_area}]]
+  lappend fence_report [format "fence %s %.1f %.1f %s" $name $area $box_area [join $coordinates ", "]]
+}
+
 # Soft placement: each guided unit starts at random spots in its share of the core, and the rest anywhere
 if {$guide_units} {
   expr {srand($guide_seed)}
@@ -263,6 +327,7 @@ puts $report [format "keepout %.3f %.3f %.3f %.3f" {*}$keepout]
 puts $report [format "network_region %.3f %.3f %.3f %.3f" {*}$network_box]
 puts $report [format "network_area_um2 %.1f" $network_area]
 puts $report [format "utilization %.4f" $utilization]
+foreach line $fence_report { puts $report $line }
 close $report
 
 write_db $pnr_dir/1_floorplan.odb

@@ -15,17 +15,21 @@ stage_report 8_groute_first "wires estimated from the first global routes"
 
 # Repair on the routed wires, rerouting what it touches
 global_route -start_incremental
+lift_fences
 repair_design
 repair_timing -setup -setup_margin $setup_margin {*}[repair_options]
 sram_hold_margin
 repair_timing -hold -hold_margin $hold_margin
 sram_hold_margin 0
+join_fences
 detailed_placement
 check_placement
 global_route -end_incremental
 
 # Antenna diodes, from the global routes
+lift_fences
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
+join_fences
 check_placement
 
 # Routes of the final netlist, for detailed routing and the usage report. The router writes its congestion

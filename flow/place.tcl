@@ -3,10 +3,16 @@
 source flow/settings.tcl
 open_stage $pnr_dir/5_scan_stitch.odb
 
+# SRAM read registers held at their pins, as in the first placement
+set read_registers [hold_read_registers]
+
 # Starts from the stitched placement, so that the chains keep their order
 global_placement -timing_driven -skip_initial_place -density $place_density
+foreach inst $read_registers { $inst setPlacementStatus PLACED }
 estimate_parasitics -placement
+lift_fences
 repair_design
+join_fences
 detailed_placement
 check_placement
 

@@ -6,12 +6,16 @@ open_stage $pnr_dir/4_pdn.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# SRAM read registers held at their pins, so that the chains are stitched with them there
+set read_registers [hold_read_registers]
+
 # Starts from the units' guide places, where the floorplan gave them
 if {$guide_units} {
   global_placement -skip_initial_place -density $seed_placement_density
 } else {
   global_placement -density $seed_placement_density
 }
+foreach inst $read_registers { $inst setPlacementStatus PLACED }
 
 # Clock port that each flop hangs from, through buffers and clock gates
 proc clock_port {iterm} {

@@ -62,6 +62,28 @@ set network_pattern u_decim/*
 set network_density 0.46
 set network_fill_limit 0.50
 
+# Unit fences: members by hierarchy, and boxes in um as expressions of the floorplan's landmarks. The landmarks are
+# the core (core_lx core_ly core_ux core_uy), the network region (net_lx net_ly net_ux net_uy), the edges of the pin
+# strips kept free along the SRAMs (south_strip north_strip east_strip), the east end of the north row (north_ux),
+# the corner under the east bank (corner_lx corner_uy), the top of the east bank (east_uy) and the keep-out's
+# corner (keep_lx keep_ly). Fences take their members in this order. An empty list leaves every unit but the
+# decimator free.
+set sram_pin_strip 60.0
+set fence_fill_limit 0.60
+set unit_fences {
+  baseband {gen_channel*/u_cic/out_*} {
+    {$corner_lx $south_strip $core_ux $corner_uy}
+  }
+  channel {gen_channel*} {
+    {{$net_ux + 40} $south_strip $east_strip 1200}
+    {$corner_lx $core_ly $core_ux $south_strip}
+    {$net_lx {$net_uy + 60} {$net_ux + 40} $north_strip}
+  }
+  loop {u_loop/*} {
+    {$net_lx $south_strip {$net_ux + 40} {$net_ly - 40}}
+  }
+}
+
 # Soft guides for the other units: shares of the core's width, west to east, where their cells start the first
 # placement. On the first full netlist, where a channel is two and a half times its planned size, these guides
 # lengthened the placed wire by half and cost 2 ns of setup slack, so the placement starts free of them.
@@ -110,10 +132,118 @@ set topmetal1_strap {-width 2.2 -pitch 40.0 -offset 10.0}
 set bank_row_strap {-width 2.0 -pitch 20.0 -offset 5.0}
 
 # Placement
-# Cells are spread evenly at the design's own utilization. Against a target of 0.6 that costs an eighth more wire,
-# and keeps every gcell within what the router can fill.
-set place_density uniform
-set seed_placement_density uniform
+# The cells outside the fences gather at 45% near what they connect to. Spread evenly over what the fences leave,
+# about 28%, they stretched over the whole west, and the wire was 6% longer (runs fence-4 and fence-6).
+set place_density 0.45
+set seed_placement_density 0.45
+
+# SRAM read registers, held in front of their pins through both global placements, clear of the routes into them
+set read_registers_at_pins 1
+set read_register_offset 20.0
+
+# Fences during insertion
+# The tree builder and repair put each new cell at a legal place, and a fence is no legal place for a cell outside
+# its group, so they would push every tree, repair and hold buffer of a unit out of its fence. The fences are
+# lifted while cells are added, and restored before legalization, when each new cell inside a box joins that fence.
+set ::lifted_fences {}
+
+proc lift_fences {} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    set boxes [lmap box [$region getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+    foreach group [$region getGroups] {
+      lappend ::lifted_fences [list [$group getName] [$region getName] $boxes [lmap inst [$group getInsts] { $inst getName }]]
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+}
+
+proc join_fences {} {
+  set block [ord::get_db_block]
+  foreach fence $::lifted_fences {
+    lassign $fence name region_name boxes members
+    set region [odb::dbRegion_create $block $region_name]
+    foreach box $boxes { odb::dbBox_create $region {*}$box }
+    set group [odb::dbGroup_create $region $name]
+    # Members that repair removed meanwhile are gone
+    foreach name $members {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} { $group addInst $inst }
+    }
+  }
+  set ::lifted_fences {}
+  set fences {}
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    if {$group eq ""} continue
+    foreach box [$region getBoundaries] {
+      lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    lassign [$inst getLocation] x y
+    foreach fence $fences {
+      lassign $fence x0 y0 x1 y1 group
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "join_fences: $joined added cells joined their fences"
+}
+
+# SRAM read registers: the read leaves about 1 ns for the wire, so each flip-flop that a data output drives, with
+# any buffer on the way, is put just outside the macro's edge in front of its pin and held there through global
+# placement, which then places the rest around it. Legalization moves it to the nearest free site.
+proc hold_read_registers {} {
+  set held {}
+  if {!$::read_registers_at_pins} { return $held }
+  set block [ord::get_db_block]
+  set offset [expr {round($::read_register_offset * [$block getDbUnitsPerMicron])}]
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set outline [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set edges [list [expr {$y - [$outline yMin]}] [expr {[$outline yMax] - $y}] [expr {$x - [$outline xMin]}] [expr {[$outline xMax] - $x}]]
+      switch [lsearch $edges [tcl::mathfunc::min {*}$edges]] {
+        0 { set y [expr {[$outline yMin] - $offset}] }
+        1 { set y [expr {[$outline yMax] + $offset}] }
+        2 { set x [expr {[$outline xMin] - $offset}] }
+        3 { set x [expr {[$outline xMax] + $offset}] }
+      }
+      set nets [list $net]
+      while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach load [$net getITerms] {
+          set inst [$load getInst]
+          if {$inst eq $macro || ![$load isInputSignal]} continue
+          set master [[$inst getMaster] getName]
+          if {$master in $::buffer_masters} {
+            foreach output [$inst getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            }
+          } elseif {![string match sg13g2_*df* $master]} {
+            continue
+          }
+          $inst setLocation $x $y
+          $inst setPlacementStatus FIRM
+          lappend held $inst
+        }
+      }
+    }
+  }
+  puts "Read registers and their buffers held at the SRAM pins: [llength $held]"
+  return $held
+}
 
 # Opening a saved stage, with the functional constraints unless told otherwise
 proc open_stage {odb {sdc default}} {

@@ -11,7 +11,7 @@ from pathlib import Path
 SETTINGS_DUMP = r"""
 source [lindex $argv 0]
 foreach name {tech_lef cell_lef netlist start_utilization core_margin keepout_size macro_channel
-              network_density network_fill_limit pin_layer scan_chains dsp_chains chain_balance scan_data_pin} {
+              network_density network_fill_limit fence_fill_limit pin_layer scan_chains dsp_chains chain_balance scan_data_pin} {
   puts "var $name [set $name]"
 }
 puts "var sram_lefs $sram_lefs"
@@ -122,8 +122,11 @@ def read_def(path):
         box = [float(v) / units for v in re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry).groups()]
         layout["blockages"].append(("PLACEMENT" if "PLACEMENT" in entry else layer.group(1), box))
     for entry in sections.get("REGIONS", []):
-        match = re.match(r"- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
-        layout["regions"][match.group(1)] = [float(v) / units for v in match.groups()[1:]]
+        name = re.match(r"- (\S+)", entry).group(1)
+        corners = [float(v) / units for v in re.findall(r"\( (-?\d+) (-?\d+) \)", entry) for v in v]
+        if not corners or len(corners) % 4:
+            raise ValueError(f"region {name} has no whole boxes: {entry.strip()}")
+        layout["regions"][name] = [corners[i:i + 4] for i in range(0, len(corners), 4)]
     for entry in sections.get("GROUPS", []):
         words = entry.split()
         members = [w for w in words[2:] if not w.startswith("+")]
@@ -301,22 +304,24 @@ def main():
         checks.expect(not wrong, f"pins {' '.join(patterns)} on the {edge} edge, {side} {wrapper}, on {settings['pin_layer'][0]}",
                       "; ".join(wrong[:3]))
 
-    # Network region density
+    # Network region and unit fences: fill of their boxes, and every member inside
+    boxes_of_cells = [component_box(c, masters) for c in components.values() if c["placed"]]
     for name, group in layout["groups"].items():
-        region = layout["regions"].get(group["region"])
-        if region is None:
+        boxes = layout["regions"].get(group["region"])
+        if boxes is None:
             continue
-        region_area = (region[2] - region[0]) * (region[3] - region[1])
+        region_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes)
         members = [m for m in group["members"] if m in components]
         member_area = sum(masters[components[m]["master"]]["width"] * masters[components[m]["master"]]["height"]
                           for m in members)
-        total = sum((min(b[2], region[2]) - max(b[0], region[0])) * (min(b[3], region[3]) - max(b[1], region[1]))
-                    for b in (component_box(c, masters) for c in components.values()) if overlaps(b, region))
-        limit = float(settings["network_fill_limit"][0])
+        total = sum((min(b[2], box[2]) - max(b[0], box[0])) * (min(b[3], box[3]) - max(b[1], box[1]))
+                    for box in boxes for b in boxes_of_cells if overlaps(b, box))
+        limit = float(settings["network_fill_limit" if name == "network" else "fence_fill_limit"][0])
         checks.expect(total / region_area <= limit, f"region {name} filled to {100 * limit:.0f}% at most",
                       f"{len(members)} members at {100 * member_area / region_area:.1f}%, all cells "
-                      f"{100 * total / region_area:.1f}% of {region[2] - region[0]:.0f} x {region[3] - region[1]:.0f} um")
-        outside = [m for m in members if not overlaps(component_box(components[m], masters), region)]
+                      f"{100 * total / region_area:.1f}% of {region_area:.0f} um2 in {len(boxes)} boxes")
+        outside = [m for m in members
+                   if not any(overlaps(component_box(components[m], masters), box) for box in boxes)]
         checks.expect(not outside, f"members of {name} inside their region", ", ".join(outside[:5]))
 
     # Scan chains

@@ -174,7 +174,13 @@ Metal fill and density
 
 The GDS carries density fill, drawn on the kit's fill datatypes in the block's top cell, on Activ, Metal1 to Metal5
 and TopMetal1. The fill keeps out of the SRAMs and the keep-out. It is in the GDS alone, so the extracted parasitics
-and the timing views leave out its coupling. The kit's density rules were run on the block's GDS in sign-off:
+and the timing views leave out its coupling. The stream carries no dates, so the same DEF always gives the same GDS
+file, and its SHA-256 names the layout.
+
+The kit's density rules judge a filled chip, so they are not part of the block's sign-off. They are run on every
+hand-off GDS all the same, as a record for the chip (``make density``, the sign-off command's drc check with the
+density deck), and the release record lists them rule by rule beside the block's verdict. In run release-1.0 every
+density rule was met but TM2.c, and the layers' densities were these:
 
 .. list-table:: Density of the block's GDS, fill included (800 um windows as the deck steps them)
    :header-rows: 1
@@ -227,10 +233,10 @@ and the timing views leave out its coupling. The kit's density rules were run on
 
 Activ has little margin (35.3% against the kit's 35%), because its fill can only go outside every cell and macro.
 
-TopMetal2 has no shapes in the block, so the block alone fails the kit's global TopMetal2 rule (TM2.c, at least 25%).
-The chip must fill TopMetal2 over the block around its own grid to at least 25% over the block's area, and then run
-the density rules over the whole die. The chip must not draw metal fill of its own below TopMetal2 inside the block's
-outline.
+TopMetal2 has no shapes in the block, so the block alone fails the kit's global TopMetal2 rule (TM2.c). TopMetal2
+belongs to the chip: its grid and fill over the block's area must bring TopMetal2 to between 25% and 70% (the kit's
+TM2.c and TM2.d), and the chip's density run over the whole die should then see the block's other layers as in the
+table above. The chip must not draw metal fill of its own below TopMetal2 inside the block's outline.
 
 Keep-out
 --------

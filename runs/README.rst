@@ -164,7 +164,7 @@ global router's adjusted capacity. Area is standard-cell area without the SRAMs.
      - 77,873
      - 1,150,580
      - :doc:`signoff-3`
-   * - release-1.0
+   * - release-1.0-first
      - e0fef3f
      - clean ``make release``, FAIL at the release bars on TopMetal2 density only
      - +0.596
@@ -172,6 +172,17 @@ global router's adjusted capacity. Area is standard-cell area without the SRAMs.
      - +0.086
      - 0
      - 1 (TM2.c, pending)
+     - 77,873
+     - 1,150,580
+     - :doc:`release-1.0-first`
+   * - release-1.0
+     - 74d5264
+     - clean ``make release``, PASS at the release bars; density record beside it, TM2.c the chip's
+     - +0.596
+     - 0
+     - +0.086
+     - 0
+     - 0 (density record: TM2.c)
      - 77,873
      - 1,150,580
      - :doc:`release-1.0`

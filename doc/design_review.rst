@@ -147,3 +147,61 @@ Second review
      - blocks requirement 2
      - A tag less than 16 cycles ahead at arrival is late. The predict is discarded with an error report.
      - ``test=doppler_rate``: late predict
+
+Review of the placement by unit
+-------------------------------
+
+The plan for release 1.1 (specification, section Floorplan, placement by unit) was reviewed against the
+requirements and the specification alone, with the release 1.0 figures by unit, before it was built. The first
+trial, fence-1, ran while the review was under way, on the plan as written. The findings below changed the plan,
+and the trials fence-2 to fence-26 in the run record fence-trials follow from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 12 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F-1
+     - The butterfly fence holds the read data registers of all five SRAMs it reads. Those of ``u_fft_bank2`` and
+       ``u_fft_bank3`` would sit 0.9 to 1.5 mm from their pins, against about 1 ns left after the 5.3 ns read.
+     - blocks timing
+     - No butterfly fence. Each flip-flop that an SRAM data output drives, with any buffer on the way, is held
+       20 um in front of its pin through both global placements.
+     - fence-13 to fence-26; the SRAM read paths in run signoff-4
+   * - F-2
+     - A fence admits only its members, and the tree builder and repair put new cells at legal places, so every
+       tree, repair and hold buffer of a fenced unit lands outside it. The 20 to 40 um gaps around the channel would
+       have to take 84% of their area in buffers.
+     - blocks routing and skew
+     - The fences are lifted while cells are added and restored before each legalization, when each new cell inside
+       a box joins that fence.
+     - fence-1 (skew 0.90 ns from the tree builder, 50 overflowing edges) against fence-4 (0.14 ns, 5 edges)
+   * - F-3
+     - The decimator moved 350 um west, off the core's centre, against the requirement that the reduction network
+       sits at the centre.
+     - blocks a requirement
+     - The decimator's region stays at the centre. The channel takes the band east of it and the band north of it.
+     - fence-2 onwards
+   * - F-4
+     - The fences were filled above 45%, the only fenced fill known to route, and the channel's box was sized
+       with wrong arithmetic (850,000 um2 where 975,000 are needed at 45%).
+     - risk
+     - Each fence's fill is reported by the floorplan script and held under 60% by the floorplan check. The channel
+       gets 787,000 um2 and is filled to 57% with its added cells, which routed with no overflow.
+     - floorplan check on every placement; fence-18 to fence-26
+   * - F-5
+     - The butterfly's buses to ``u_fft_bank3`` have no route around the fences and use half of the tracks of the
+       40 um gap beside the decimator.
+     - risk
+     - As F-1: no butterfly fence, so the engine stays free between its banks.
+     - fence-12 (a butterfly fence west of the twiddle table: 4 overflowing edges and less setup slack)
+   * - F-6
+     - Figures in the plan that did not match its boxes (IF lanes of 0.7 mm, not 0.5 mm; no free band south of the
+       decimator; strips of 59.25 um).
+     - text
+     - The plan was rewritten with the arrangement that was built.
+     - specification, section Floorplan

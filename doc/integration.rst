@@ -3,7 +3,7 @@ Integration notes
 
 These notes are for the chip top that receives the hardened ``trk_core``. They cover what the chip needs to place,
 connect, time, power and test the block, and what it must check itself because the block could not. Every figure
-below comes from the release layout of run release-1.0 (commit e0fef3f), unless a sentence names another run. What
+below comes from the release layout of run release-1.0 (commit 74d5264), unless a sentence names another run. What
 each port carries is in the interface document (Interface of the tracking receiver core, section Ports).
 
 Views
@@ -13,7 +13,8 @@ The hand-off set comes from one clean run of ``make release`` at the release com
 Liberty models and the two SDC files are also kept in the repository under ``views/``, and every whole sign-off run
 holds them to the ones it has just built. The GDS, the netlist and the parasitics are not kept in the repository.
 The release record (run release-1.0) lists every file with its size and SHA-256 sum, so the chip can match what it
-received.
+received. The files under ``views/`` at a later commit are those of the layout that commit builds, which may not be
+a release; the chip takes the release commit's.
 
 =========================  ====================================================  ===========
 File                       Contents                                              Corner
@@ -252,4 +253,7 @@ What the block did not check
 - The SRAMs are black boxes in the block's DRC and LVS: their pins are compared and the spacing and shorts to their
   metal are checked, but not their inside. The chip must run DRC and LVS with the SRAMs' full layouts.
 - TopMetal2 density is left to the chip, as above.
-- The fill's coupling is not in the timing views.
+- The fill's coupling is not in the timing views, and the Liberty models of later layouts say so in their header.
+  Timed as grounded metal, which bounds it from above, the fill takes the block's worst setup slack at the slow
+  corner from +0.601 to +0.300 ns and its worst hold slack at the fast corner from +0.114 to +0.106 ns in the flow's
+  own timing (run record signoff-4).

@@ -282,43 +282,51 @@ cells with their flip-flops as scan flip-flops, from the floorplan script.
      - Member fill
    * - decimator
      - ``u_decim``
-     - the network region at the centre, 852.5, 476.3, 1,408.1, 1,031.9
+     - the network region at the centre: 852.5, 476.3, 1,408.1, 1,031.9
      - 140,364 um2, 45%
    * - channel
      - ``gen_channel*`` but the CIC's output registers
-     - east of the decimator: 1,448, 200.8, 2,077, 1,160; north of it, with a 60 um channel to it: 852.5, 1,092,
-       1,448, 1,307.5
-     - 432,691 um2, 59%
+     - east of the decimator: 1,448.2, 204.1, 2,077.4, 1,198.3; north of it, 60 um away: 852.5, 1,092.4,
+       1,448.2, 1,307.9; east of ``u_fft_bank1``: 2,087.0, 3.8, 2,256.0, 200.3
+     - 432,691 um2, 55%
    * - baseband
      - the CIC's output registers
-     - the corner under ``u_spec_bank1``, beside the baseband pins: 2,087, 200.8, 2,256, 357.9
+     - under ``u_spec_bank1``, beside the baseband pins: 2,087.0, 204.1, 2,256.0, 359.1
      - 2,165 um2, 8%
    * - loop filter
      - ``u_loop``
-     - south of the decimator: 852.5, 200.8, 1,448, 436.3
+     - south of the decimator: 852.5, 204.1, 1,448.2, 434.7
      - 71,447 um2, 52%
 
 Why this arrangement:
 
 - The decimator's region stays at the core's centre, where the requirements put the reduction network.
-- The channel (28,281 placed cells in release 1.0) needs about 750,000 um2 at 60%. East of the decimator there are
-  604,000 um2 between the region, the pin strip of ``u_spec_bank1`` and the macro rows, so the channel also takes
-  the band north of the decimator. A 60 um channel between that band and the region carries the routes from the
-  west of the core to the channel's east part. The stream side (FIFOs, framers, command decoder, report sequencer)
-  is left free, and gathers at the north-east beside its pins.
+- The channel (28,281 placed cells in release 1.0) is the largest unit. East of the decimator there are 626,000 um2
+  between the region, the pin strip of ``u_spec_bank1`` and the macro rows, which it would fill to 69%, so the
+  channel also takes the band north of the decimator and the corner east of ``u_fft_bank1``: 787,000 um2, filled
+  to 57% once the layout's own cells have joined it (floorplan check, run signoff-4). A 60 um channel between the
+  north band and the region carries the routes from the west of the core to the channel's east part. The stream
+  side (FIFOs, framers, command decoder, report sequencer) is left free, and gathers at the north-east beside its
+  pins.
 - The CIC's output registers have a fence of their own in the corner beside the baseband pins (y = 264 to 332 on
   the east edge), so every baseband output leaves from within about 0.3 mm of its pin.
 - The loop filter sits south of the decimator, beside the channel's east box: it exchanges only the phase error and
   the correction with the channel, and its configuration with ``u_cfg``.
 - The butterfly and the bank permutation stay free. A fence in the band below the decimator would hold the bank
   read registers away from the north banks, and a fence west of the twiddle table (run fence-12) routed worse and
-  lost setup slack. Instead, each flip-flop that an SRAM data output drives is put in front of its pin and held
-  there through global placement, so the read keeps its 1 ns and the placer puts the engine between the registers.
+  lost setup slack. Instead, each flip-flop that an SRAM data output drives is put 20 um in front of its pin and
+  held there through both global placements, so the read keeps its 1 ns, the scan chains are stitched with the
+  registers in place, and the placer puts the engine between them.
 - The configuration registers, the time base, the spectrum accumulation, the peak search and the capture stay free,
   in the west and north-west of the core.
 
 The run record fence-trials gives each trial at placement and global route, and the design review's section on
 this placement the findings that shaped it.
+
+.. figure:: ../runs/signoff-4-units.png
+   :width: 100%
+
+   Placement of run signoff-4 coloured by unit. Grey cells were added by the layout.
 
 Power
 -----

@@ -186,3 +186,25 @@ global router's adjusted capacity. Area is standard-cell area without the SRAMs.
      - 77,873
      - 1,150,580
      - :doc:`release-1.0`
+   * - fence-1 to fence-26
+     - 21ab306 with the change of each trial
+     - global route (fence-26 also routed); best at global route: fence-26
+     - +0.329 (flow, global route)
+     - 0
+     - +0.079 (flow, global route)
+     - 0 (fence-26); 1 to 50 in 18 of the others
+     -
+     - 76,928
+     -
+     - :doc:`fence-trials`
+   * - signoff-4
+     - 21ab306
+     - sign-off, PASS; not released (seven port-group margins narrower than release 1.0's)
+     - +0.703
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 77,243
+     - 1,150,384
+     - :doc:`signoff-4`

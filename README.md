@@ -13,6 +13,13 @@ density, since TopMetal2 belongs to the chip and the block draws nothing on it. 
 the outline is fixed at 2,260.80 x 1,508.22 um. The release record in `runs/` gives the hand-off files with their
 SHA-256 sums, and the GDS repeats byte for byte from its DEF.
 
+**Since release 1.0,** the flow places the units along the data flow: the channel, the loop filter and the
+baseband output registers have fences beside the centred decimator, and the SRAM read registers sit in front of
+their pins (specification, section Floorplan). Its layout, commit 21ab306, passes sign-off in full (run signoff-4)
+with less power, wire, clock skew and IR drop and more setup slack than release 1.0, but seven of the twelve
+port-group margins are narrower, so it is not released. The views under `views/` are that layout's; the hand-off
+files of release 1.0 are those of its commit and record.
+
 ![Routed layout, run signoff-3](runs/signoff-3.png)
 
 ## Targets and results
@@ -51,16 +58,20 @@ scan chains, power grid, placement, clock trees, routing, density fill and GDS, 
 
 Open, or checked only in part:
 
+- the placement by unit (run signoff-4) is not released: seven port-group margins are narrower than release 1.0's
+  (by 14 to 227 ps), and its power is 0.7% lower, not the 5% aimed at (run record signoff-4 says what limits it);
 - the kit's global TopMetal2 density, in the density record beside the sign-off: the block leaves TopMetal2 to the
   chip, whose grid and fill must bring it to 25% (integration notes);
 - four mutants survive because no activity at the ports shows them with one channel (run record function-1);
 - the scan shift simulation runs the placed and the routed netlists without delays, so it shows connections, order
   and lengths, not shift timing (which sign-off's `shift` mode times);
 - the kit's extra DRC rules were not run, and the SRAMs are black boxes in DRC and LVS;
-- the fill is in the GDS alone, so its coupling is not in the extracted timing;
+- the fill is in the GDS alone, so its coupling is not in the extracted timing or the Liberty models; timed as
+  grounded metal, which bounds it from above, it takes the worst setup slack of release 1.0's layout from +0.601 to
+  +0.300 ns in the flow's timing (run record signoff-4), and no extraction of floating fill was run;
 - the `rtl` check rests on random cycles for 486 of its 25,283 compare points;
-- the clock skew at the slow corner is 0.253 ns, not under the 0.2 ns aimed at (run record signoff-3 says what sets
-  it);
+- the clock skew of release 1.0 at the slow corner is 0.253 ns, not under the 0.2 ns aimed at (run record signoff-3
+  says what sets it); the placement by unit brings it to 0.140 ns (flow's figure, run signoff-4);
 - the design is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Building and testing
@@ -74,7 +85,7 @@ floorplan and constraint checks, the equivalence check of the placed netlist, th
 four-state reset check, each with a run on a broken input that must fail, and the early sign-off of the placed DEF.
 
 `make place` builds through placement, `make layout` through routing and the filled GDS, `make views` the hand-off
-views, and `make reports` the cell, path and unit reports of the routed layout. `make signoff` runs the layout, the
+views, and `make reports` the cell, path, unit and fill-timing reports of the routed layout. `make signoff` runs the layout, the
 views, the whole sign-off and the project's own checks. `make density` runs the kit's density rules on the GDS as a
 record beside the sign-off, and `make gds-repeat` streams the final DEF again and compares the two GDS files.
 `make release` does all of this with the release bars and writes the release record into `build/release/`, whatever

@@ -29,7 +29,54 @@ proc violations {} {
   return $count
 }
 
+# Port margins
+# Each port group keeps at least the margin of release 1.0 (run signoff-3) at its worst path. The functional SDC
+# is read again with each group's input or output delay moved by that margin less the repair margin, so a port path
+# that keeps less counts as a violation here and the rounds repair it; the layout's other paths keep their slack.
+set port_margins {
+  {if_valid if_data[*]}            {setup 3.185 hold 0.137}
+  {bb_valid[*] bb_i[*] bb_q[*]}    {setup 1.611 hold 0.416}
+  {cmd_valid cmd_data[*]}          {setup 5.373 hold 0.151}
+  cmd_ready                        {setup 5.620 hold 0.241}
+  {rpt_valid rpt_data[*]}          {setup 6.612 hold 0.198}
+  rpt_ready                        {setup 4.848 hold 0.187}
+}
+set port_margin_guard 0.02
+
+proc port_margin_sdc {} {
+  set file [open [dict get $::modes func]]
+  set lines [split [read $file] \n]
+  close $file
+  set changed 0
+  set sdc {}
+  foreach line $lines {
+    if {[regexp {^(set_(?:input|output)_delay \{\*\}\$outside -(max|min) )(\S+)( \[get_ports (.*)\])$} $line -> head check value tail ports]} {
+      set ports [string trim $ports "{}"]
+      if {[dict exists $::port_margins $ports]} {
+        set margins [dict get $::port_margins $ports]
+        if {$check eq "max"} {
+          set value [expr {$value + [dict get $margins setup] + $::port_margin_guard - $::setup_margin}]
+        } else {
+          set value [expr {$value - [dict get $margins hold] - $::port_margin_guard + $::hold_margin}]
+        }
+        set line "$head[format %.4f $value]$tail"
+        incr changed
+      }
+    }
+    lappend sdc $line
+  }
+  if {$changed != [llength $::port_margins]} { error "port margins: $changed delays moved for [dict size $::port_margins] groups" }
+  set file [open $::pnr_dir/port_margins.sdc w]
+  puts $file [join $sdc \n]
+  close $file
+  read_sdc -mode func $::pnr_dir/port_margins.sdc
+  set_mode func
+  set_propagated_clock [all_clocks]
+}
+
 puts "Violations on the routed database: [violations]"
+port_margin_sdc
+puts "With the port margins: [violations]"
 file copy -force $pnr_dir/9_droute_timing.summary $pnr_dir/9_eco_before_timing.summary
 
 # Each round repairs on the extracted wires, legalizes the new and moved cells only, and routes what changed
@@ -65,6 +112,7 @@ while {[violations] && $round < $eco_rounds} {
   puts "ECO round $round: [violations] violations"
 }
 
+read_modes
 check_route_markers $markers
 check_antennas -report_file $pnr_dir/9_eco_antenna.rpt
 stage_report 9_eco "wires extracted, $round ECO rounds"

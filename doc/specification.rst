@@ -297,6 +297,10 @@ cells with their flip-flops as scan flip-flops, from the floorplan script.
      - ``u_loop``
      - south of the decimator: 852.5, 204.1, 1,448.2, 434.7
      - 71,447 um2, 52%
+   * - framers
+     - ``u_cmd_framer``, ``u_rpt_framer``
+     - under the keep-out, beside the stream pins: 2,111.0, 1,152.9, 2,256.0, 1,357.0
+     - 7,210 um2, 24%
 
 Why this arrangement:
 
@@ -305,9 +309,10 @@ Why this arrangement:
   between the region, the pin strip of ``u_spec_bank1`` and the macro rows, which it would fill to 69%, so the
   channel also takes the band north of the decimator and the corner east of ``u_fft_bank1``: 787,000 um2, filled
   to 57% once the layout's own cells have joined it (floorplan check, run signoff-4). A 60 um channel between the
-  north band and the region carries the routes from the west of the core to the channel's east part. The stream
-  side (FIFOs, framers, command decoder, report sequencer) is left free, and gathers at the north-east beside its
-  pins.
+  north band and the region carries the routes from the west of the core to the channel's east part.
+- The stream side (FIFOs, command decoder, report sequencer) is left free, and gathers at the north-east beside its
+  pins. The two framers, which launch the report words on ``rpt_data`` and take ``rpt_ready``, have a small fence
+  in the strip under the keep-out, so that the stream ports keep release 1.0's margins (run margin-3).
 - The CIC's output registers have a fence of their own in the corner beside the baseband pins (y = 264 to 332 on
   the east edge), so every baseband output leaves from within about 0.3 mm of its pin.
 - The loop filter sits south of the decimator, beside the channel's east box: it exchanges only the phase error and
@@ -319,6 +324,11 @@ Why this arrangement:
   registers in place, and the placer puts the engine between them.
 - The configuration registers, the time base, the spectrum accumulation, the peak search and the capture stay free,
   in the west and north-west of the core.
+
+Placing the units closer to their ports shortened the port paths, which narrowed some port groups' hold margins,
+and moved the stream side, which narrowed some of its setup margins. The ECO on the routed database therefore holds
+every port group to at least release 1.0's margin: it reads the functional SDC again with each group's input or
+output delay moved by that margin less the repair margin, so only the port paths that keep less are repaired.
 
 The run record fence-trials gives each trial at placement and global route, and the design review's section on
 this placement the findings that shaped it.

@@ -82,6 +82,9 @@ set unit_fences {
   loop {u_loop/*} {
     {$net_lx $south_strip {$net_ux + 40} {$net_ly - 40}}
   }
+  framers {u_cmd_framer/* u_rpt_framer/*} {
+    {$keep_lx $east_uy $core_ux $keep_ly}
+  }
 }
 
 # Soft guides for the other units: shares of the core's width, west to east, where their cells start the first

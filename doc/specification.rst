@@ -308,7 +308,7 @@ Why this arrangement:
 - The channel (28,281 placed cells in release 1.0) is the largest unit. East of the decimator there are 626,000 um2
   between the region, the pin strip of ``u_spec_bank1`` and the macro rows, which it would fill to 69%, so the
   channel also takes the band north of the decimator and the corner east of ``u_fft_bank1``: 787,000 um2, filled
-  to 57% once the layout's own cells have joined it (floorplan check, run signoff-4). A 60 um channel between the
+  to 57% once the layout's own cells have joined it (floorplan check, runs signoff-4 and signoff-5). A 60 um channel between the
   north band and the region carries the routes from the west of the core to the channel's east part.
 - The stream side (FIFOs, command decoder, report sequencer) is left free, and gathers at the north-east beside its
   pins. The two framers, which launch the report words on ``rpt_data`` and take ``rpt_ready``, have a small fence
@@ -333,10 +333,10 @@ output delay moved by that margin less the repair margin, so only the port paths
 The run record fence-trials gives each trial at placement and global route, and the design review's section on
 this placement the findings that shaped it.
 
-.. figure:: ../runs/signoff-4-units.png
+.. figure:: ../runs/signoff-5-units.png
    :width: 100%
 
-   Placement of run signoff-4 coloured by unit. Grey cells were added by the layout.
+   Placement of run signoff-5 coloured by unit. Grey cells were added by the layout.
 
 Power
 -----

@@ -208,3 +208,25 @@ global router's adjusted capacity. Area is standard-cell area without the SRAMs.
      - 77,243
      - 1,150,384
      - :doc:`signoff-4`
+   * - margin-1 to margin-3
+     - 37bc6c7 with the change of each trial
+     - routed and extracted (flow)
+     - +0.435, +0.683, +0.697 (flow)
+     - 0
+     -
+     - 0
+     -
+     - 78,176, 77,776, 77,119
+     -
+     - :doc:`signoff-5`
+   * - signoff-5
+     - a64681f
+     - sign-off, PASS; not released (fast hold and shift setup margins narrower than release 1.0's)
+     - +0.698
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 77,119
+     - 1,149,370
+     - :doc:`signoff-5`

@@ -252,7 +252,7 @@ findings (design review, section on the placement by unit) changed the plan befo
      - 76,744, 8,575
      - 265
    * - fence-26
-     - fence-24 with the read registers held 20 um from the macro's edge instead of 7, clear of the routes into its pins; the layout of release 1.1
+     - fence-24 with the read registers held 20 um from the macro's edge instead of 7, clear of the routes into its pins; the layout of run signoff-4
      - 0
      - 5,953,960
      - 0.329
@@ -296,5 +296,6 @@ edges over the adjusted capacity with free tracks on each, at places that move f
 **Repeatability.** fence-19 run again with 8 threads in place of 4 gave the same figures, so the trials, which ran
 with 4, carry over to the flow's 8.
 
-fence-26 is the layout of release 1.1 (run signoff-4 signs it off). The trials' folders are not kept; each rebuilds
-from the committed flow with the change in its row.
+fence-26 was signed off as run signoff-4. It narrowed seven port-group margins against release 1.0, and the
+layout that followed adds a fence for the two stream framers and holds the port margins in the ECO (run
+signoff-5). The trials' folders are not kept; each rebuilds from the committed flow with the change in its row.

@@ -13,12 +13,13 @@ density, since TopMetal2 belongs to the chip and the block draws nothing on it. 
 the outline is fixed at 2,260.80 x 1,508.22 um. The release record in `runs/` gives the hand-off files with their
 SHA-256 sums, and the GDS repeats byte for byte from its DEF.
 
-**Since release 1.0,** the flow places the units along the data flow: the channel, the loop filter and the
-baseband output registers have fences beside the centred decimator, and the SRAM read registers sit in front of
-their pins (specification, section Floorplan). Its layout, commit 21ab306, passes sign-off in full (run signoff-4)
-with less power, wire, clock skew and IR drop and more setup slack than release 1.0, but seven of the twelve
-port-group margins are narrower, so it is not released. The views under `views/` are that layout's; the hand-off
-files of release 1.0 are those of its commit and record.
+**Since release 1.0,** the flow places the units along the data flow: the channel, the loop filter, the baseband
+output registers and the stream framers have fences around the centred decimator, the SRAM read registers sit in
+front of their pins, and the ECO holds every port group to release 1.0's margin (specification, section Floorplan).
+Its layout, commit a64681f, passes sign-off in full (run signoff-5) with less power, wire and clock skew, more setup
+slack and at least release 1.0's margin at every port group, but its worst fast-corner hold slack (+0.075 against
++0.086 ns) and its worst shift-mode setup slack (+1.993 against +2.090 ns) are narrower, so it is not released. The
+views under `views/` are that layout's; the hand-off files of release 1.0 are those of its commit and record.
 
 ![Routed layout, run signoff-3](runs/signoff-3.png)
 
@@ -58,8 +59,9 @@ scan chains, power grid, placement, clock trees, routing, density fill and GDS, 
 
 Open, or checked only in part:
 
-- the placement by unit (run signoff-4) is not released: seven port-group margins are narrower than release 1.0's
-  (by 14 to 227 ps), and its power is 0.7% lower, not the 5% aimed at (run record signoff-4 says what limits it);
+- the placement by unit (run signoff-5) is not released: its fast-corner hold margin is 11 ps and its shift-mode
+  setup margin 97 ps narrower than release 1.0's, and its power is 0.9% lower, not the 5% aimed at (run records
+  signoff-4 and signoff-5 say what limits it);
 - the kit's global TopMetal2 density, in the density record beside the sign-off: the block leaves TopMetal2 to the
   chip, whose grid and fill must bring it to 25% (integration notes);
 - four mutants survive because no activity at the ports shows them with one channel (run record function-1);
@@ -68,10 +70,11 @@ Open, or checked only in part:
 - the kit's extra DRC rules were not run, and the SRAMs are black boxes in DRC and LVS;
 - the fill is in the GDS alone, so its coupling is not in the extracted timing or the Liberty models; timed as
   grounded metal, which bounds it from above, it takes the worst setup slack of release 1.0's layout from +0.601 to
-  +0.300 ns in the flow's timing (run record signoff-4), and no extraction of floating fill was run;
+  +0.300 ns in the flow's timing (run record signoff-4, and +0.697 to +0.305 ns for run signoff-5), and no
+  extraction of floating fill was run;
 - the `rtl` check rests on random cycles for 486 of its 25,283 compare points;
 - the clock skew of release 1.0 at the slow corner is 0.253 ns, not under the 0.2 ns aimed at (run record signoff-3
-  says what sets it); the placement by unit brings it to 0.140 ns (flow's figure, run signoff-4);
+  says what sets it); the placement by unit brings it to 0.170 ns (flow's figure, run signoff-5);
 - the design is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Building and testing

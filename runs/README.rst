@@ -208,15 +208,15 @@ global router's adjusted capacity. Area is standard-cell area without the SRAMs.
      - 77,243
      - 1,150,384
      - :doc:`signoff-4`
-   * - margin-1 to margin-3
-     - 37bc6c7 with the change of each trial
-     - routed and extracted (flow)
-     - +0.435, +0.683, +0.697 (flow)
+   * - margin-1 to margin-4
+     - 37bc6c7 with the change of each trial (margin-4: 4884151)
+     - routed and extracted (flow); margin-4 also sign-off's ``slack``
+     - +0.435, +0.683, +0.697 (flow), +0.698 (sign-off)
+     - 0
+     - +0.132 (margin-4, sign-off)
      - 0
      -
-     - 0
-     -
-     - 78,176, 77,776, 77,119
+     - 78,176, 77,776, 77,119, 77,798
      -
      - :doc:`signoff-5`
    * - signoff-5

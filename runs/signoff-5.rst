@@ -52,9 +52,14 @@ Each trial ran the committed flow of run signoff-4 with the change named, to the
      - 10 of 12; the IF input setup 34 ps and the report output setup 53 ps short
      - +0.683 ns
    * - margin-3
-     - margin-2 with the two framers fenced under the keep-out, beside the stream pins
+     - margin-2 with the two framers fenced under the keep-out, beside the stream pins; the layout of this run
      - 12 of 12
      - +0.697 ns
+   * - margin-4
+     - this run's routed layout, with the ECO's hold uncertainty 0.06 ns higher and the ``shift`` setup uncertainty
+       raised by release 1.0's shift slack (below)
+     - not measured
+     - +0.698 ns (sign-off)
 
 Held through every repair, the margins set the repair after the clock tree working on the port paths at the same
 time as on the design's own, and the worst setup slack came out 0.25 ns lower. Held in the ECO alone, only the port
@@ -214,9 +219,17 @@ The worst hold path at sign-off, +0.075 ns at the fast corner, is a scan-data in
 ``delay_valid[3]`` to the ``SCD`` pin of a CIC history register, as in release 1.0 (+0.086 ns on a path of the same
 kind). The worst ``shift`` setup path runs from the command FIFO's storage to the command decoder's state, 1.99 ns
 inside the 40 ns shift period; it is the command side's crossing, which the functional mode leaves to the FIFO's
-own scheme. The flow's repair holds every path to a 0.05 ns hold margin and reads this hold path 12 ps better than
-sign-off does; widening the ECO's margins to these two checks, as it does for the port groups, is the step that
-remains.
+own scheme: a ``set_max_delay`` of one ``dsp_clk`` period bounds it from the FIFO's storage at the stream pins to
+the decoder 1.1 mm away. The flow's repair holds every path to a 0.05 ns hold margin and reads this hold path 12 ps
+better than sign-off does.
+
+One more trial, margin-4, raised the ECO's hold uncertainty by 0.06 ns in both modes and the ``shift`` setup
+uncertainty by release 1.0's shift slack, on the routed layout of this run. The sign-off command's ``slack`` check
+alone (``--only slack``, its own folder) then read +0.698 ns of setup and +0.132 ns of fast-corner hold, against
++0.086 ns in release 1.0, for 679 more cells, mostly hold buffers. The ``shift`` setup slack stayed at +1.992 ns,
+because the clocks' uncertainty does not reach a path that a ``set_max_delay`` bounds. Holding that crossing to
+release 1.0's slack, by the ECO or by placing the command decoder nearer the FIFO, and a full sign-off and release
+of the result are the steps that remain. margin-4 is not in the flow.
 
 Density fill
 ------------

@@ -29,10 +29,17 @@ proc violations {} {
   return $count
 }
 
-# Port margins
-# Each port group keeps at least the margin of release 1.0 (run signoff-3) at its worst path. The functional SDC
-# is read again with each group's input or output delay moved by that margin less the repair margin, so a port path
-# that keeps less counts as a violation here and the rounds repair it; the layout's other paths keep their slack.
+# Margins of release 1.0
+# The ECO holds the routed layout to the margins of release 1.0 (run signoff-3), so that no margin of a new layout
+# comes out narrower. Each mode's SDC is read again with these changes:
+# - func: each port group's input or output delay moved by its margin at its worst path, less the repair margin,
+#   so that a port path that keeps less counts as a violation here and the rounds repair it;
+# - shift: the worst setup slack (+2.090 ns at the slow corner) kept on every path, by a setup uncertainty that much
+#   higher on the clocked paths and a set_max_delay that much lower on the bounded ones, which no clock uncertainty
+#   reaches;
+# - both: the hold uncertainty raised by a guard, since sign-off read the worst fast-corner hold path 12 ps below
+#   the repair's margin in run signoff-5 (+0.075 against +0.086 ns in release 1.0).
+# The layout's other paths keep their slack.
 set port_margins {
   {if_valid if_data[*]}            {setup 3.185 hold 0.137}
   {bb_valid[*] bb_i[*] bb_q[*]}    {setup 1.611 hold 0.416}
@@ -42,41 +49,147 @@ set port_margins {
   rpt_ready                        {setup 4.848 hold 0.187}
 }
 set port_margin_guard 0.02
+set shift_setup_slack 2.090
+set shift_margin_guard 0.02
+set hold_guard 0.04
 
-proc port_margin_sdc {} {
-  set file [open [dict get $::modes func]]
+# One mode's SDC, each line passed through a command that returns it changed or as it was; count tells how many
+# lines the command changed, and a different count stops the ECO
+proc margin_sdc {mode command count} {
+  set file [open [dict get $::modes $mode]]
   set lines [split [read $file] \n]
   close $file
   set changed 0
   set sdc {}
   foreach line $lines {
-    if {[regexp {^(set_(?:input|output)_delay \{\*\}\$outside -(max|min) )(\S+)( \[get_ports (.*)\])$} $line -> head check value tail ports]} {
-      set ports [string trim $ports "{}"]
-      if {[dict exists $::port_margins $ports]} {
-        set margins [dict get $::port_margins $ports]
-        if {$check eq "max"} {
-          set value [expr {$value + [dict get $margins setup] + $::port_margin_guard - $::setup_margin}]
-        } else {
-          set value [expr {$value - [dict get $margins hold] - $::port_margin_guard + $::hold_margin}]
-        }
-        set line "$head[format %.4f $value]$tail"
-        incr changed
-      }
-    }
-    lappend sdc $line
+    set new [{*}$command $line]
+    if {$new ne $line} { incr changed }
+    lappend sdc $new
   }
-  if {$changed != [llength $::port_margins]} { error "port margins: $changed delays moved for [dict size $::port_margins] groups" }
-  set file [open $::pnr_dir/port_margins.sdc w]
+  if {$changed != $count} { error "$mode margins: $changed lines changed, $count expected" }
+  set file [open $::pnr_dir/${mode}_margins.sdc w]
   puts $file [join $sdc \n]
   close $file
-  read_sdc -mode func $::pnr_dir/port_margins.sdc
-  set_mode func
+  read_sdc -mode $mode $::pnr_dir/${mode}_margins.sdc
+  set_mode $mode
   set_propagated_clock [all_clocks]
 }
 
+proc hold_guard_line {line} {
+  if {[regexp {^(set_clock_uncertainty -hold )(\S+)( .*)$} $line -> head value tail]} {
+    return "$head[format %.4f [expr {$value + $::hold_guard}]]$tail"
+  }
+  return $line
+}
+
+proc func_margin_line {line} {
+  if {[regexp {^(set_(?:input|output)_delay \{\*\}\$outside -(max|min) )(\S+)( \[get_ports (.*)\])$} $line -> head check value tail ports]} {
+    set ports [string trim $ports "{}"]
+    if {[dict exists $::port_margins $ports]} {
+      set margins [dict get $::port_margins $ports]
+      if {$check eq "max"} {
+        set value [expr {$value + [dict get $margins setup] + $::port_margin_guard - $::setup_margin}]
+      } else {
+        set value [expr {$value - [dict get $margins hold] - $::port_margin_guard + $::hold_margin}]
+      }
+      return "$head[format %.4f $value]$tail"
+    }
+  }
+  return [hold_guard_line $line]
+}
+
+proc shift_margin_line {line} {
+  set extra [expr {$::shift_setup_slack + $::shift_margin_guard - $::setup_margin}]
+  if {[regexp {^(set_clock_uncertainty -setup )(\S+)( .*)$} $line -> head value tail]} {
+    return "$head[format %.4f [expr {$value + $extra}]]$tail"
+  }
+  if {[regexp {^(set_max_delay (?:-ignore_clock_latency )?)(\S+)( .*)$} $line -> head value tail]} {
+    return "$head[format %.4f [expr {$value - $extra}]]$tail"
+  }
+  return [hold_guard_line $line]
+}
+
+proc release_margins {} {
+  # func: two delays per port group and one hold uncertainty; shift: one setup and one hold uncertainty and six
+  # bounded crossings
+  margin_sdc shift shift_margin_line 8
+  margin_sdc func func_margin_line [expr {2 * [dict size $::port_margins] + 1}]
+}
+
+# Buffer chains that double back
+# A run of buffers on a failing setup path whose wire is more than chain_detour times the distance from the run's
+# driver to the run's load was left by earlier repairs that each buffered a piece of the net. The run is taken out,
+# so that the round's repair_design buffers the net again along its own tree and repair_timing sizes it. Only runs
+# of at least chain_min_buffers are taken.
+set chain_detour 1.25
+set chain_min_buffers 3
+
+proc pin_location {pin} {
+  set block [ord::get_db_block]
+  if {[get_property $pin is_port]} {
+    set box [[lindex [[$block findBTerm [get_full_name $pin]] getBPins] 0] getBBox]
+  } else {
+    set box [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc detoured_chains {} {
+  set found {}
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach {scene mode corner} [scenes] {
+    foreach path [find_timing_paths -scenes $scene -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max 0] {
+      # The path's driving pins in order: its start, then each cell's output
+      set stages {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] eq "output"} {
+          set buffer 0
+          if {![get_property $pin is_port]} {
+            set buffer [string match sg13g2_buf_* [get_property [get_cells -of_objects $pin] ref_name]]
+          }
+          lappend stages [list $pin $buffer]
+        }
+      }
+      lappend stages [list [get_property $path endpoint] 0]
+      set run {}
+      set driver {}
+      foreach stage $stages {
+        lassign $stage pin buffer
+        if {$buffer && $driver ne {}} {
+          lappend run $pin
+          continue
+        }
+        if {[llength $run] >= $::chain_min_buffers} {
+          set points [list [pin_location $driver]]
+          foreach member $run { lappend points [pin_location $member] }
+          lappend points [pin_location $pin]
+          set wire 0
+          foreach a [lrange $points 0 end-1] b [lrange $points 1 end] { set wire [expr {$wire + [distance $a $b]}] }
+          set direct [distance [lindex $points 0] [lindex $points end]]
+          if {$wire > $::chain_detour * max($direct, 1)} {
+            set names [lmap member $run { get_full_name [get_cells -of_objects $member] }]
+            puts [format "chain of %d buffers from %s to %s: %.0f um of wire for %.0f um ($scene)" [llength $run] \
+              [get_full_name $driver] [get_full_name $pin] [expr {double($wire) / $units}] [expr {double($direct) / $units}]]
+            foreach name $names { dict set found $name 1 }
+          }
+        }
+        set run {}
+        set driver $pin
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
 puts "Violations on the routed database: [violations]"
-port_margin_sdc
-puts "With the port margins: [violations]"
+release_margins
+puts "With release 1.0's margins: [violations]"
 file copy -force $pnr_dir/9_droute_timing.summary $pnr_dir/9_eco_before_timing.summary
 
 # Each round repairs on the extracted wires, legalizes the new and moved cells only, and routes what changed
@@ -88,6 +201,16 @@ while {[violations] && $round < $eco_rounds} {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
   }
   global_route -start_incremental
+  if {$round == 1} {
+    set chains [detoured_chains]
+    if {[llength $chains]} {
+      # an empty list would make remove_buffers take every buffer
+      puts "Buffers taken out of doubled-back chains: [llength $chains]"
+      set cells [get_cells $chains]
+      if {[llength $cells] != [llength $chains]} { error "chain buffers: [llength $cells] of [llength $chains] found" }
+      remove_buffers {*}$cells
+    }
+  }
   lift_fences
   repair_design
   repair_timing -setup -setup_margin $setup_margin {*}[repair_options]

@@ -20,8 +20,8 @@ RTL, the outline, the pins, the macros and the power grid are those of release 1
    SIGNOFF PASS trk_core: 30 passed; not applicable: frozen, levels, faults, record
 
 The layout is better than release 1.0 in power, wire, setup slack, clock skew and IR drop, and it brings every
-baseband output within 0.16 mm of its pin. It narrows the margins of five port groups, though, so it is not
-released: release 1.0 stays the release (below).
+baseband output within 0.16 mm of its pin. It narrows the margins of five port groups, and the worst ``shift`` setup slack
+(+1.669 against +2.090 ns), though, so it is not released: release 1.0 stays the release (below).
 
 .. figure:: signoff-4-units.png
    :width: 100%
@@ -79,7 +79,7 @@ are the sign-off command's; the flow's are from its final extraction and clock r
      - 81 ps
    * - setup slack ``func`` / ``shift``, slow (sign-off)
      - +0.596 / +2.090 ns
-     - +0.703 / +2.205 ns
+     - +0.703 / +1.669 ns
    * - hold slack, fast / slow (sign-off)
      - +0.086 / +0.322 ns
      - +0.087 / +0.355 ns
@@ -89,6 +89,11 @@ are the sign-off command's; the flow's are from its final extraction and clock r
    * - cell area without SRAMs and fillers
      - 1,150,580 um2
      - 1,150,384 um2
+
+The ``shift`` setup slack is the sign-off figure of the slow corner (``setup_slack_shift_slow_1p08V_125C_ns``).
+Its worst path runs from the reset input ``dsp_rst_n`` to the output ``cmd_ready``, through the link reset that
+test mode passes around its synchronizers. An earlier text of this record gave +2.205 ns, the slack of the
+worst path in the path-delay group (the command FIFO's crossing), which is not the mode's worst.
 
 The clock skew aim (under 0.2 ns at the slow corner) is met: the flow's spread of the register arrivals fell from
 0.240 to 0.140 ns, because the tree now reaches each unit's registers inside one compact fence instead of branches

@@ -22,7 +22,7 @@ to ``views/``, and the sign-off command ran in full with ``--record``. The verdi
 
 Every port group now keeps at least release 1.0's margin, but two other margins came out narrower than release
 1.0's: the worst hold slack at the fast corner (+0.075 against +0.086 ns) and the worst setup slack of the
-``shift`` mode (+1.993 against +2.090 ns). This layout is therefore not released either, and release 1.0 stays the
+``shift`` mode (+1.891 against +2.090 ns). This layout is therefore not released either, and release 1.0 stays the
 release.
 
 .. figure:: signoff-5-units.png
@@ -126,8 +126,8 @@ Figures against release 1.0
      - 86 ps
    * - setup slack ``func`` / ``shift``, slow (sign-off)
      - +0.596 / +2.090 ns
-     - +0.703 / +2.205 ns
-     - +0.698 / +1.993 ns
+     - +0.703 / +1.669 ns
+     - +0.698 / +1.891 ns
    * - hold slack, fast / slow (sign-off)
      - +0.086 / +0.322 ns
      - +0.087 / +0.355 ns
@@ -217,17 +217,21 @@ Worst paths (``make reports``, the flow's extraction):
 
 The worst hold path at sign-off, +0.075 ns at the fast corner, is a scan-data input: from the mixer's
 ``delay_valid[3]`` to the ``SCD`` pin of a CIC history register, as in release 1.0 (+0.086 ns on a path of the same
-kind). The worst ``shift`` setup path runs from the command FIFO's storage to the command decoder's state, 1.99 ns
-inside the 40 ns shift period; it is the command side's crossing, which the functional mode leaves to the FIFO's
-own scheme: a ``set_max_delay`` of one ``dsp_clk`` period bounds it from the FIFO's storage at the stream pins to
-the decoder 1.1 mm away. The flow's repair holds every path to a 0.05 ns hold margin and reads this hold path 12 ps
-better than sign-off does.
+kind); the flow's repair holds every path to a 0.05 ns hold margin and reads this hold path 12 ps better than
+sign-off does. The worst ``shift`` setup path, +1.891 ns at the slow corner (the sign-off figure), runs from the reset input
+``dsp_rst_n`` on the west edge to the output ``cmd_ready`` on the east edge: test mode passes the link reset
+around its synchronizers, and the command framer's ready follows it. The input crosses the core through a chain of
+fourteen buffers that earlier repairs left doubling back (2.86 mm of wire for 1.94 mm). The next path, +1.993 ns,
+is the command side's crossing, from the command FIFO's storage to the command decoder's state, which a
+``set_max_delay`` of one ``dsp_clk`` period bounds. An earlier text of this record gave +1.993 ns as the mode's
+worst slack, and +2.205 ns for signoff-4, both from the path-delay group alone.
 
 One more trial, margin-4, raised the ECO's hold uncertainty by 0.06 ns in both modes and the ``shift`` setup
 uncertainty by release 1.0's shift slack, on the routed layout of this run. The sign-off command's ``slack`` check
 alone (``--only slack``, its own folder) then read +0.698 ns of setup and +0.132 ns of fast-corner hold, against
-+0.086 ns in release 1.0, for 679 more cells, mostly hold buffers. The ``shift`` setup slack stayed at +1.992 ns,
-because the clocks' uncertainty does not reach a path that a ``set_max_delay`` bounds. Holding that crossing to
++0.086 ns in release 1.0, for 679 more cells, mostly hold buffers. The ``shift`` setup slack rose only to +1.992 ns:
+the reset path to ``cmd_ready`` came to +2.005 ns, as its buffer chain resisted the repair, and the crossing
+stayed at +1.992 ns, because the clocks' uncertainty does not reach a path that a ``set_max_delay`` bounds. Holding that crossing to
 release 1.0's slack, by the ECO or by placing the command decoder nearer the FIFO, and a full sign-off and release
 of the result are the steps that remain. margin-4 is not in the flow.
 

@@ -230,3 +230,14 @@ global router's adjusted capacity. Area is standard-cell area without the SRAMs.
      - 77,119
      - 1,149,370
      - :doc:`signoff-5`
+   * - signoff-6
+     - 0018494 (flow of 5fe8a6d)
+     - sign-off, PASS; every margin at least release 1.0's
+     - +0.755
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 77,758
+     - 1,154,566
+     - :doc:`signoff-6`

@@ -308,7 +308,7 @@ Why this arrangement:
 - The channel (28,281 placed cells in release 1.0) is the largest unit. East of the decimator there are 626,000 um2
   between the region, the pin strip of ``u_spec_bank1`` and the macro rows, which it would fill to 69%, so the
   channel also takes the band north of the decimator and the corner east of ``u_fft_bank1``: 787,000 um2, filled
-  to 57% once the layout's own cells have joined it (floorplan check, runs signoff-4 and signoff-5). A 60 um channel between the
+  to 57% once the layout's own cells have joined it (floorplan check, runs signoff-4 to signoff-6). A 60 um channel between the
   north band and the region carries the routes from the west of the core to the channel's east part.
 - The stream side (FIFOs, command decoder, report sequencer) is left free, and gathers at the north-east beside its
   pins. The two framers, which launch the report words on ``rpt_data`` and take ``rpt_ready``, have a small fence
@@ -328,15 +328,21 @@ Why this arrangement:
 Placing the units closer to their ports shortened the port paths, which narrowed some port groups' hold margins,
 and moved the stream side, which narrowed some of its setup margins. The ECO on the routed database therefore holds
 every port group to at least release 1.0's margin: it reads the functional SDC again with each group's input or
-output delay moved by that margin less the repair margin, so only the port paths that keep less are repaired.
+output delay moved by that margin less the repair margin, so only the port paths that keep less are repaired. It
+holds the other margins of release 1.0 in the same way: the ``shift`` SDC is read with its setup uncertainty raised
+by release 1.0's worst ``shift`` setup slack and its ``set_max_delay`` bounds lowered by as much, and both modes'
+hold uncertainty is raised by 0.04 ns, since sign-off reads the worst hold path slightly below the flow's
+extraction. The ECO's first round also takes out runs of buffers on a failing setup path that double back (wire
+over 1.25 times the direct distance), so that the net is buffered again along its own tree (run signoff-6: the
+reset input's 14 buffers towards ``cmd_ready``).
 
 The run record fence-trials gives each trial at placement and global route, and the design review's section on
 this placement the findings that shaped it.
 
-.. figure:: ../runs/signoff-5-units.png
+.. figure:: ../runs/signoff-6-units.png
    :width: 100%
 
-   Placement of run signoff-5 coloured by unit. Grey cells were added by the layout.
+   Placement of run signoff-6 coloured by unit. Grey cells were added by the layout.
 
 Power
 -----

@@ -3,7 +3,9 @@ Integration notes
 
 These notes are for the chip top that receives the hardened ``trk_core``. They cover what the chip needs to place,
 connect, time, power and test the block, and what it must check itself because the block could not. Every figure
-below comes from the release layout of run release-1.0 (commit 74d5264), unless a sentence names another run. What
+below comes from the release layout of run release-1.1 (commit 83c2f40), unless a sentence names another run.
+Release 1.0 (commit 74d5264, run release-1.0) has the same outline, pins, keep-out and supply straps; its
+placement, routes, clock latencies and timing models differ. What
 each port carries is in the interface document (Interface of the tracking receiver core, section Ports).
 
 Views
@@ -12,7 +14,7 @@ Views
 The hand-off set comes from one clean run of ``make release`` at the release commit. The LEF abstract, the two
 Liberty models and the two SDC files are also kept in the repository under ``views/``, and every whole sign-off run
 holds them to the ones it has just built. The GDS, the netlist and the parasitics are not kept in the repository.
-The release record (run release-1.0) lists every file with its size and SHA-256 sum, so the chip can match what it
+The release record (run release-1.1) lists every file with its size and SHA-256 sum, so the chip can match what it
 received. The files under ``views/`` at a later commit are those of the layout that commit builds, which may not be
 a release; the chip takes the release commit's.
 
@@ -34,7 +36,8 @@ Each Liberty model is written in a session that loads only its own corner's libr
 both loaded the fast model takes the slow clock-to-output. The models come from the functional SDC without its
 ``set_driving_cell`` lines, so the chip's own clock driver is not counted twice. They keep the SDC's 5% derates.
 The clock tree's latency sits on the model's clock pin, so the chip must time the block with propagated clocks. As
-an example, ``dsp_clk`` to ``bb_valid[0]`` into 15 fF reads 3.51 ns in the slow model and 1.38 ns in the fast one.
+an example, ``dsp_clk`` to ``bb_valid[0]`` into 15 fF reads 3.98 ns in the slow model and 1.61 ns in the fast one
+(3.51 and 1.38 ns in release 1.0), so the chip must time against release 1.1's models.
 
 To rebuild the views, check out the release commit with an empty build folder and run ``make release``, or ``make
 views`` for the views alone. ``make update-views`` copies the rebuilt abstract, models and constraints into
@@ -99,20 +102,20 @@ must balance its own registers on these interfaces against the latencies below.
      - Spread over all registers (ns)
    * - ``dsp_clk``
      - slow
-     - 1.904
-     - 0.253
+     - 1.911
+     - 0.171
    * - ``dsp_clk``
      - fast
-     - 0.814
-     - 0.134
+     - 0.831
+     - 0.117
    * - ``fabric_clk``
      - slow
-     - 0.491
-     - 0.016
+     - 0.584
+     - 0.024
    * - ``fabric_clk``
      - fast
-     - 0.216
-     - 0.010
+     - 0.258
+     - 0.024
 
 Both resets may be asserted at any time and need no relation to either clock. The block synchronizes each one.
 
@@ -125,7 +128,7 @@ die's west edge. They run from the core's south edge to its north edge, except t
 x = 2,110.8 um stop at y = 1,356.58 um, below the keep-out. TopMetal2 belongs to the chip, which must drop its grid
 onto every TopMetal1 strap with TopVia2 arrays.
 
-At the sustained workload of the testbench the block draws 73.8 mW at the typical corner:
+At the sustained workload of the testbench the block draws 73.2 mW at the typical corner:
 
 .. list-table::
    :header-rows: 1
@@ -133,16 +136,16 @@ At the sustained workload of the testbench the block draws 73.8 mW at the typica
    * - Group
      - Power (mW)
    * - clock network
-     - 14.9
+     - 14.4
    * - registers
-     - 42.4
+     - 42.5
    * - logic
-     - 14.2
+     - 14.1
    * - SRAMs
      - 2.2
 
 Leakage is 0.016 mW of the total. The static IR drop at that workload, with the straps fed over their TopMetal1
-pins, is 0.065% on ``VDD`` and 0.068% on ``VSS``. The specification allows 2% per rail. The block's grid is designed
+pins, is 0.052% on ``VDD`` and 0.054% on ``VSS``. The specification allows 2% per rail. The block's grid is designed
 for 1%, and the other 1% is the chip's: the drop of the chip's grid from its pads to the TopMetal1 straps over the
 block must stay within 1% of the supply at the same current.
 
@@ -180,8 +183,8 @@ file, and its SHA-256 names the layout.
 
 The kit's density rules judge a filled chip, so they are not part of the block's sign-off. They are run on every
 hand-off GDS all the same, as a record for the chip (``make density``, the sign-off command's drc check with the
-density deck), and the release record lists them rule by rule beside the block's verdict. In run release-1.0 every
-density rule was met but TM2.c, and the layers' densities were these:
+density deck), and the release record lists them rule by rule beside the block's verdict. In run release-1.1 every
+density rule was met but TM2.c, and the layers' densities were these (the fill's own report in the same run):
 
 .. list-table:: Density of the block's GDS, fill included (800 um windows as the deck steps them)
    :header-rows: 1
@@ -192,34 +195,34 @@ density rule was met but TM2.c, and the layers' densities were these:
      - Lowest and highest window
      - Kit's limits, global and window
    * - Activ
-     - 34.3%
-     - 35.3%
-     - 33.4 to 36.0%
+     - 34.4%
+     - 35.4%
+     - 34.0 to 36.9%
      - 35 to 55%, 25 to 65%
    * - Metal1
-     - 26.9%
-     - 42.6%
-     - 41.6 to 44.6%
+     - 26.8%
+     - 43.8%
+     - 42.0 to 46.6%
      - 35 to 60%, 25 to 75%
    * - Metal2
-     - 14.7%
-     - 37.6%
-     - 34.8 to 39.1%
+     - 14.2%
+     - 38.9%
+     - 32.3 to 44.4%
      - 35 to 60%, 25 to 75%
    * - Metal3
-     - 17.4%
-     - 39.1%
-     - 35.6 to 41.7%
+     - 17.1%
+     - 41.5%
+     - 34.5 to 48.5%
      - 35 to 60%, 25 to 75%
    * - Metal4
-     - 14.4%
-     - 44.2%
-     - 39.8 to 46.6%
+     - 14.7%
+     - 42.9%
+     - 38.1 to 44.3%
      - 35 to 60%, 25 to 75%
    * - Metal5
-     - 8.3%
-     - 41.3%
-     - 38.0 to 45.5%
+     - 8.7%
+     - 40.4%
+     - 36.0 to 44.1%
      - 35 to 60%, 25 to 75%
    * - TopMetal1
      - 10.9%
@@ -232,12 +235,17 @@ density rule was met but TM2.c, and the layers' densities were these:
      - 0%
      - 25 to 70%
 
-Activ has little margin (35.3% against the kit's 35%), because its fill can only go outside every cell and macro.
+Activ has little margin (35.4% against the kit's 35%), because its fill can only go outside every cell and macro.
 
 TopMetal2 has no shapes in the block, so the block alone fails the kit's global TopMetal2 rule (TM2.c). TopMetal2
 belongs to the chip: its grid and fill over the block's area must bring TopMetal2 to between 25% and 70% (the kit's
 TM2.c and TM2.d), and the chip's density run over the whole die should then see the block's other layers as in the
 table above. The chip must not draw metal fill of its own below TopMetal2 inside the block's outline.
+
+The chip must not route over the block below TopMetal2 either. The fill covers Metal1 to TopMetal1 across the
+block's area outside the SRAMs and the keep-out, but the LEF's obstructions on Metal1 to Metal5 show only the
+block's own cells and routes, with gaps between them that the fill occupies in the GDS. Those obstructions follow the routes,
+so they differ between releases; the outline, the pins, the keep-out and the TopMetal1 obstructions do not.
 
 Keep-out
 --------
@@ -253,7 +261,7 @@ What the block did not check
 - The SRAMs are black boxes in the block's DRC and LVS: their pins are compared and the spacing and shorts to their
   metal are checked, but not their inside. The chip must run DRC and LVS with the SRAMs' full layouts.
 - TopMetal2 density is left to the chip, as above.
-- The fill's coupling is not in the timing views, and the Liberty models of later layouts say so in their header.
-  Timed as grounded metal, which bounds it from above, the fill takes the block's worst setup slack at the slow
-  corner from +0.601 to +0.300 ns and its worst hold slack at the fast corner from +0.114 to +0.106 ns in the flow's
-  own timing (run record signoff-4).
+- The fill's coupling is not in the timing views, and the Liberty models say so in their header. Timed as grounded
+  metal, which bounds it from above, the fill takes the block's worst setup slack at the slow corner from +0.695 to
+  +0.619 ns and its worst hold slack at the fast corner from +0.135 to +0.124 ns in the flow's own timing (run
+  record signoff-6, the release layout); no path fails with it.

@@ -241,3 +241,14 @@ global router's adjusted capacity. Area is standard-cell area without the SRAMs.
      - 77,758
      - 1,154,566
      - :doc:`signoff-6`
+   * - release-1.1
+     - 83c2f40
+     - clean ``make release``, PASS at the release bars; density record beside it, TM2.c the chip's; the layout of signoff-6
+     - +0.755
+     - 0
+     - +0.118
+     - 0
+     - 0 (density record: TM2.c)
+     - 77,758
+     - 1,154,566
+     - :doc:`release-1.1`

@@ -227,7 +227,7 @@ Not run or left open
 
 - The power aim (-5% at the workload) is missed: -0.8%.
 - The kit's extra DRC rules were not run, and the SRAMs are black boxes in DRC and LVS.
-- The LEF's outline, pins, keep-out and TopMetal1 obstructions equal release 1.0's; its metal obstructions on
-  Metal2 to Metal5 follow the block's own routes and change with the layout.
+- The LEF's outline, pins, keep-out and TopMetal1 obstructions equal release 1.0's; its other obstructions on
+  Metal1 to Metal5 follow the block's own cells and routes and change with the layout.
 - This run's layout came partly from the build cache; the clean release run from an empty build folder is the
   release's record.

@@ -6,62 +6,72 @@
 carriers with a 1,024-point FFT acquisition engine over seven 256-word SRAMs. Configuration and reports travel as
 packets on two 32-bit streams in a second clock domain.
 
-**Release 1.0 is signed off.** A clean `make release` of commit 74d5264 (run release-1.0) rebuilt the layout of
-run signoff-3 byte for byte and ended in SIGNOFF PASS at the release bars. The kit's density rules, which judge a
-filled chip, run beside the block's sign-off as a record for the chip: every one is met but the global TopMetal2
-density, since TopMetal2 belongs to the chip and the block draws nothing on it. The RTL is frozen at 4ee533c, and
-the outline is fixed at 2,260.80 x 1,508.22 um. The release record in `runs/` gives the hand-off files with their
-SHA-256 sums, and the GDS repeats byte for byte from its DEF.
+**Release 1.1 is signed off.** A clean `make release` of commit 83c2f40 (run release-1.1) built the layout of
+run signoff-6 and ended in SIGNOFF PASS at the release bars. The kit's density rules, which judge a filled chip, run
+beside the block's sign-off as a record for the chip: every one is met but the global TopMetal2 density, since
+TopMetal2 belongs to the chip and the block draws nothing on it. The RTL is frozen at 4ee533c, and the outline is
+fixed at 2,260.80 x 1,508.22 um. The release record in `runs/` gives the hand-off files with their SHA-256 sums, and
+the GDS repeats byte for byte from its DEF. The views under `views/` are release 1.1's.
 
-**Since release 1.0,** the flow places the units along the data flow: the channel, the loop filter, the baseband
-output registers and the stream framers have fences around the centred decimator, the SRAM read registers sit in
-front of their pins, and the ECO holds every port group to release 1.0's margin (specification, section Floorplan).
-Its layout, commit a64681f, passes sign-off in full (run signoff-5) with less power, wire and clock skew, more setup
-slack and at least release 1.0's margin at every port group, but its worst fast-corner hold slack (+0.075 against
-+0.086 ns) and its worst shift-mode setup slack (+1.993 against +2.090 ns) are narrower, so it is not released. The
-views under `views/` are that layout's; the hand-off files of release 1.0 are those of its commit and record.
+**What changed since release 1.0** (commit 74d5264, run release-1.0, which still builds from its commit): the RTL,
+the outline, the pins, the macros, the keep-out and the TopMetal1 straps are the same; the placement follows the
+data flow. The channel, the loop filter, the baseband output registers and the stream framers have fences around
+the centred decimator, the SRAM read registers sit in front of their pins, and the ECO on the routed database holds
+every margin of release 1.0: each port group's, the `shift` mode's setup and both modes' hold (specification,
+section Floorplan). Against release 1.0, power at the workload fell by 0.8% (the 5% aimed at is missed), routed wire
+by 1.2%, the `dsp_clk` skew from 0.253 to 0.171 ns, and the worst baseband output path from 2.2 mm to 0.21 mm;
+every setup, hold and port-group margin is at least as wide. The LEF's outline, pins, TopMetal1
+obstructions and keep-out obstructions are release 1.0's; the rest of its obstructions on Metal1 to Metal5 follow
+the block's own cells and routes, so they differ (1,512 shapes on Metal2 against 670, for example).
 
-![Routed layout, run signoff-3](runs/signoff-3.png)
+![Placement by unit, run signoff-6](runs/signoff-6-units.png)
 
 ## Targets and results
 
-Every figure is from run signoff-3 (commit faf85a2, the same layout as release 1.0) unless the row says otherwise.
+Every figure is from run release-1.1 (commit 83c2f40, the layout of run signoff-6) unless the row says otherwise;
+release 1.0's are from run signoff-3, the same layout as release 1.0.
 
-| Target | Specification | Measured |
-| --- | --- | --- |
-| Loop update latency, sustained workload | at most 16 cycles | 11 cycles |
-| Acquisition block time | at most 5,400 cycles | 5,128 cycles |
-| Setup, `func`, slow corner with 5% OCV | no negative slack at 7.2727 ns | +0.596 ns |
-| Setup, `shift`, slow corner | no negative slack at 40 ns | +2.090 ns |
-| Hold, both modes, fast and slow corners | no negative slack | +0.086 ns (fast), +0.322 ns (slow) |
-| Port budgets, skew at port registers | IF 2.6 ns, baseband 2.9 ns, streams 8 ns | met; port skew 0.137 ns |
-| Clock skew and latency, `dsp_clk`, slow corner | | 0.253 ns, 1.904 ns |
-| Slew, capacitance, fanout | kit limits, fanout 8 | no violation; clock pins 103 ps at typical |
-| Global-route overflow | 0 | 0; region usage Metal1 to Metal5: 0.8, 15.6, 20.3, 25.7, 29.7% |
-| Static IR drop per rail | 2% (grid designed for 1%) | 0.065% `VDD`, 0.068% `VSS` |
-| DRC, LVS, antennas, router markers | none | none; the kit's extra DRC rules not run (run release-1.0) |
-| Metal density, as a record for the chip | the kit's rules | met on Activ, Metal1 to Metal5 and TopMetal1 with fill; TopMetal2 left to the chip (run release-1.0) |
-| Outline | at most 3,410,000 um2 | 3,409,784 um2 |
-| Start utilization | 46% | 46.06% (run place-1) |
-| Coverage | 90% of lines and branches | 99.5% and 99.0% |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 |
-| Power at the workload | | 73.8 mW (clock 14.9 mW) |
-| Cells | 68,000 synthesized at most | 66,563 synthesized, 77,873 placed |
+| Target | Specification, or aim of this release | Release 1.1 | Release 1.0 |
+| --- | --- | --- | --- |
+| Loop update latency, sustained workload | at most 16 cycles | 11 cycles | 11 cycles |
+| Acquisition block time | at most 5,400 cycles | 5,128 cycles | 5,128 cycles |
+| Setup, `func`, slow corner with 5% OCV | no negative slack at 7.2727 ns | +0.755 ns | +0.596 ns |
+| Setup, `shift`, slow corner | no negative slack at 40 ns | +2.426 ns | +2.090 ns |
+| Hold, both modes, fast and slow corners | no negative slack | +0.118 ns (fast), +0.389 ns (slow) | +0.086 ns, +0.322 ns |
+| Port budgets, skew at port registers | IF 2.6 ns, baseband 2.9 ns, streams 8 ns | met, each group's margin at least release 1.0's (run signoff-6); port skew 0.106 ns | met; 0.137 ns |
+| Clock skew and latency, `dsp_clk`, slow corner | aim: skew under 0.2 ns | 0.171 ns, 1.911 ns | 0.253 ns, 1.904 ns |
+| Slew, capacitance, fanout | kit limits, fanout 8 | no violation; clock pins 86 ps at typical | no violation; 103 ps |
+| Global-route overflow | 0 | 0; region usage Metal1 to Metal5: 0.9, 13.8, 19.3, 22.7, 31.9% | 0; 0.8, 15.6, 20.3, 25.7, 29.7% |
+| Static IR drop per rail | 2% (grid designed for 1%) | 0.052% `VDD`, 0.054% `VSS` | 0.065%, 0.068% |
+| DRC, LVS, antennas, router markers | none | none; the kit's extra DRC rules not run | none; not run |
+| Metal density, as a record for the chip | the kit's rules | met on Activ, Metal1 to Metal5 and TopMetal1 with fill; TopMetal2 left to the chip | the same (run release-1.0) |
+| Outline | at most 3,410,000 um2 | 3,409,784 um2 | 3,409,784 um2 |
+| Start utilization | 46% | 46.06% (run place-1) | 46.06% |
+| Coverage | 90% of lines and branches | 99.5% and 99.0% | 99.5% and 99.0% |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| Power at the workload | aim: 5% below release 1.0 | 73.2 mW (clock 14.4 mW), -0.8% | 73.8 mW (clock 14.9 mW) |
+| Routed wirelength | | 4.620 m | 4.676 m |
+| Worst baseband output path, register to pin | aim: under 0.6 mm | 211 um (run signoff-6, `make reports`) | 2,182 um |
+| Cells | 68,000 synthesized at most | 66,563 synthesized, 77,758 placed | 66,563, 77,873 |
 
-Run records, the run table and the pictures by unit are in `runs/`.
+Run records, the run table and the pictures by unit are in `runs/`; run record signoff-6 gives the figures by
+group (power, cells added by kind, port groups with their worst paths).
 
 ## What is closed and what is open
 
 Closed: the specification (doc/), the bit-exact model, the RTL of every unit, the self-checking testbench with ten
-runs, coverage and mutants above the bars, the equivalence of the placed netlist with the RTL, the floorplan, pins,
-scan chains, power grid, placement, clock trees, routing, density fill and GDS, the hand-off views kept under
+runs, coverage and mutants above the bars, the equivalence of the placed netlist with the RTL, the floorplan by unit,
+pins, scan chains, power grid, placement, clock trees, routing, density fill and GDS, the hand-off views kept under
 `views/` and held to the rebuilt ones in every whole sign-off run, and the integration notes.
 
 Open, or checked only in part:
 
-- the placement by unit (run signoff-5) is not released: its fast-corner hold margin is 11 ps and its shift-mode
-  setup margin 97 ps narrower than release 1.0's, and its power is 0.9% lower, not the 5% aimed at (run records
-  signoff-4 and signoff-5 say what limits it);
+- the power aim of release 1.1 (5% below release 1.0 at the workload) is missed: -0.8%, because 42.5 of the
+  73.2 mW are the registers' own, which follow the flip-flop count and the clock (run records signoff-4 to
+  signoff-6);
+- the LEF's obstructions on Metal1 to Metal5 follow the block's routes and differ from release 1.0's; they do not
+  show the density fill, which covers Metal1 to TopMetal1 over the block in the GDS, so the chip must not route over
+  the block below TopMetal2 (integration notes);
 - the kit's global TopMetal2 density, in the density record beside the sign-off: the block leaves TopMetal2 to the
   chip, whose grid and fill must bring it to 25% (integration notes);
 - four mutants survive because no activity at the ports shows them with one channel (run record function-1);
@@ -69,12 +79,10 @@ Open, or checked only in part:
   and lengths, not shift timing (which sign-off's `shift` mode times);
 - the kit's extra DRC rules were not run, and the SRAMs are black boxes in DRC and LVS;
 - the fill is in the GDS alone, so its coupling is not in the extracted timing or the Liberty models; timed as
-  grounded metal, which bounds it from above, it takes the worst setup slack of release 1.0's layout from +0.601 to
-  +0.300 ns in the flow's timing (run record signoff-4, and +0.697 to +0.305 ns for run signoff-5), and no
+  grounded metal, which bounds it from above, it takes the worst `func` setup slack from +0.695 to +0.619 ns and the
+  worst fast-corner hold slack from +0.135 to +0.124 ns in the flow's timing (run record signoff-6), and no
   extraction of floating fill was run;
-- the `rtl` check rests on random cycles for 486 of its 25,283 compare points;
-- the clock skew of release 1.0 at the slow corner is 0.253 ns, not under the 0.2 ns aimed at (run record signoff-3
-  says what sets it); the placement by unit brings it to 0.170 ns (flow's figure, run signoff-5);
+- the `rtl` check rests on random cycles for 482 of its 25,283 compare points;
 - the design is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Building and testing

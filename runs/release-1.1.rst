@@ -39,7 +39,9 @@ fill of the final DEF (``make gds-repeat``) equalled the hand-off GDS record for
    gds_diff: 14261286 and 14261286 records
    gds_diff: PASS the streams are equal record by record     (filled, the hand-off GDS)
 
-The project's own checks all passed in the same run: the floorplan check (102 items) and its damaged copies, the
+``make reports`` on this run's layout afterwards gave the same cell, path, unit and fill-timing reports as run
+signoff-6, byte for byte; the rows below that name it come from them. The project's own checks all passed in the
+same run: the floorplan check (102 items) and its damaged copies, the
 region usage check (no overflow, and its four bad router logs refused), the scan shift of the placed and of the
 routed netlist, the four-state reset check, and each broken copy failed as it must.
 
@@ -75,10 +77,10 @@ paths; the main ones, from this run unless the row says otherwise:
    * - hold slack, fast / slow corner
      - +0.086 / +0.322 ns
      - +0.118 / +0.389 ns
-   * - port groups (12, ``make reports``, run signoff-6)
+   * - port groups (12, ``make reports``)
      - 
      - each at least release 1.0's margin
-   * - worst baseband output path, register to pin (``make reports``, run signoff-6)
+   * - worst baseband output path, register to pin (``make reports``)
      - 2,182 um
      - 211 um (aim: under 0.6 mm, met)
    * - global-route overflow (flow)

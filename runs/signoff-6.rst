@@ -52,6 +52,12 @@ design repair buffers the net again along its own tree. In this run it took out 
 under the raised uncertainty went from -0.196 to +0.71 ns before any repair, and the path reads +3.106 ns at
 sign-off. The ECO ended with no violation after two rounds.
 
+The ECO stops unless each mode's SDC changes in exactly the lines it expects (the ``func`` mode's 12 port delays and
+hold uncertainty, the ``shift`` mode's two uncertainties and six bounds), so that a renamed or added constraint
+cannot slip past the margins. A scratch session that ran these procedures alone on a copy of the ``shift`` SDC with
+one ``set_max_delay`` taken out stopped with ``shift margins: 7 lines changed, 8 expected``; on the committed SDCs
+they passed. That session is not part of the flow or of continuous integration.
+
 Figures against release 1.0
 ---------------------------
 

@@ -38,7 +38,7 @@ release 1.0's are from run signoff-3, the same layout as release 1.0.
 | Setup, `func`, slow corner with 5% OCV | no negative slack at 7.2727 ns | +0.755 ns | +0.596 ns |
 | Setup, `shift`, slow corner | no negative slack at 40 ns | +2.426 ns | +2.090 ns |
 | Hold, both modes, fast and slow corners | no negative slack | +0.118 ns (fast), +0.389 ns (slow) | +0.086 ns, +0.322 ns |
-| Port budgets, skew at port registers | IF 2.6 ns, baseband 2.9 ns, streams 8 ns | met, each group's margin at least release 1.0's (run signoff-6); port skew 0.106 ns | met; 0.137 ns |
+| Port budgets, skew at port registers | IF 2.6 ns, baseband 2.9 ns, streams 8 ns | met, each group's margin at least release 1.0's (`make reports`); port skew 0.106 ns | met; 0.137 ns |
 | Clock skew and latency, `dsp_clk`, slow corner | aim: skew under 0.2 ns | 0.171 ns, 1.911 ns | 0.253 ns, 1.904 ns |
 | Slew, capacitance, fanout | kit limits, fanout 8 | no violation; clock pins 86 ps at typical | no violation; 103 ps |
 | Global-route overflow | 0 | 0; region usage Metal1 to Metal5: 0.9, 13.8, 19.3, 22.7, 31.9% | 0; 0.8, 15.6, 20.3, 25.7, 29.7% |
@@ -46,16 +46,17 @@ release 1.0's are from run signoff-3, the same layout as release 1.0.
 | DRC, LVS, antennas, router markers | none | none; the kit's extra DRC rules not run | none; not run |
 | Metal density, as a record for the chip | the kit's rules | met on Activ, Metal1 to Metal5 and TopMetal1 with fill; TopMetal2 left to the chip | the same (run release-1.0) |
 | Outline | at most 3,410,000 um2 | 3,409,784 um2 | 3,409,784 um2 |
-| Start utilization | 46% | 46.06% (run place-1) | 46.06% |
+| Start utilization | 46% | 46.06% | 46.06% (run place-1) |
 | Coverage | 90% of lines and branches | 99.5% and 99.0% | 99.5% and 99.0% |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
 | Power at the workload | aim: 5% below release 1.0 | 73.2 mW (clock 14.4 mW), -0.8% | 73.8 mW (clock 14.9 mW) |
 | Routed wirelength | | 4.620 m | 4.676 m |
-| Worst baseband output path, register to pin | aim: under 0.6 mm | 211 um (run signoff-6, `make reports`) | 2,182 um |
+| Worst baseband output path, register to pin | aim: under 0.6 mm | 211 um (`make reports`) | 2,182 um |
 | Cells | 68,000 synthesized at most | 66,563 synthesized, 77,758 placed | 66,563, 77,873 |
 
-Run records, the run table and the pictures by unit are in `runs/`; run record signoff-6 gives the figures by
-group (power, cells added by kind, port groups with their worst paths).
+Rows that name `make reports` come from the reports of the release run's layout. Run records, the run table and
+the pictures by unit are in `runs/`; run record signoff-6, of the same layout, gives the figures by group (power,
+cells added by kind, port groups with their worst paths).
 
 ## What is closed and what is open
 
@@ -80,7 +81,7 @@ Open, or checked only in part:
 - the kit's extra DRC rules were not run, and the SRAMs are black boxes in DRC and LVS;
 - the fill is in the GDS alone, so its coupling is not in the extracted timing or the Liberty models; timed as
   grounded metal, which bounds it from above, it takes the worst `func` setup slack from +0.695 to +0.619 ns and the
-  worst fast-corner hold slack from +0.135 to +0.124 ns in the flow's timing (run record signoff-6), and no
+  worst fast-corner hold slack from +0.135 to +0.124 ns in the flow's timing (`make reports` of run release-1.1), and no
   extraction of floating fill was run;
 - the `rtl` check rests on random cycles for 482 of its 25,283 compare points;
 - the design is one flat level, so flat timing across a hierarchy does not apply.

@@ -13,3 +13,8 @@ TOOL_VERSIONS = $(shell $(SYNTH) --version 2>/dev/null | head -1; laypnr --versi
 
 # Constraints that name no object, or exceptions that lose all their objects, stop a stage
 PNR_UNMATCHED := STA-03(49|51|61|63|66)|STA-047[0-9]|STA-3294
+
+# Reading the LEF abstract back: the messages that count as a warning or an error, and those explained in
+# tools/README.rst (none: the abstract of release 1.1.1 reads without either). An empty line matches no message.
+PNR_LEF_MESSAGES := \[(WARNING|ERROR) 
+PNR_LEF_EXPLAINED := ^$$

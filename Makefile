@@ -192,7 +192,7 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/final.def flow/routed_picture.tcl
 # Hand-off views: copies of the final layout's files, the LEF abstract and a Liberty model at each corner
 VIEWS_DIR := build/views
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/trk_core,.gds .v _func.sdc _shift.sdc _slow.spef _fast.spef .lef _slow.lib _fast.lib)
-LEF_READER := openroad -exit -no_init -no_splash -threads 4
+LEF_READER := $(PNR)
 LIBERTY_READER := sta -no_init -no_splash -threads 4 -exit
 
 # The abstract, the models and the constraints are also committed under views/, and sign-off holds them to the
@@ -252,14 +252,44 @@ $(VIEWS_DIR)/trk_core_%.lib: $(VIEWS_DIR)/func_model.sdc flow/views.tcl $(SETTIN
 	$(call view_header,/*, */)
 	sed -i '1a /* $(LIB_NOTE) */' $@
 
-# The abstract read back against the DEF, then each model in a session of its own, slow first
+# The abstract read back in the layout tool against the DEF, then each model in a session of its own, slow first.
+# The tool must read the abstract without an error or a warning that tools.mk does not explain.
 $(VIEWS_DIR)/views.check: $(VIEWS_DIR)/trk_core.lef $(VIEWS_DIR)/trk_core_slow.lib $(VIEWS_DIR)/trk_core_fast.lib \
-                          $(PNR_DIR)/final.def flow/views.tcl
+                          $(PNR_DIR)/final.def flow/views.tcl $(VIEWS_DIR)/abstract.check
 	@VIEW=check_lef $(LEF_READER) flow/views.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@if grep -E '$(PNR_LEF_MESSAGES)' $@.log | grep -vE '$(PNR_LEF_EXPLAINED)'; then \
+	  echo "the layout tool reported the above reading the abstract"; exit 1; fi
 	@for corner in slow fast; do \
 	  VIEW=check_$$corner $(LIBERTY_READER) flow/views.tcl >> $@.log 2>&1 || { tail -20 $@.log; exit 1; }; \
 	done
-	@grep -E '^(LEF|signal|keep-out|slow|fast) ' $@.log > $@
+	@{ grep -E '^(LEF|signal|slow|fast) ' $@.log; grep -E '^abstract' $(VIEWS_DIR)/abstract.check; } > $@
+
+# The abstract against the hand-off rules: the block obstructed on Metal1 to TopMetal1 but for each pin and its
+# clearance, nothing in the keep-out, TopMetal2 free, the block's shape on OVERLAP. CI runs it on the committed
+# abstract and the placed DEF, whose die, keep-out and pins are those of the routed one.
+ABSTRACT_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+ABSTRACT_LEF ?= $(VIEWS_DIR)/trk_core.lef
+ABSTRACT_DEF ?= $(PNR_DIR)/final.def
+CHECK_ABSTRACT = python3 scripts/check_abstract.py --tech-lef $(TECH_LEF) --layers $(ABSTRACT_LAYERS)
+
+$(VIEWS_DIR)/abstract.check: $(VIEWS_DIR)/trk_core.lef $(PNR_DIR)/final.def scripts/check_abstract.py
+	$(CHECK_ABSTRACT) --lef $< --def $(PNR_DIR)/final.def > $@.log || { cat $@.log; exit 1; }
+	mv $@.log $@
+
+.PHONY: check-abstract check-abstract-mutants
+check-abstract: $(ABSTRACT_LEF) $(ABSTRACT_DEF)
+	$(CHECK_ABSTRACT) --lef $(ABSTRACT_LEF) --def $(ABSTRACT_DEF)
+
+# Each broken copy of the abstract must fail the abstract check with its own message
+check-abstract-mutants: $(ABSTRACT_LEF) $(ABSTRACT_DEF)
+	@mkdir -p build/mutants
+	@grep -v '^#' tests/cases/abstract_mutations.txt | while IFS=$$'\t' read -r expected expression; do \
+	  perl -0pe "$$expression" $(ABSTRACT_LEF) > build/mutants/broken.lef; \
+	  if cmp -s $(ABSTRACT_LEF) build/mutants/broken.lef; then echo "mutation changed nothing: $$expected"; exit 1; fi; \
+	  if $(CHECK_ABSTRACT) --lef build/mutants/broken.lef --def $(ABSTRACT_DEF) > build/mutants/broken.log; then \
+	    echo "passed a broken abstract: $$expected"; exit 1; fi; \
+	  grep -m1 -F "FAIL  $$expected" build/mutants/broken.log || { echo "missed: $$expected"; cat build/mutants/broken.log; exit 1; }; \
+	done
 
 # Reports of the routed layout for the run records: the cells that the layout added, the worst paths with the port
 # budgets they use, and the placement coloured by unit
@@ -341,7 +371,7 @@ ci:
 
 # Whole runs from the layout to GDS and the hand-off views, through the sign-off command, to the project's own
 # checks. A release applies the release bars, must end in SIGNOFF PASS and writes the release record.
-OWN_CHECKS := check check-region-usage-input scan-shift scan-shift-routed scan-shift-mutant xcheck xcheck-mutant
+OWN_CHECKS := check check-abstract-mutants check-region-usage-input scan-shift scan-shift-routed scan-shift-mutant xcheck xcheck-mutant
 RELEASE_DIR := build/release
 
 # $(1): the run's folder under build/signoff, $(2): sign-off options, $(3): the verdicts that pass

@@ -35,6 +35,8 @@ mkdir -p build/signoff
 step function signoff_step build/signoff/ci_function --only lock,design,bench,coverage,mutants
 step flow make place
 step floorplan make check
+step abstract make check-abstract ABSTRACT_LEF=views/trk_core.lef ABSTRACT_DEF=build/pnr/6_place.def
+step abstract-mutants make check-abstract-mutants ABSTRACT_LEF=views/trk_core.lef ABSTRACT_DEF=build/pnr/6_place.def
 step equivalence make equiv
 step equivalence-mutant make equiv-mutant
 step scan-shift make scan-shift

@@ -364,6 +364,9 @@ clean:
 # Equivalence of the last netlist through placement against the RTL
 include tools/equiv.mk
 
+# Register bank loads and clock gate activity at the workload, in the RTL and in the routed netlist
+include tools/activity.mk
+
 # Checks of every landing, as continuous integration runs them
 .PHONY: ci
 ci:

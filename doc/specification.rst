@@ -145,11 +145,131 @@ arrival at the registers.
 Clock gates
 ~~~~~~~~~~~
 
-Clock gates use the kit's gate with a test enable (``sg13g2_slgcp_1``) behind the ``clk_gate`` wrapper. They stop
-the acquisition engine together with its SRAM clocks when it is idle, the channel when it is disabled, the SNR
-estimator and the CIC comb section between their outputs, and the loop filter between updates. The acquisition gate
-is also open while a command access to its SRAMs is pending, through the read data register cycle, so a twiddle load
-with the engine idle is not lost. Each gate's enable comes from a flip-flop on the gate's input clock, and every gate is open during reset.
+Clock gates use the kit's gate with a test enable (``sg13g2_slgcp_1``) behind the ``clk_gate`` wrapper, and every
+gate's test enable is ``scan_en``, so every gate is open in scan shift. There are two kinds. A unit gate stops a
+whole unit, and a bank gate stops one register bank between its loads.
+
+The unit gates stop the acquisition engine together with its SRAM clocks when it is idle, the channel when it is
+disabled, the SNR estimator and the CIC comb section between their outputs, and the loop filter between updates.
+The acquisition gate is also open while a command access to its SRAMs is pending, through the read data register
+cycle, so a twiddle load with the engine idle is not lost. Each unit gate's enable comes from a flip-flop on the
+gate's input clock, and every unit gate is open during reset.
+
+Most registers outside the signal path hold their value for thousands of cycles. In the workload (run record
+activity-1) configuration, predict, FIFO, report, peak and monitor registers load at fewer than 4% of their clock's
+edges, yet each of their flip-flops draws about 5.3 uW on ``dsp_clk`` and 2.7 uW on ``fabric_clk``, four fifths of
+it at the clock pin. Release 1.2 gives each such bank a gate of its own, 53 gates over 2,356 flip-flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 10 8 26
+
+   * - Unit
+     - Banks
+     - Flip-flops
+     - Gates
+     - Enable
+   * - ``u_rpt_fifo``, ``u_cmd_fifo``
+     - each word of ``store``, on the write clock (``dsp_clk`` and ``fabric_clk``)
+     - 512
+     - 16
+     - ``push`` with the write pointer at the word
+   * - ``u_cfg``
+     - ``cfg``
+     - 172
+     - 3
+     - a register write to a channel register that passes its range check
+   * - ``u_cfg``
+     - ``predict_stage``
+     - 192
+     - 4
+     - a predict word
+   * - ``u_cfg``
+     - ``acq_block_max``, ``acq_tag_captured``, ``acq_tag_written``, ``acq_block_count``
+     - 128
+     - 2
+     - ``peaks.valid``
+   * - ``u_cfg``
+     - ``time_high``, ``acq_tag_captured_high``, ``acq_tag_written_high``, ``phase_count_high``, ``freq_high``
+     - 96
+     - 2
+     - a register read
+   * - ``u_cfg``
+     - ``scratch``
+     - 32
+     - 1
+     - a register write to the scratch register
+   * - ``u_rpt_tx``
+     - the loop report's waiting place (``loop_latency``, ``loop_error``, ``loop_amplitude``, ``loop_tag_start``,
+       ``loop_tag_end``)
+     - 120
+     - 2
+     - a due loop report that finds its place empty
+   * - ``u_rpt_tx``
+     - the SNR report's waiting place (``snr_sum_sq``, ``snr_diff_sq``)
+     - 128
+     - 2
+     - an SNR event that finds its place empty
+   * - ``u_acq/u_search``
+     - each entry of the peak list (``index`` and ``power``), behind the acquisition gate
+     - 336
+     - 8
+     - the entry moves down or takes a bin, or a clear
+   * - channel ``u_predict``
+     - ``phase``, ``freq``, ``rate``, ``tag_early``
+     - 192
+     - 4
+     - an accepted predict
+   * - channel ``u_monitor``
+     - each ``slots`` word, and the event registers (``event_latency``, ``event_error``, ``event_amplitude``,
+       ``event_start``, ``event_end``), behind the channel gate
+     - 232
+     - 4
+     - an update written to that slot, and an update's arrival
+   * - channel ``u_nco``
+     - ``correction``, and ``rate``, behind the channel gate
+     - 120
+     - 3
+     - a correction or a clear, and a load or a clear
+   * - ``u_acq``
+     - ``tag_captured``, ``tag_written``, behind the acquisition gate
+     - 96
+     - 2
+     - the last capture, and the end of a transform
+
+A bank is worth a gate when it has at least 16 flip-flops and loads at fewer than a quarter of its clock's edges.
+A gate draws 2 to 7 uW, while 16 idle flip-flops on ``dsp_clk`` draw about 85 uW, so the smallest bank still saves
+ten times the gate's own power. Busier or smaller banks stay on their clock, and so does every register of the
+signal path. The run record's estimate of what the gates save is 14.9 mW at most, counted from value changes, which
+are fewer than the enables, and without the gates' own power. The aim of release 1.2 is 65.9 mW at the workload,
+10% below release 1.1.
+
+Each bank gate works to these rules:
+
+- The enable is exactly the condition under which the bank's ``always_ff`` block assigns its registers, or its
+  module's reset asserted. The registers keep that condition in front of their D pins as well, so an open gate
+  costs power and never changes what a bank holds. A bank that the block writes in several places gets one
+  ``always_ff`` block of its own first.
+- In reset every bank gate is open, like the unit gates. The FIFOs' reset here is the link reset of the write
+  side, which is asserted while either domain is in reset.
+- The synchronized reset is released just after a clock edge, so at the first edge after release the gate's latch
+  already holds the enable computed from the registers' reset state. An access in the first cycle after a reset
+  therefore loads its bank at the next edge, as it did without the gate.
+- In scan shift ``scan_en`` opens every gate. In capture each gate follows its enable, which comes from scanned
+  flip-flops.
+- A bank behind a unit gate takes the unit's gated clock as its gate's input, so its gate is a second level.
+- A gate drives at most 64 flip-flops. A larger bank is split, and each part gets its own gate on the same enable,
+  so that the placer can put each gate beside its part.
+
+The enable is combinational logic from flip-flops on the gate's input clock. It ends at the gate's latch, which
+closes at the rising edge at the gate's clock pin, and that edge arrives before the edge at the bank's flip-flops
+by the delay of the gate and of the subtree behind it, about 0.2 to 0.4 ns. An enable path therefore has that much
+less time than the bank's data paths. Sign-off times it as the gate's setup check in both modes, and the run
+records give the worst enable slack.
+
+The clock tree keeps every gate as an inner node and balances the flip-flops behind the gates against all others.
+Each gate is connected only to its part of a bank, so the placer puts it within its unit's fence and beside its
+flip-flops, and the tree builder buffers the short net behind it.
 
 Resets
 ------

@@ -238,38 +238,69 @@ it at the clock pin. Release 1.2 gives each such bank a gate of its own, 53 gate
      - the last capture, and the end of a transform
 
 A bank is worth a gate when it has at least 16 flip-flops and loads at fewer than a quarter of its clock's edges.
-A gate draws 2 to 7 uW, while 16 idle flip-flops on ``dsp_clk`` draw about 85 uW, so the smallest bank still saves
-ten times the gate's own power. Busier or smaller banks stay on their clock, and so does every register of the
-signal path. The run record's estimate of what the gates save is 14.9 mW at most, counted from value changes, which
-are fewer than the enables, and without the gates' own power. The aim of release 1.2 is 65.9 mW at the workload,
-10% below release 1.1.
+A gate draws 2 to 7 uW, while 16 idle flip-flops on ``dsp_clk`` draw about 85 uW, so even the smallest such bank
+saves ten times the gate's own power. 3,661 flip-flops in 79 banks pass that test. The table gates 2,340 of them,
+and 16 more in two 8-bit banks that share a gate with larger ones. The other 1,321 (5.7 mW at most) stay on their
+clock for these reasons:
+
+- The SRAM read data registers (``u_accumulate/spec_data``, ``u_access/rdata``, ``u_butterfly/twiddle_data``) take
+  the read data straight from the macro's output, with no logic in between. ``spec_data`` also has no load
+  condition of its own.
+- The arithmetic registers of the channel, the SNR estimator and the loop filter (detector sums, SNR accumulators,
+  the loop multiplier's products) sit behind unit gates already and save less than 0.25 mW each.
+- Counters and sequence numbers (``error_count``, ``loop_seq``, ``update_count``, ``high_count``, ``blocks_done`` and
+  the like) are 16 to 32 flip-flops each and share their block with control state.
+- ``u_cmd_rx``'s operation registers (0.46 mW together) are written inside the receiver's state machine.
+- ``u_rpt_framer/rpt_data`` drives the ``rpt_data`` port.
+
+Registers that load at most edges stay on their clock as well, like every register of the signal path. The run
+record's estimate of what the table saves is 14.9 mW at most, counted from value changes, which are fewer than the
+enables, and without the gates' own power. The aim of release 1.2 is 65.9 mW at the workload, 10% below
+release 1.1.
 
 Each bank gate works to these rules:
 
-- The enable is exactly the condition under which the bank's ``always_ff`` block assigns its registers, or its
-  module's reset asserted. The registers keep that condition in front of their D pins as well, so an open gate
-  costs power and never changes what a bank holds. A bank that the block writes in several places gets one
-  ``always_ff`` block of its own first.
-- In reset every bank gate is open, like the unit gates. The FIFOs' reset here is the link reset of the write
-  side, which is asserted while either domain is in reset.
-- The synchronized reset is released just after a clock edge, so at the first edge after release the gate's latch
-  already holds the enable computed from the registers' reset state. An access in the first cycle after a reset
-  therefore loads its bank at the next edge, as it did without the gate.
-- In scan shift ``scan_en`` opens every gate. In capture each gate follows its enable, which comes from scanned
-  flip-flops.
-- A bank behind a unit gate takes the unit's gated clock as its gate's input, so its gate is a second level.
-- A gate drives at most 64 flip-flops. A larger bank is split, and each part gets its own gate on the same enable,
-  so that the placer can put each gate beside its part.
+- The enable is the condition under which the bank's ``always_ff`` block assigns its registers, clear branches
+  included. For a bank with a reset it is ORed with the module's reset asserted, so the gate is open in reset like
+  the unit gates. A bank without a reset needs no open gate in reset, because nothing reads it before its first
+  load, and its gate gets no reset term, which would only add loads and timed paths to the reset trees.
+- The registers keep their load condition in front of their D pins, so an open gate costs power and never changes
+  what a bank holds. A bank that shares its ``always_ff`` block with other registers gets a block of its own first.
+- A FIFO word's enable is the write side's ``wr_ready`` with the write pointer at that word, not ``push``. ``push``
+  contains ``cmd_valid`` on the command FIFO, and the port would then end at gate latches clocked ahead of its
+  registers. The word under the write pointer therefore stays open while the FIFO is not full, and the other seven
+  are stopped.
+- A gate drives at most 64 flip-flops, counted in the RTL's bits. A larger bank is split at its fields, and each
+  part gets its own gate on the same enable, so that the placer can put each gate beside its part.
+- A bank behind a unit gate takes the unit's gated clock as its gate's input, so its gate is a second level. Its
+  enable may come from flip-flops on the free clock before the unit gate (the NCO's ``clear``, the peak list's
+  clear), which are timed like any other path to the latch.
+- Every register and the FIFOs' ``store`` arrays keep their names, since the constraints and the crossing list name
+  them. Gate instances are named ``u_<bank>_gate``.
 
-The enable is combinational logic from flip-flops on the gate's input clock. It ends at the gate's latch, which
-closes at the rising edge at the gate's clock pin, and that edge arrives before the edge at the bank's flip-flops
-by the delay of the gate and of the subtree behind it, about 0.2 to 0.4 ns. An enable path therefore has that much
-less time than the bank's data paths. Sign-off times it as the gate's setup check in both modes, and the run
-records give the worst enable slack.
+In ``func`` mode each synchronized reset is released just after a clock edge, so at the first edge after release
+the gate's latch already holds the enable computed from the registers' reset state. An access in the first cycle
+after a reset therefore loads its bank at the next edge, as it did without the gate. In scan shift ``scan_en`` opens
+every gate at both levels. In capture each gate follows its enable, which comes from scanned flip-flops except on
+the command FIFO, whose ``wr_ready`` takes the link reset and in test mode the reset ports directly.
+
+An enable ends at its gate's latch, which closes at the rising edge at the gate's clock pin. That edge arrives
+ahead of the edge at the bank's flip-flops by the delay of the gate and of the subtree behind it. In release 1.1 the
+unit gates' clock pins sit 1.1 to 1.45 ns ahead of their flip-flops, and a bank of 32 to 64 flip-flops behind one
+or two buffers should sit 0.4 to 0.7 ns ahead. An enable path therefore has that much less time than the bank's data
+paths. In release 1.1 the logic that becomes the enables has at least 1 ns of slack at the banks' D pins, and it
+skips the wide select logic in front of them. Sign-off times each enable as the gate's setup check in both modes,
+and the run records give the worst enable slack.
+
+The NCO's gates are open while the channel is armed but not yet started, because ``clear`` is the inverse of
+``running``. In the workload that keeps them open at about one edge in ten, against loads at one in 80 or fewer,
+which the estimate above does not count.
 
 The clock tree keeps every gate as an inner node and balances the flip-flops behind the gates against all others.
 Each gate is connected only to its part of a bank, so the placer puts it within its unit's fence and beside its
-flip-flops, and the tree builder buffers the short net behind it.
+flip-flops, and the tree builder buffers the short net behind it. The ``fabric_clk`` tree is only about 0.5 ns deep,
+so the command FIFO's words behind their gates may become its deepest leaves. The skew, the fast-corner hold in both
+modes and the number of hold cells are watched for that in each layout.
 
 Resets
 ------
@@ -482,3 +513,7 @@ The RTL was frozen at commit 4ee533c, whose layout passed sign-off in run signof
 of cells and 620,916 um2 of SRAM at 46% of the core less the keep-out, at 1.5:1, give a core of 2,251.20 x 1,500.66 um
 in a die of 2,260.80 x 1,508.22 um. The floorplan settings now hold that core, so a later netlist changes only the
 utilization. A later change to the RTL needs a reason from a report, a review or a failing test, named in its commit.
+
+Release 1.2 changes the frozen RTL for the bank gates alone, with run record activity-1 as the reason. The outline,
+the keep-out, the pins, the macros and the TopMetal1 straps stay as they are, so the added gates and the changed
+cells change the utilization only.

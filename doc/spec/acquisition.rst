@@ -331,6 +331,12 @@ also runs. A twiddle load from reset with no start command therefore lands in th
 register and the run arguments are on the free clock as well, so a start is never lost while the gate is closed.
 ``test_enable`` opens the gate in shift mode.
 
+Behind ``sram_clk`` two kinds of register bank have gates of their own, each on the condition that loads it. Each
+entry of the peak list (``index`` and ``power``) is clocked only when it moves down, takes a bin or is cleared, and
+``tag_captured`` and ``tag_written`` only at the last capture and at the end of a transform, or in reset. The
+registers keep those conditions on their D pins, so these gates save power and change nothing else. The
+specification's section Clock gates gives the rules.
+
 SRAM timing
 -----------
 
@@ -347,8 +353,8 @@ single-port bank leaves its read data unchanged. Port B of the FFT banks never r
 Reset
 -----
 
-A DSP reset stops a run at once. ``busy``, ``peaks.valid``, ``mem_rsp.ack`` and all SRAM enables go low, the gate
-closes, and an access in flight is lost, so the requester must start it again after the reset. The SRAMs keep their
+A DSP reset stops a run at once. ``busy``, ``peaks.valid``, ``mem_rsp.ack`` and all SRAM enables go low, the gate's
+enable register resets to 1 so the gate stays open in reset, and an access in flight is lost, so the requester must start it again after the reset. The SRAMs keep their
 contents, the twiddle table included. The first run after a reset captures from sample 0 again, and its first block
 overwrites the spectrum. A request in the first cycle after the reset is answered as from idle.
 

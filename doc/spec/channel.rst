@@ -409,6 +409,13 @@ Clock gates
 
 The comb and SNR gates sit behind the channel gate, and each enable is a flip-flop on its gate's input clock.
 
+Behind the channel gate, register banks that seldom load have gates of their own on the condition that loads them:
+the predict shadow registers on an accepted predict, each update queue slot when an update is written to it, the
+update event registers when an update arrives, the NCO's ``correction`` on a correction or a clear, and its ``rate``
+on a load or a clear. The registers keep those conditions on their D pins, so these gates save power and change
+nothing else. The NCO's gates stay open while the channel is armed but not started, since ``clear`` holds then. The
+specification's section Clock gates gives the rules.
+
 Cycle offsets
 -------------
 

@@ -409,8 +409,15 @@ Clock gates
 Every clock gate of the core is a ``clk_gate``, which contains the kit's latch-based gate ``sg13g2_slgcp_1`` as
 ``u_cell`` (``GATE`` from ``enable``, ``SCE`` from ``test_enable``, ``CLK`` from ``clk_in``, ``GCLK`` to
 ``clk_out``). The latch is open while the clock is low, so an enable that changes after a rising edge takes effect
-at the next one. Each enable comes from a flop on the ungated clock, and ``test_enable`` is ``scan_en``, so every
-gate is open in scan shift.
+at the next one. Each unit gate's enable comes from a flop on the ungated clock, and ``test_enable`` is ``scan_en``,
+so every gate is open in scan shift.
+
+The control units gate their seldom-loaded banks as well. Each word of a FIFO's ``store`` is clocked only while the
+write side is ready with its pointer at that word. In ``u_cfg`` the channel configuration, the predict stage, the
+acquisition results, the read holding registers and the scratch register each have gates on the condition that
+writes them, or in reset. In ``u_rpt_tx`` each waiting place of the loop and SNR reports is clocked only when a
+report enters it. These modules take ``scan_en`` on a ``test_enable`` port. The registers keep their load
+conditions on their D pins, and the specification's section Clock gates gives the rules.
 
 The kit's cell Verilog (``sg13g2_stdcell.v`` with its primitives in ``sg13g2_udp.v``) simulates as it is in Verilator
 5.046 (``--binary --timing``) and in the team's simulator, so the RTL needs no model of the gate. Verilator ignores

@@ -104,35 +104,69 @@ module cfg_regs
     end
   end
 
-  // channel configuration
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int c = 0; c < NUM_CHANNELS; c++) begin
-        cfg[c] <= '0;
+  // channel configuration, in three parts
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : gen_cfg
+    // decimator and first two gains
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
         cfg[c].cic_ratio <= 10'd8;
-        cfg[c].pd_interval <= 16'd1;
-        cfg[c].snr_half <= 16'd1;
-        cfg[c].snr_symbols <= 16'd1;
+        cfg[c].cic_shift <= '0;
+        cfg[c].k1 <= '0;
+        cfg[c].k2 <= '0;
+      end else if (reg_write && write_ok && is_channel) begin
+        if (channel == 8'(c)) begin
+          case (offset)
+            6'h01: cfg[c].cic_ratio <= op_data[9:0];
+            6'h02: cfg[c].cic_shift <= op_data[5:0];
+            6'h04: cfg[c].k1 <= op_data[23:0];
+            6'h05: cfg[c].k2 <= op_data[23:0];
+            default: begin
+            end
+          endcase
+        end
       end
-    end else if (reg_write && write_ok && is_channel) begin
-      for (int c = 0; c < NUM_CHANNELS; c++) begin
+    end
+
+    // loop switches, third gain and scales
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg[c].enable <= 1'b0;
+        cfg[c].loop_closed <= 1'b0;
+        cfg[c].k3 <= '0;
+        cfg[c].s1 <= '0;
+        cfg[c].s2 <= '0;
+        cfg[c].s3 <= '0;
+      end else if (reg_write && write_ok && is_channel) begin
         if (channel == 8'(c)) begin
           case (offset)
             6'h00: begin
               cfg[c].enable <= op_data[0];
               cfg[c].loop_closed <= op_data[1];
             end
-            6'h01: cfg[c].cic_ratio <= op_data[9:0];
-            6'h02: cfg[c].cic_shift <= op_data[5:0];
-            6'h03: cfg[c].pd_interval <= op_data[15:0];
-            6'h04: cfg[c].k1 <= op_data[23:0];
-            6'h05: cfg[c].k2 <= op_data[23:0];
             6'h06: cfg[c].k3 <= op_data[23:0];
             6'h07: begin
               cfg[c].s1 <= op_data[5:0];
               cfg[c].s2 <= op_data[13:8];
               cfg[c].s3 <= op_data[21:16];
             end
+            default: begin
+            end
+          endcase
+        end
+      end
+    end
+
+    // intervals and counts
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg[c].pd_interval <= 16'd1;
+        cfg[c].report_every <= '0;
+        cfg[c].snr_half <= 16'd1;
+        cfg[c].snr_symbols <= 16'd1;
+      end else if (reg_write && write_ok && is_channel) begin
+        if (channel == 8'(c)) begin
+          case (offset)
+            6'h03: cfg[c].pd_interval <= op_data[15:0];
             6'h08: cfg[c].report_every <= op_data[15:0];
             6'h09: cfg[c].snr_half <= op_data[15:0];
             6'h0A: cfg[c].snr_symbols <= op_data[15:0];
@@ -144,6 +178,7 @@ module cfg_regs
     end
   end
 
+  // scratch register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scratch <= '0;
@@ -166,11 +201,17 @@ module cfg_regs
     if (!rst_n) begin
       acq_block_max <= '0;
       acq_tag_captured <= '0;
-      acq_tag_written <= '0;
-      acq_block_count <= '0;
     end else if (peaks.valid) begin
       acq_block_max <= peaks.max_block_cycles;
       acq_tag_captured <= peaks.tag_captured;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acq_tag_written <= '0;
+      acq_block_count <= '0;
+    end else if (peaks.valid) begin
       acq_tag_written <= peaks.tag_written;
       acq_block_count <= peaks.blocks;
     end
@@ -231,8 +272,6 @@ module cfg_regs
       time_high <= '0;
       acq_tag_captured_high <= '0;
       acq_tag_written_high <= '0;
-      phase_count_high <= '0;
-      freq_high <= '0;
     end else if (reg_read) begin
       if (op_address == 16'h0002) begin
         time_high <= time_now[47:32];
@@ -243,7 +282,15 @@ module cfg_regs
       if (op_address == 16'h0009) begin
         acq_tag_written_high <= acq_tag_written[47:32];
       end
-      for (int c = 0; c < NUM_CHANNELS; c++) begin
+    end
+  end
+
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : gen_status_hold
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        phase_count_high[c] <= '0;
+        freq_high[c] <= '0;
+      end else if (reg_read) begin
         if (is_channel && channel == 8'(c) && offset == 6'h10) begin
           phase_count_high[c] <= status[c].phase_count[63:32];
         end
@@ -279,29 +326,72 @@ module cfg_regs
   // predict words, low word then high word of phase, frequency, rate and tag
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      predict_stage <= '0;
       predict_write <= '0;
       predict_channel <= '0;
     end else begin
       predict_write <= '0;
       if (op_valid && state == IDLE && op_opcode == OP_PREDICT) begin
         predict_channel <= op_argument[7:0];
-        case (op_index[2:0])
-          3'd0: predict_stage.phase[31:0] <= op_data;
-          3'd1: predict_stage.phase[47:32] <= op_data[15:0];
-          3'd2: predict_stage.freq[31:0] <= op_data;
-          3'd3: predict_stage.freq[47:32] <= op_data[15:0];
-          3'd4: predict_stage.rate[31:0] <= op_data;
-          3'd5: predict_stage.rate[47:32] <= op_data[15:0];
-          3'd6: predict_stage.tag[31:0] <= op_data;
-          default: begin
-            predict_stage.tag[47:32] <= op_data[15:0];
-            for (int c = 0; c < NUM_CHANNELS; c++) begin
-              predict_write[c] <= op_argument[7:0] == 8'(c);
-            end
+        if (op_index[2:0] == 3'd7) begin
+          for (int c = 0; c < NUM_CHANNELS; c++) begin
+            predict_write[c] <= op_argument[7:0] == 8'(c);
           end
-        endcase
+        end
       end
+    end
+  end
+
+  // predict stage, one block per field
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      predict_stage.write <= 1'b0;
+      predict_stage.phase <= '0;
+    end else if (op_valid && state == IDLE && op_opcode == OP_PREDICT) begin
+      case (op_index[2:0])
+        3'd0: predict_stage.phase[31:0] <= op_data;
+        3'd1: predict_stage.phase[47:32] <= op_data[15:0];
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      predict_stage.freq <= '0;
+    end else if (op_valid && state == IDLE && op_opcode == OP_PREDICT) begin
+      case (op_index[2:0])
+        3'd2: predict_stage.freq[31:0] <= op_data;
+        3'd3: predict_stage.freq[47:32] <= op_data[15:0];
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      predict_stage.rate <= '0;
+    end else if (op_valid && state == IDLE && op_opcode == OP_PREDICT) begin
+      case (op_index[2:0])
+        3'd4: predict_stage.rate[31:0] <= op_data;
+        3'd5: predict_stage.rate[47:32] <= op_data[15:0];
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      predict_stage.tag <= '0;
+    end else if (op_valid && state == IDLE && op_opcode == OP_PREDICT) begin
+      case (op_index[2:0])
+        3'd6: predict_stage.tag[31:0] <= op_data;
+        3'd7: predict_stage.tag[47:32] <= op_data[15:0];
+        default: begin
+        end
+      endcase
     end
   end
 

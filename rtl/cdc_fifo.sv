@@ -8,6 +8,7 @@ module cdc_fifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             test_enable,
   input  logic             wr_valid,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_ready,
@@ -69,9 +70,25 @@ module cdc_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (push) begin
-      store[wr_bin[2:0]] <= wr_data;
+  // One gate per word, opened by wr_ready at the word rather than by push. The command FIFO's wr_valid comes
+  // straight from the cmd_valid port, and we keep port paths away from the gate latches.
+  for (genvar w = 0; w < DEPTH; w++) begin : gen_word
+    logic store_open;
+    logic store_clk;
+
+    assign store_open = wr_ready & (wr_bin[2:0] == 3'(w));
+
+    clk_gate u_store_gate (
+      .clk_in(wr_clk),
+      .enable(store_open),
+      .test_enable(test_enable),
+      .clk_out(store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      if (push && wr_bin[2:0] == 3'(w)) begin
+        store[w] <= wr_data;
+      end
     end
   end
 

@@ -335,6 +335,7 @@ module trk_core
   ) u_cmd_fifo (
     .wr_clk(fabric_clk),
     .wr_rst_n(fabric_link_n),
+    .test_enable(scan_en),
     .wr_valid(cmd_fifo_wr_valid),
     .wr_data(cmd_fifo_wr_data),
     .wr_ready(cmd_fifo_wr_ready),
@@ -426,6 +427,7 @@ module trk_core
   ) u_rpt_fifo (
     .wr_clk(dsp_clk),
     .wr_rst_n(dsp_link_n),
+    .test_enable(scan_en),
     .wr_valid(rpt_fifo_wr_valid),
     .wr_data(rpt_fifo_wr_data),
     .wr_ready(rpt_fifo_wr_ready),

@@ -8,6 +8,7 @@ module cfg_regs
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              test_enable,
 
   input  logic                              op_valid,
   input  logic [7:0]                        op_opcode,
@@ -80,6 +81,20 @@ module cfg_regs
   logic        start_ok;
   logic        start_busy;
 
+  // bank gates
+  logic        scratch_open;
+  logic        scratch_clk;
+  logic        result_open;
+  logic        captured_clk;
+  logic        written_clk;
+  logic        hold_open;
+  logic        hold_clk;
+  logic        predict_open;
+  logic        phase_clk;
+  logic        freq_clk;
+  logic        rate_clk;
+  logic        tag_clk;
+
   // register address of the operation
   assign is_channel = op_address[15:8] == 8'h01;
   assign channel = 8'(op_address[7:6]);
@@ -104,10 +119,38 @@ module cfg_regs
     end
   end
 
-  // channel configuration, in three parts
+  // channel configuration, three gates per channel on one enable
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : gen_cfg
+    logic cfg_open;
+    logic gain_clk;
+    logic loop_clk;
+    logic count_clk;
+
+    assign cfg_open = (reg_write && write_ok && is_channel && channel == 8'(c)) || !rst_n;
+
+    clk_gate u_cfg_gain_gate (
+      .clk_in(clk),
+      .enable(cfg_open),
+      .test_enable(test_enable),
+      .clk_out(gain_clk)
+    );
+
+    clk_gate u_cfg_loop_gate (
+      .clk_in(clk),
+      .enable(cfg_open),
+      .test_enable(test_enable),
+      .clk_out(loop_clk)
+    );
+
+    clk_gate u_cfg_count_gate (
+      .clk_in(clk),
+      .enable(cfg_open),
+      .test_enable(test_enable),
+      .clk_out(count_clk)
+    );
+
     // decimator and first two gains
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gain_clk or negedge rst_n) begin
       if (!rst_n) begin
         cfg[c].cic_ratio <= 10'd8;
         cfg[c].cic_shift <= '0;
@@ -128,7 +171,7 @@ module cfg_regs
     end
 
     // loop switches, third gain and scales
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge loop_clk or negedge rst_n) begin
       if (!rst_n) begin
         cfg[c].enable <= 1'b0;
         cfg[c].loop_closed <= 1'b0;
@@ -157,7 +200,7 @@ module cfg_regs
     end
 
     // intervals and counts
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge count_clk or negedge rst_n) begin
       if (!rst_n) begin
         cfg[c].pd_interval <= 16'd1;
         cfg[c].report_every <= '0;
@@ -179,7 +222,16 @@ module cfg_regs
   end
 
   // scratch register
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign scratch_open = (reg_write && op_address == 16'h0004) || !rst_n;
+
+  clk_gate u_scratch_gate (
+    .clk_in(clk),
+    .enable(scratch_open),
+    .test_enable(test_enable),
+    .clk_out(scratch_clk)
+  );
+
+  always_ff @(posedge scratch_clk or negedge rst_n) begin
     if (!rst_n) begin
       scratch <= '0;
     end else if (reg_write && op_address == 16'h0004) begin
@@ -197,7 +249,23 @@ module cfg_regs
   end
 
   // results of the last acquisition run
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign result_open = peaks.valid || !rst_n;
+
+  clk_gate u_acq_captured_gate (
+    .clk_in(clk),
+    .enable(result_open),
+    .test_enable(test_enable),
+    .clk_out(captured_clk)
+  );
+
+  clk_gate u_acq_written_gate (
+    .clk_in(clk),
+    .enable(result_open),
+    .test_enable(test_enable),
+    .clk_out(written_clk)
+  );
+
+  always_ff @(posedge captured_clk or negedge rst_n) begin
     if (!rst_n) begin
       acq_block_max <= '0;
       acq_tag_captured <= '0;
@@ -207,7 +275,7 @@ module cfg_regs
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge written_clk or negedge rst_n) begin
     if (!rst_n) begin
       acq_tag_written <= '0;
       acq_block_count <= '0;
@@ -267,7 +335,16 @@ module cfg_regs
   end
 
   // A _LO read keeps the upper part of the same value for the _HI read.
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign hold_open = reg_read || !rst_n;
+
+  clk_gate u_hold_gate (
+    .clk_in(clk),
+    .enable(hold_open),
+    .test_enable(test_enable),
+    .clk_out(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
     if (!rst_n) begin
       time_high <= '0;
       acq_tag_captured_high <= '0;
@@ -286,7 +363,16 @@ module cfg_regs
   end
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : gen_status_hold
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic status_hold_clk;
+
+    clk_gate u_status_hold_gate (
+      .clk_in(clk),
+      .enable(hold_open),
+      .test_enable(test_enable),
+      .clk_out(status_hold_clk)
+    );
+
+    always_ff @(posedge status_hold_clk or negedge rst_n) begin
       if (!rst_n) begin
         phase_count_high[c] <= '0;
         freq_high[c] <= '0;
@@ -341,8 +427,38 @@ module cfg_regs
     end
   end
 
-  // predict stage, one block per field
-  always_ff @(posedge clk or negedge rst_n) begin
+  // predict stage, one gate per field
+  assign predict_open = (op_valid && state == IDLE && op_opcode == OP_PREDICT) || !rst_n;
+
+  clk_gate u_predict_phase_gate (
+    .clk_in(clk),
+    .enable(predict_open),
+    .test_enable(test_enable),
+    .clk_out(phase_clk)
+  );
+
+  clk_gate u_predict_freq_gate (
+    .clk_in(clk),
+    .enable(predict_open),
+    .test_enable(test_enable),
+    .clk_out(freq_clk)
+  );
+
+  clk_gate u_predict_rate_gate (
+    .clk_in(clk),
+    .enable(predict_open),
+    .test_enable(test_enable),
+    .clk_out(rate_clk)
+  );
+
+  clk_gate u_predict_tag_gate (
+    .clk_in(clk),
+    .enable(predict_open),
+    .test_enable(test_enable),
+    .clk_out(tag_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
       predict_stage.write <= 1'b0;
       predict_stage.phase <= '0;
@@ -356,7 +472,7 @@ module cfg_regs
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge freq_clk or negedge rst_n) begin
     if (!rst_n) begin
       predict_stage.freq <= '0;
     end else if (op_valid && state == IDLE && op_opcode == OP_PREDICT) begin
@@ -369,7 +485,7 @@ module cfg_regs
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge rate_clk or negedge rst_n) begin
     if (!rst_n) begin
       predict_stage.rate <= '0;
     end else if (op_valid && state == IDLE && op_opcode == OP_PREDICT) begin
@@ -382,7 +498,7 @@ module cfg_regs
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge tag_clk or negedge rst_n) begin
     if (!rst_n) begin
       predict_stage.tag <= '0;
     end else if (op_valid && state == IDLE && op_opcode == OP_PREDICT) begin

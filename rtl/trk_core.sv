@@ -374,6 +374,7 @@ module trk_core
   cfg_regs u_cfg (
     .clk(dsp_clk),
     .rst_n(dsp_rst_sync_n),
+    .test_enable(scan_en),
     .op_valid(op_valid),
     .op_opcode(op_opcode),
     .op_argument(op_argument),

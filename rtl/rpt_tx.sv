@@ -8,6 +8,7 @@ module rpt_tx
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           test_enable,
   input  logic                           link_active,
 
   output logic                           out_valid,
@@ -266,13 +267,39 @@ module rpt_tx
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < NUM_CHANNELS; c++) begin
+  // loop report waiting places, two gates per channel
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : gen_loop_place
+    logic loop_open;
+    logic error_clk;
+    logic amplitude_clk;
+
+    assign loop_open = loop_due[c] && !loop_full[c];
+
+    clk_gate u_loop_error_gate (
+      .clk_in(clk),
+      .enable(loop_open),
+      .test_enable(test_enable),
+      .clk_out(error_clk)
+    );
+
+    clk_gate u_loop_amplitude_gate (
+      .clk_in(clk),
+      .enable(loop_open),
+      .test_enable(test_enable),
+      .clk_out(amplitude_clk)
+    );
+
+    always_ff @(posedge error_clk) begin
       if (loop_due[c] && !loop_full[c]) begin
         loop_latency[c] <= loop_event[c].latency;
         loop_error[c] <= loop_event[c].error;
-        loop_amplitude[c] <= loop_event[c].amplitude;
         loop_tag_start[c] <= loop_event[c].tag_start[31:0];
+      end
+    end
+
+    always_ff @(posedge amplitude_clk) begin
+      if (loop_due[c] && !loop_full[c]) begin
+        loop_amplitude[c] <= loop_event[c].amplitude;
         loop_tag_end[c] <= loop_event[c].tag_end[31:0];
       end
     end
@@ -307,10 +334,36 @@ module rpt_tx
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < NUM_CHANNELS; c++) begin
+  // SNR report waiting places, one gate per sum
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : gen_snr_place
+    logic snr_open;
+    logic sum_clk;
+    logic diff_clk;
+
+    assign snr_open = snr_event[c].valid && !snr_full[c];
+
+    clk_gate u_snr_sum_gate (
+      .clk_in(clk),
+      .enable(snr_open),
+      .test_enable(test_enable),
+      .clk_out(sum_clk)
+    );
+
+    clk_gate u_snr_diff_gate (
+      .clk_in(clk),
+      .enable(snr_open),
+      .test_enable(test_enable),
+      .clk_out(diff_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
       if (snr_event[c].valid && !snr_full[c]) begin
         snr_sum_sq[c] <= snr_event[c].sum_sq;
+      end
+    end
+
+    always_ff @(posedge diff_clk) begin
+      if (snr_event[c].valid && !snr_full[c]) begin
         snr_diff_sq[c] <= snr_event[c].diff_sq;
       end
     end

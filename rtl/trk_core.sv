@@ -406,6 +406,7 @@ module trk_core
   rpt_tx u_rpt_tx (
     .clk(dsp_clk),
     .rst_n(dsp_rst_sync_n),
+    .test_enable(scan_en),
     .link_active(dsp_link_n),
     .out_valid(rpt_fifo_wr_valid),
     .out_data(rpt_fifo_wr_data),

@@ -335,6 +335,7 @@ module trk_core
   ) u_cmd_fifo (
     .wr_clk(fabric_clk),
     .wr_rst_n(fabric_link_n),
+    .test_enable(scan_en),
     .wr_valid(cmd_fifo_wr_valid),
     .wr_data(cmd_fifo_wr_data),
     .wr_ready(cmd_fifo_wr_ready),
@@ -373,6 +374,7 @@ module trk_core
   cfg_regs u_cfg (
     .clk(dsp_clk),
     .rst_n(dsp_rst_sync_n),
+    .test_enable(scan_en),
     .op_valid(op_valid),
     .op_opcode(op_opcode),
     .op_argument(op_argument),
@@ -404,6 +406,7 @@ module trk_core
   rpt_tx u_rpt_tx (
     .clk(dsp_clk),
     .rst_n(dsp_rst_sync_n),
+    .test_enable(scan_en),
     .link_active(dsp_link_n),
     .out_valid(rpt_fifo_wr_valid),
     .out_data(rpt_fifo_wr_data),
@@ -426,6 +429,7 @@ module trk_core
   ) u_rpt_fifo (
     .wr_clk(dsp_clk),
     .wr_rst_n(dsp_link_n),
+    .test_enable(scan_en),
     .wr_valid(rpt_fifo_wr_valid),
     .wr_data(rpt_fifo_wr_data),
     .wr_ready(rpt_fifo_wr_ready),

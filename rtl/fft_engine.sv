@@ -507,6 +507,7 @@ module fft_engine
   peak_search u_search (
     .clk(engine_clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .clear(state == IDLE && start_pulse),
     .count(run_count),
     .candidate_valid(candidate_e2),

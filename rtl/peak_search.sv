@@ -2,12 +2,13 @@
 // Bins arrive one a cycle in increasing order, each read from its spectrum bank's read data register. A bin enters
 // the list ahead of the first entry that is empty or weaker, so an equal power never passes an earlier, lower bin.
 // Only the first count entries take bins. The clear at the start of a run zeroes all eight, so the entries beyond
-// count read 0 at the end.
+// count read 0 at the end. Each entry sits behind a clock gate of its own that opens only for the edges that load it.
 module peak_search
   import trk_pkg::*;
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_enable,
   input  logic                          clear,
   input  logic [3:0]                    count,
   input  logic                          candidate_valid,
@@ -28,6 +29,7 @@ module peak_search
   logic [31:0]          candidate_power;
   logic [9:0]           new_index;
   logic [31:0]          new_power;
+  logic [MAX_PEAKS-1:0] entry_clk;
 
   // candidate from its bank and half
   assign word = spec_data[candidate_index[0]];
@@ -59,8 +61,16 @@ module peak_search
   assign index_above = {index[MAX_PEAKS-2:0], 10'd0};
   assign power_above = {power[MAX_PEAKS-2:0], 32'd0};
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < MAX_PEAKS; e++) begin
+  // entry registers, one gate each
+  for (genvar e = 0; e < MAX_PEAKS; e++) begin : gen_entry
+    clk_gate u_entry_gate (
+      .clk_in(clk),
+      .enable(moved[e] | load[e]),
+      .test_enable(test_enable),
+      .clk_out(entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
       if (moved[e]) begin
         index[e] <= index_above[e];
         power[e] <= power_above[e];

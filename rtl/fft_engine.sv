@@ -77,6 +77,8 @@ module fft_engine
   logic        peaks_valid;
   logic [TIME_W-1:0] tag_captured;
   logic [TIME_W-1:0] tag_written;
+  logic        tag_captured_clk;
+  logic        tag_written_clk;
   logic [15:0] block_time;
   logic        block_measured;
   logic [15:0] max_block_cycles;
@@ -236,21 +238,46 @@ module fft_engine
     end
   end
 
-  // time tags and block time, the largest taken one edge after the block ends
-  always_ff @(posedge engine_clk or negedge rst_n) begin
+  // time tags, each behind a gate of its own
+  clk_gate u_tag_captured_gate (
+    .clk_in(engine_clk),
+    .enable(capture_last | ~rst_n),
+    .test_enable(test_enable),
+    .clk_out(tag_captured_clk)
+  );
+
+  always_ff @(posedge tag_captured_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_captured <= '0;
+    end else if (capture_last) begin
+      tag_captured <= time_now;
+    end
+  end
+
+  clk_gate u_tag_written_gate (
+    .clk_in(engine_clk),
+    .enable(transform_end | ~rst_n),
+    .test_enable(test_enable),
+    .clk_out(tag_written_clk)
+  );
+
+  always_ff @(posedge tag_written_clk or negedge rst_n) begin
+    if (!rst_n) begin
       tag_written <= '0;
+    end else if (transform_end) begin
+      tag_written <= time_now;
+    end
+  end
+
+  // block time, the largest taken one edge after the block ends
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
       block_time <= '0;
       block_measured <= 1'b0;
       max_block_cycles <= '0;
     end else begin
       block_measured <= transform_end;
-      if (capture_last) begin
-        tag_captured <= time_now;
-      end
       if (transform_end) begin
-        tag_written <= time_now;
         block_time <= time_now[15:0] - tag_captured[15:0];
       end
       if (state == IDLE && start_pulse) begin

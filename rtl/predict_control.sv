@@ -7,6 +7,7 @@ module predict_control
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_enable,
   input  predict_t          predict,
   input  logic [TIME_W-1:0] time_now,
   input  logic              enabled,
@@ -25,19 +26,66 @@ module predict_control
   logic              accept;
   logic [TIME_W-1:0] tag_early;
   logic              due;
+  logic              phase_clk;
+  logic              freq_clk;
+  logic              rate_clk;
+  logic              tag_early_clk;
 
   // lateness at the write
   assign lead = predict.tag - time_now;
   assign late = $signed(lead) < LEAD_MIN;
   assign accept = predict.write & ~late;
 
-  // shadow registers
-  // The tag is kept less one so that a registered compare marks the apply cycle.
-  always_ff @(posedge clk) begin
+  // shadow registers, a gate each
+  clk_gate u_phase_gate (
+    .clk_in(clk),
+    .enable(accept),
+    .test_enable(test_enable),
+    .clk_out(phase_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
     if (accept) begin
       phase <= predict.phase;
+    end
+  end
+
+  clk_gate u_freq_gate (
+    .clk_in(clk),
+    .enable(accept),
+    .test_enable(test_enable),
+    .clk_out(freq_clk)
+  );
+
+  always_ff @(posedge freq_clk) begin
+    if (accept) begin
       freq <= predict.freq;
+    end
+  end
+
+  clk_gate u_rate_gate (
+    .clk_in(clk),
+    .enable(accept),
+    .test_enable(test_enable),
+    .clk_out(rate_clk)
+  );
+
+  always_ff @(posedge rate_clk) begin
+    if (accept) begin
       rate <= predict.rate;
+    end
+  end
+
+  clk_gate u_tag_early_gate (
+    .clk_in(clk),
+    .enable(accept),
+    .test_enable(test_enable),
+    .clk_out(tag_early_clk)
+  );
+
+  // The tag is kept less one so that a registered compare marks the apply cycle.
+  always_ff @(posedge tag_early_clk) begin
+    if (accept) begin
       tag_early <= predict.tag - TIME_W'(1);
     end
   end

@@ -91,6 +91,7 @@ module trk_channel
   predict_control u_predict (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .predict(predict),
     .time_now(time_now),
     .enabled(enable_q),

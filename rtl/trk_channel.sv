@@ -199,6 +199,7 @@ module trk_channel
   update_monitor u_monitor (
     .clk(chan_clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .clear(clear),
     .err_valid(err_valid),
     .err(err),

@@ -8,6 +8,7 @@ module update_monitor
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_enable,
   input  logic                    clear,
   input  logic                    err_valid,
   input  logic signed [ERR_W-1:0] err,
@@ -38,11 +39,24 @@ module update_monitor
   logic [ERR_W-1:0]       event_amplitude;
   logic [TIME_W-1:0]      event_start;
   logic [TIME_W-1:0]      event_end;
+  logic [1:0]             slot_clk;
+  logic                   event_clk;
+  logic                   event_start_clk;
+  logic                   event_end_clk;
 
-  // update queue
-  always_ff @(posedge clk) begin
-    if (err_valid && !clear) begin
-      slots[write_slot] <= {err, amplitude, start_time};
+  // update queue, a gate per slot
+  for (genvar s = 0; s < 2; s++) begin : gen_slot
+    clk_gate u_slot_gate (
+      .clk_in(clk),
+      .enable(err_valid && !clear && write_slot == 1'(s)),
+      .test_enable(test_enable),
+      .clk_out(slot_clk[s])
+    );
+
+    always_ff @(posedge slot_clk[s]) begin
+      if (err_valid && !clear && write_slot == 1'(s)) begin
+        slots[s] <= {err, amplitude, start_time};
+      end
     end
   end
 
@@ -75,12 +89,44 @@ module update_monitor
     end
   end
 
-  always_ff @(posedge clk) begin
+  // event registers, in three gated parts of at most 64 bits
+  clk_gate u_event_gate (
+    .clk_in(clk),
+    .enable(arrive),
+    .test_enable(test_enable),
+    .clk_out(event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
     if (arrive) begin
       event_latency <= latency;
       event_error <= head_err;
       event_amplitude <= head_amplitude;
+    end
+  end
+
+  clk_gate u_event_start_gate (
+    .clk_in(clk),
+    .enable(arrive),
+    .test_enable(test_enable),
+    .clk_out(event_start_clk)
+  );
+
+  always_ff @(posedge event_start_clk) begin
+    if (arrive) begin
       event_start <= time_now - TIME_W'(latency);
+    end
+  end
+
+  clk_gate u_event_end_gate (
+    .clk_in(clk),
+    .enable(arrive),
+    .test_enable(test_enable),
+    .clk_out(event_end_clk)
+  );
+
+  always_ff @(posedge event_end_clk) begin
+    if (arrive) begin
       event_end <= time_now;
     end
   end

@@ -9,6 +9,7 @@ module nco
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_enable,
   input  logic                     clear,
   input  logic                     running,
   input  logic                     taken,
@@ -24,6 +25,7 @@ module nco
 );
 
   localparam int PHASE_W = NCO_W + NCO_FRAC_W;
+  localparam int CORR_PART_W = CORR_W / 2;
 
   logic [PHASE_W-1:0] phase;
   logic [PHASE_W-1:0] freq;
@@ -31,6 +33,8 @@ module nco
   logic [CORR_W-1:0]  correction;
   logic [PHASE_W-1:0] step;
   logic [PHASE_W-1:0] rate_wide;
+  logic               rate_clk;
+  logic [1:0]         correction_clk;
 
   logic [NCO_W-1:0]         previous;
   logic [NCO_W-1:0]         delta;
@@ -44,34 +48,58 @@ module nco
     next_phase <= step[PHASE_W-1 -: 20];
   end
 
-  // phase, frequency and rate
+  // phase and frequency
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
       freq <= '0;
-      rate <= '0;
     end else if (load) begin
       phase <= {load_phase, NCO_FRAC_W'(0)};
       freq <= {load_freq, NCO_FRAC_W'(0)};
-      rate <= load_rate;
     end else if (clear) begin
       phase <= '0;
       freq <= '0;
-      rate <= '0;
     end else if (taken) begin
       phase <= step;
       freq <= freq + rate_wide;
     end
   end
 
-  // loop correction
-  always_ff @(posedge clk or negedge rst_n) begin
+  // rate
+  clk_gate u_rate_gate (
+    .clk_in(clk),
+    .enable(load | clear | ~rst_n),
+    .test_enable(test_enable),
+    .clk_out(rate_clk)
+  );
+
+  always_ff @(posedge rate_clk or negedge rst_n) begin
     if (!rst_n) begin
-      correction <= '0;
+      rate <= '0;
+    end else if (load) begin
+      rate <= load_rate;
     end else if (clear) begin
-      correction <= '0;
-    end else if (corr_valid) begin
-      correction <= corr;
+      rate <= '0;
+    end
+  end
+
+  // loop correction, two halves with a gate each
+  for (genvar part = 0; part < 2; part++) begin : gen_correction
+    clk_gate u_correction_gate (
+      .clk_in(clk),
+      .enable(clear | corr_valid | ~rst_n),
+      .test_enable(test_enable),
+      .clk_out(correction_clk[part])
+    );
+
+    always_ff @(posedge correction_clk[part] or negedge rst_n) begin
+      if (!rst_n) begin
+        correction[part*CORR_PART_W +: CORR_PART_W] <= '0;
+      end else if (clear) begin
+        correction[part*CORR_PART_W +: CORR_PART_W] <= '0;
+      end else if (corr_valid) begin
+        correction[part*CORR_PART_W +: CORR_PART_W] <= corr[part*CORR_PART_W +: CORR_PART_W];
+      end
     end
   end
 

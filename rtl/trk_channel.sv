@@ -129,6 +129,7 @@ module trk_channel
   nco u_nco (
     .clk(chan_clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .clear(clear),
     .running(running),
     .taken(taken),

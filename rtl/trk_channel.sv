@@ -91,6 +91,7 @@ module trk_channel
   predict_control u_predict (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .predict(predict),
     .time_now(time_now),
     .enabled(enable_q),
@@ -128,6 +129,7 @@ module trk_channel
   nco u_nco (
     .clk(chan_clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .clear(clear),
     .running(running),
     .taken(taken),
@@ -198,6 +200,7 @@ module trk_channel
   update_monitor u_monitor (
     .clk(chan_clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .clear(clear),
     .err_valid(err_valid),
     .err(err),

@@ -3,7 +3,7 @@
 SIM ?= poppy
 ACTIVITY_DIR ?= build/activity
 ACTIVITY_NETLIST ?= build/pnr/final.v
-ACTIVITY_POWER ?= build/signoff/signoff-6/power/instances.tsv
+ACTIVITY_POWER ?=
 ACTIVITY_GATES ?=
 ACTIVITY_WINDOW_NS ?= 20000
 ACTIVITY_THREADS := 4
@@ -54,7 +54,7 @@ $(ACTIVITY_DIR):
 # Banks, monitors and file lists
 $(ACTIVITY_DIR)/banks.json: $(ACTIVITY_NETLIST) $(ACTIVITY_POWER) $(RTL_FILES) scripts/bank_activity.py \
   | $(ACTIVITY_DIR)
-	$(ACTIVITY_SCRIPT) banks --netlist $(ACTIVITY_NETLIST) --power $(ACTIVITY_POWER) --top $(ACTIVITY_DESIGN) \
+	$(ACTIVITY_SCRIPT) banks --netlist $(ACTIVITY_NETLIST) $(if $(ACTIVITY_POWER),--power $(ACTIVITY_POWER)) --top $(ACTIVITY_DESIGN) \
 	  $(addprefix --clock ,$(ACTIVITY_CLOCKS)) --output $@ $(RTL_FILES)
 
 $(ACTIVITY_DIR)/monitor_rtl.sv $(ACTIVITY_DIR)/monitor_netlist.sv: $(ACTIVITY_DIR)/monitor_%.sv: \
@@ -122,3 +122,39 @@ $(ACTIVITY_DIR)/compare_window.txt: $(ACTIVITY_DIR)/rtl_window.log $(ACTIVITY_DI
 	  || { cat $@.part; exit 1; }
 	@mv $@.part $@
 	@tail -1 $@
+
+# Bank gates against their banks' loads, in the RTL at the workload. ACTIVITY_UNIT_GATES, ACTIVITY_GATE_EXEMPT and
+# the ACTIVITY_GATE_MUTANT variables come from the top Makefile. The mutant is a copy of one module with one bank gate held open,
+# which the check must fail on.
+.PHONY: gate-activity gate-activity-mutant
+GATE_CHECK = $(ACTIVITY_SCRIPT) gates --banks $(ACTIVITY_DIR)/banks.json $(addprefix --unit-gate ,$(ACTIVITY_UNIT_GATES)) \
+  $(addprefix --exempt ,$(ACTIVITY_GATE_EXEMPT))
+
+gate-activity: $(ACTIVITY_DIR)/gates.txt
+
+$(ACTIVITY_DIR)/gates.txt: $(ACTIVITY_DIR)/rtl.log $(ACTIVITY_DIR)/banks.json scripts/bank_activity.py
+	$(GATE_CHECK) --log $< > $@.part || { cat $@.part; exit 1; }
+	@mv $@.part $@
+	@cat $@
+
+ACTIVITY_MUTANT_DIR = $(ACTIVITY_DIR)/mutant
+ACTIVITY_MUTANT_FILE = $(ACTIVITY_GATE_MUTANT_FILE)
+
+gate-activity-mutant: $(ACTIVITY_DIR)/rtl.f $(ACTIVITY_DIR)/monitor_rtl.sv $(ACTIVITY_DIR)/banks.json
+	@mkdir -p $(ACTIVITY_MUTANT_DIR)
+	perl -0pe '$(ACTIVITY_GATE_MUTANT_EXPRESSION)' $(ACTIVITY_MUTANT_FILE) > $(ACTIVITY_MUTANT_DIR)/$(notdir $(ACTIVITY_MUTANT_FILE))
+	@! cmp -s $(ACTIVITY_MUTANT_FILE) $(ACTIVITY_MUTANT_DIR)/$(notdir $(ACTIVITY_MUTANT_FILE)) || \
+	  { echo "the mutation changed nothing in $(ACTIVITY_MUTANT_FILE)"; exit 1; }
+	sed 's|^$(ACTIVITY_MUTANT_FILE)$$|$(ACTIVITY_MUTANT_DIR)/$(notdir $(ACTIVITY_MUTANT_FILE))|' $(ACTIVITY_DIR)/rtl.f \
+	  > $(ACTIVITY_MUTANT_DIR)/rtl.f
+	@grep -qx '$(ACTIVITY_MUTANT_DIR)/$(notdir $(ACTIVITY_MUTANT_FILE))' $(ACTIVITY_MUTANT_DIR)/rtl.f || \
+	  { echo "$(ACTIVITY_MUTANT_FILE) is not in the file list"; exit 1; }
+	timeout --kill-after=10 $(ACTIVITY_RTL_TIMEOUT_S) $(SIM) sim -f $(ACTIVITY_MUTANT_DIR)/rtl.f \
+	  $(ACTIVITY_DIR)/monitor_rtl.sv --top $(ACTIVITY_BENCH) $(ACTIVITY_SIM_OPTIONS) --cache $(ACTIVITY_MUTANT_DIR)/cache \
+	  $(ACTIVITY_PLUSARGS) > $(ACTIVITY_MUTANT_DIR)/rtl.log 2>&1 || { tail -20 $(ACTIVITY_MUTANT_DIR)/rtl.log; exit 1; }
+	@if $(GATE_CHECK) --log $(ACTIVITY_MUTANT_DIR)/rtl.log > $(ACTIVITY_MUTANT_DIR)/gates.txt; then \
+	  echo "the gate check passed with $(ACTIVITY_GATE_MUTANT_GATE) held open"; exit 1; fi
+	@grep -F '$(ACTIVITY_GATE_MUTANT_GATE)' $(ACTIVITY_MUTANT_DIR)/gates.txt | grep -q FAIL || \
+	  { echo "the gate check failed, but not on $(ACTIVITY_GATE_MUTANT_GATE)"; cat $(ACTIVITY_MUTANT_DIR)/gates.txt; exit 1; }
+	@grep -F '$(ACTIVITY_GATE_MUTANT_GATE)' $(ACTIVITY_MUTANT_DIR)/gates.txt
+	@echo "gate check: FAIL on $(ACTIVITY_GATE_MUTANT_GATE) held open, as it must"

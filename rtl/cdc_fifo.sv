@@ -4,7 +4,8 @@
 // link resets of each side, which are asserted while either domain is in reset, so both sides hold the FIFO
 // empty together and no reset can make a stale word look new.
 module cdc_fifo #(
-  parameter int WIDTH = 32
+  parameter int WIDTH = 32,
+  parameter bit GATE_ON_PUSH = 1'b0
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
@@ -70,13 +71,15 @@ module cdc_fifo #(
     end
   end
 
-  // One gate per word, opened by wr_ready at the word rather than by push. The command FIFO's wr_valid comes
-  // straight from the cmd_valid port, and we keep port paths away from the gate latches.
+  // One gate per word. The command FIFO's wr_valid comes straight from the cmd_valid port, so there the gate opens
+  // on wr_ready at the word rather than on push, which keeps the port away from the gate latches. The word under
+  // the write pointer then stays clocked while the FIFO is not full. A FIFO whose writer is a register opens on
+  // push (GATE_ON_PUSH).
   for (genvar w = 0; w < DEPTH; w++) begin : gen_word
     logic store_open;
     logic store_clk;
 
-    assign store_open = wr_ready & (wr_bin[2:0] == 3'(w));
+    assign store_open = (GATE_ON_PUSH ? push : wr_ready) & (wr_bin[2:0] == 3'(w));
 
     clk_gate u_store_gate (
       .clk_in(wr_clk),

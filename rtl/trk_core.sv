@@ -425,7 +425,8 @@ module trk_core
   );
 
   cdc_fifo #(
-    .WIDTH(32)
+    .WIDTH(32),
+    .GATE_ON_PUSH(1'b1)
   ) u_rpt_fifo (
     .wr_clk(dsp_clk),
     .wr_rst_n(dsp_link_n),

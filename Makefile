@@ -364,7 +364,16 @@ clean:
 # Equivalence of the last netlist through placement against the RTL
 include tools/equiv.mk
 
-# Register bank loads and clock gate activity at the workload, in the RTL and in the routed netlist
+# Register bank loads and clock gate activity at the workload, in the RTL and in the routed netlist. The bank gates'
+# check leaves out the five unit gates, and exempts the command FIFO's word gates, which open on wr_ready so that
+# the cmd_valid port stays off their latches (specification, section Clock gates). Its broken copy holds the scratch
+# register's gate open.
+ACTIVITY_UNIT_GATES := u_acq/u_clock_gate gen_channel[0].u_channel/u_gate gen_channel[0].u_channel/u_cic/u_comb_gate \
+  gen_channel[0].u_channel/u_snr/u_snr_gate u_loop/u_gate
+ACTIVITY_GATE_EXEMPT := 'u_cmd_fifo/gen_word\[[0-7]\]\.u_store_gate'
+ACTIVITY_GATE_MUTANT_FILE := rtl/cfg_regs.sv
+ACTIVITY_GATE_MUTANT_GATE := u_cfg/u_scratch_gate
+ACTIVITY_GATE_MUTANT_EXPRESSION := s/\.enable\(scratch_open\)/.enable(1\x27b1)/
 include tools/activity.mk
 
 # Checks of every landing, as continuous integration runs them

@@ -207,7 +207,7 @@ def gate_name(instance):
 
 def list_banks(arguments):
     instances = read_netlist(arguments.netlist)
-    power = read_power(arguments.power)
+    power = read_power(arguments.power) if arguments.power else None
     modules = read_rtl(arguments.rtl)
     if arguments.top not in modules:
         fail(f"no module {arguments.top} in the RTL")
@@ -215,6 +215,22 @@ def list_banks(arguments):
     drivers = clock_drivers(instances)
 
     # flops and their clocks
+    # A register whose flops hang behind several clock gates becomes one bank per gate, named after the gate.
+    zero = dict(internal=0.0, switching=0.0, total=0.0)
+    clock_of = {}
+    chains = defaultdict(set)
+    for name, (cell, pins) in instances.items():
+        if not FLOP_CELL.match(cell):
+            continue
+        match = FLOP_NAME.match(name)
+        if not match:
+            fail(f"flop {name} is not named after an RTL register")
+        path, _, register = match.group(1).rpartition("/")
+        clock = trace_clock(pins.get("CLK", ""), instances, drivers, ports)
+        if clock is None:
+            fail(f"the clock of {name} reaches no clock port")
+        clock_of[name] = clock
+        chains[(path, bank_key(register)[0])].add((clock["root"], tuple(clock["gates"])))
     banks = {}
     for name, (cell, pins) in instances.items():
         if not FLOP_CELL.match(cell):
@@ -225,22 +241,26 @@ def list_banks(arguments):
         register_path = match.group(1)
         path, _, register = register_path.rpartition("/")
         base, element, bit = bank_key(register)
-        clock = trace_clock(pins.get("CLK", ""), instances, drivers, ports)
-        if clock is None:
-            fail(f"the clock of {name} reaches no clock port")
+        clock = clock_of[name]
         if clock["inverted"]:
             fail(f"{name} sits on an inverted clock, which the monitor does not sample")
-        if name not in power:
+        if power is not None and name not in power:
             fail(f"flop {name} is missing from {arguments.power}")
         key = f"{path}/{base}" if path else base
+        if len(chains[(path, base)]) > 1:
+            if not clock["gates"]:
+                fail(f"register {key} hangs partly on its free clock and partly behind gates")
+            gate = gate_name(clock["gates"][-1])
+            key += "@" + (gate[len(path) + 1:] if path and gate.startswith(path + "/") else gate)
+        flop_power = power[name] if power is not None else zero
         bank = banks.setdefault(key, dict(name=key, unit=path.split("/")[0] if path else "(top level)", path=path,
                                           register=base, root=clock["root"], gates=clock["gates"], flops=[],
                                           elements=[]))
         if (bank["root"], bank["gates"]) != (clock["root"], clock["gates"]):
             fail(f"bank {key} spans two clocks: {bank['root']} {bank['gates']} and {clock['root']} {clock['gates']}")
         bank["flops"].append(dict(instance=name, element=element, bit=bit, cell=cell,
-                                  leaf=clock["leaf"], internal=power[name]["internal"],
-                                  switching=power[name]["switching"], total=power[name]["total"]))
+                                  leaf=clock["leaf"], internal=flop_power["internal"],
+                                  switching=flop_power["switching"], total=flop_power["total"]))
         if element not in bank["elements"]:
             bank["elements"].append(element)
     if not banks:
@@ -255,6 +275,9 @@ def list_banks(arguments):
             if net in clock_nets and clock_nets[net] != name:
                 sinks[clock_nets[net]].append((name, pin))
     leaf_share = {}
+    if power is None:
+        power = {}
+        sinks = {}
     for buffer, loads in sinks.items():
         if buffer not in power:
             fail(f"clock buffer {buffer} is missing from {arguments.power}")
@@ -774,6 +797,43 @@ def write_table(arguments):
     return 0
 
 
+# Bank gates against their banks' loads
+
+def check_gates(arguments):
+    """Each bank gate's clock must run only at the edges its banks load: a gate whose clock runs without a load at
+    more than the limit's share of its input clock's edges fails."""
+    listing = read_banks(arguments.banks)
+    counts, clocks, gates, _ = read_report(arguments.log, listing, arguments.pass_line, arguments.view)
+    roots = {gate["name"]: gate["root"] for gate in listing["gates"]}
+    units = set(arguments.unit_gate)
+    missing = units - roots.keys()
+    if missing:
+        fail(f"unit gates not in the netlist: {' '.join(sorted(missing))}")
+    exempt = [re.compile(pattern) for pattern in arguments.exempt]
+    checked = [gate for gate in gates if gate["name"] not in units]
+    if not checked:
+        fail("no bank gate in the run")
+    failures = 0
+    print(f"{'gate':64} {'input':>7} {'edges':>7} {'loads':>7} {'idle':>7} {'idle share':>10}")
+    for gate in sorted(checked, key=lambda gate: gate["name"]):
+        if gate["name"] not in roots:
+            fail(f"gate {gate['name']} of the run is not in the bank list")
+        inputs = clocks[roots[gate["name"]]]
+        share = gate["extra"] / inputs
+        if share <= arguments.limit:
+            verdict = ""
+        elif any(pattern.fullmatch(gate["name"]) for pattern in exempt):
+            verdict = "  above the limit, exempt"
+        else:
+            verdict = "  FAIL"
+        failures += verdict == "  FAIL"
+        print(f"{gate['name']:64} {inputs:7} {gate['edges']:7} {gate['edges'] - gate['extra']:7} {gate['extra']:7} "
+              f"{share:10.4f}{verdict}")
+    print(f"bank_activity: {len(checked)} bank gates, {failures} with idle edges above {arguments.limit:.2f} of "
+          f"their input clock's")
+    return 1 if failures else 0
+
+
 # Comparison of two views
 
 def compare(arguments):
@@ -802,7 +862,7 @@ def main():
 
     banks = commands.add_parser("banks", help="list the banks of the netlist with their power")
     banks.add_argument("--netlist", required=True)
-    banks.add_argument("--power", required=True)
+    banks.add_argument("--power", help="per-instance power table; without it every power is zero")
     banks.add_argument("--top", required=True)
     banks.add_argument("--clock", action="append", required=True, help="a clock port of the block")
     banks.add_argument("--output", required=True)
@@ -826,6 +886,16 @@ def main():
     table.add_argument("--csv", required=True)
     table.add_argument("--rst", required=True)
 
+    check = commands.add_parser("gates", help="check each bank gate's clock against its banks' loads")
+    check.add_argument("--banks", required=True)
+    check.add_argument("--log", required=True)
+    check.add_argument("--view", choices=("rtl", "netlist"), default="rtl")
+    check.add_argument("--pass-line", default="BENCH PASS")
+    check.add_argument("--unit-gate", action="append", default=[], help="a gate that stops a whole unit")
+    check.add_argument("--limit", type=float, default=0.25)
+    check.add_argument("--exempt", action="append", default=[],
+                       help="gates whose enable is open by design beyond the limit, as a regular expression")
+
     both = commands.add_parser("compare", help="compare the counts of two runs")
     both.add_argument("--banks", required=True)
     both.add_argument("--pass-line", default="BENCH PASS")
@@ -834,7 +904,7 @@ def main():
     both.add_argument("second")
 
     arguments = parser.parse_args()
-    handlers = dict(banks=list_banks, monitor=write_monitor, table=write_table, compare=compare)
+    handlers = dict(banks=list_banks, monitor=write_monitor, table=write_table, gates=check_gates, compare=compare)
     return handlers[arguments.command](arguments) or 0
 
 

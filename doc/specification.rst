@@ -158,7 +158,7 @@ gate's input clock, and every unit gate is open during reset.
 Most registers outside the signal path hold their value for thousands of cycles. In the workload (run record
 activity-1) configuration, predict, FIFO, report, peak and monitor registers load at fewer than 4% of their clock's
 edges, yet each of their flip-flops draws about 5.3 uW on ``dsp_clk`` and 2.7 uW on ``fabric_clk``, four fifths of
-it at the clock pin. Release 1.2 gives each such bank a gate of its own, 53 gates over 2,356 flip-flops:
+it at the clock pin. Release 1.2 gives each such bank a gate of its own, 54 gates over 2,356 flip-flops:
 
 .. list-table::
    :header-rows: 1
@@ -169,36 +169,41 @@ it at the clock pin. Release 1.2 gives each such bank a gate of its own, 53 gate
      - Flip-flops
      - Gates
      - Enable
-   * - ``u_rpt_fifo``, ``u_cmd_fifo``
-     - each word of ``store``, on the write clock (``dsp_clk`` and ``fabric_clk``)
-     - 512
-     - 16
+   * - ``u_rpt_fifo``
+     - each word of ``store``, on ``dsp_clk``
+     - 256
+     - 8
      - ``push`` with the write pointer at the word
+   * - ``u_cmd_fifo``
+     - each word of ``store``, on ``fabric_clk``
+     - 256
+     - 8
+     - ``wr_ready`` with the write pointer at the word
    * - ``u_cfg``
      - ``cfg``
      - 172
      - 3
-     - a register write to a channel register that passes its range check
+     - a register write to a channel register that passes its range check, or reset
    * - ``u_cfg``
      - ``predict_stage``
      - 192
      - 4
-     - a predict word
+     - a predict word, or reset
    * - ``u_cfg``
      - ``acq_block_max``, ``acq_tag_captured``, ``acq_tag_written``, ``acq_block_count``
      - 128
      - 2
-     - ``peaks.valid``
+     - ``peaks.valid``, or reset
    * - ``u_cfg``
      - ``time_high``, ``acq_tag_captured_high``, ``acq_tag_written_high``, ``phase_count_high``, ``freq_high``
      - 96
      - 2
-     - a register read
+     - a register read, or reset
    * - ``u_cfg``
      - ``scratch``
      - 32
      - 1
-     - a register write to the scratch register
+     - a register write to the scratch register, or reset
    * - ``u_rpt_tx``
      - the loop report's waiting place (``loop_latency``, ``loop_error``, ``loop_amplitude``, ``loop_tag_start``,
        ``loop_tag_end``)
@@ -224,18 +229,19 @@ it at the clock pin. Release 1.2 gives each such bank a gate of its own, 53 gate
      - each ``slots`` word, and the event registers (``event_latency``, ``event_error``, ``event_amplitude``,
        ``event_start``, ``event_end``), behind the channel gate
      - 232
-     - 4
-     - an update written to that slot, and an update's arrival
+     - 5
+     - an update written to that slot, and an update's arrival (five gates, since ``event_start`` and
+       ``event_end`` have 48 bits in the RTL, of which synthesis keeps 32)
    * - channel ``u_nco``
      - ``correction``, and ``rate``, behind the channel gate
      - 120
      - 3
-     - a correction or a clear, and a load or a clear
+     - a correction or a clear, and a load or a clear, or reset
    * - ``u_acq``
      - ``tag_captured``, ``tag_written``, behind the acquisition gate
      - 96
      - 2
-     - the last capture, and the end of a transform
+     - the last capture, and the end of a transform, or reset
 
 A bank is worth a gate when it has at least 16 flip-flops and loads at fewer than a quarter of its clock's edges.
 A gate draws 2 to 7 uW, while 16 idle flip-flops on ``dsp_clk`` draw about 85 uW, so even the smallest such bank
@@ -266,10 +272,11 @@ Each bank gate works to these rules:
   load, and its gate gets no reset term, which would only add loads and timed paths to the reset trees.
 - The registers keep their load condition in front of their D pins, so an open gate costs power and never changes
   what a bank holds. A bank that shares its ``always_ff`` block with other registers gets a block of its own first.
-- A FIFO word's enable is the write side's ``wr_ready`` with the write pointer at that word, not ``push``. ``push``
-  contains ``cmd_valid`` on the command FIFO, and the port would then end at gate latches clocked ahead of its
-  registers. The word under the write pointer therefore stays open while the FIFO is not full, and the other seven
-  are stopped.
+- On the command FIFO a word's enable is the write side's ``wr_ready`` with the write pointer at that word, not
+  ``push``. ``push`` contains ``cmd_valid`` there, and the port would then end at gate latches clocked ahead of its
+  registers, which would narrow the command port group's margin. The word under the write pointer therefore stays
+  open while the FIFO is not full, and the other seven are stopped. The report FIFO is written from a register in
+  ``u_rpt_tx``, so its words open on ``push`` (``cdc_fifo`` parameter ``GATE_ON_PUSH``).
 - A gate drives at most 64 flip-flops, counted in the RTL's bits. A larger bank is split at its fields, and each
   part gets its own gate on the same enable, so that the placer can put each gate beside its part.
 - A bank behind a unit gate takes the unit's gated clock as its gate's input, so its gate is a second level. Its

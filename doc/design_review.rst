@@ -205,3 +205,134 @@ and the trials fence-2 to fence-26 in the run record fence-trials follow from th
      - text
      - The plan was rewritten with the arrangement that was built.
      - specification, section Floorplan
+
+Review of the released abstract
+-------------------------------
+
+The LEF abstract of release 1.1 was read as the chip's placer and router would read it. Release 1.1.1 replaces it
+with an abstract written from the hand-off rules (integration notes, section Abstract), and keeps the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 12 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - The chip places its process monitor in the keep-out and wires it on Metal1 to Metal3. The abstract obstructs
+       the keep-out on every layer from Metal1 to TopMetal1, so the monitor's cells and wires short to the block's
+       obstructions.
+     - blocks integration
+     - Nothing in the keep-out on any layer. The block's L-shaped outline is on the OVERLAP layer.
+     - abstract check (``make check-abstract``) in every whole sign-off run and in CI; its broken copy with an
+       obstruction in the keep-out fails with ``keep-out obstructed``, and so does release 1.1's abstract on all
+       seven layers
+   * - R3-2
+     - A chip route on Metal2 crosses the block through a gap between the block's own routes. The abstract leaves the
+       gap open, but the GDS has density fill there, so the route shorts to the fill or couples to the block's nets
+       outside the block's timing.
+     - blocks integration
+     - Metal1 to TopMetal1 obstructed over the whole block less the keep-out, with each signal pin and supply strap
+       cleared by its layer's spacing to a wide shape and each signal pin reachable from the die edge.
+     - abstract check; its broken copies fail with ``block area free`` (a Metal4 obstruction removed) and ``pin not
+       reachable`` (an obstruction at a pin, a pin moved off the edge, a strap covered), and release 1.1's abstract
+       fails with ``block area free`` on all six layers
+   * - R3-3
+     - The chip's placer reads ``SIZE 2260.8 BY 1508.22`` and takes the whole rectangle as the block, so it never
+       puts the monitor's cells in the keep-out.
+     - blocks integration
+     - The die less the keep-out as a polygon on the OVERLAP layer, which the kit's technology LEF defines.
+     - abstract check (broken copies with no outline and with the full rectangle fail with ``overlap outline``); the
+       layout tool's report of the outline in the views check of run release-1.1.1
+
+Review of the bank clock gates
+------------------------------
+
+Release 1.2 adds a clock gate to each register bank that seldom loads (specification, section Clock gates). The
+design was reviewed against the requirements and the specification, and against the RTL where it names a load
+condition, before the RTL was changed. The review ran a scratch copy of the RTL with the gates as first written
+through the ten bench runs and the four-state reset check, all of which passed, and timed release 1.1's paths that
+become enables. It found no lost write, stale read, reset or scan fault. The findings below changed the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 12 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-4
+     - In the workload 42.5 of 73.2 mW are the registers' own. Configuration, predict, FIFO, report and peak
+       registers hold their value at most edges, but no gate stops their clock: the five gates each stop a whole
+       unit.
+     - aim of release 1.2
+     - Gates by register bank, chosen from the workload's load fractions.
+     - run record activity-1; power at the workload against release 1.1 and each new gate's clock activity in the
+       first layout with the gates
+   * - G-1
+     - The stated rule (16 flip-flops, under a quarter of the edges) selects 3,661 flip-flops, not the 2,356 of the
+       list. Among them are SRAM read data registers, which would get a load mux between the macro and the register.
+     - blocks timing if followed
+     - The rule gives the smallest bank worth a gate. The banks left out are named with their reasons, the SRAM read
+       registers first.
+     - specification, section Clock gates
+   * - G-2
+     - The command FIFO's word enables would contain ``push`` and so the ``cmd_valid`` port, which then ends at gate
+       latches clocked ahead of the registers. Nested gates take enables from flip-flops on the free clock, not the
+       gate's input clock, against the text.
+     - risk
+     - A word's enable is ``wr_ready`` with the write pointer at the word, which keeps the port off the latches and
+       still stops seven words of eight. The text names the enables' real sources.
+     - bench runs ``commands`` and ``fabric_reset``; the enable slack in the first layout's timing
+   * - G-3
+     - The split of banks over 64 flip-flops, the counts in RTL bits, the new test enable ports and the names that
+       the constraints and the crossing list depend on were left to the RTL.
+     - risk
+     - Split at fields in RTL bits, a ``test_enable`` port on each module with bank gates, register names and the
+       FIFOs' ``store`` arrays kept, gate instances named ``u_<bank>_gate``.
+     - the constraint checks in CI and sign-off's crossing check
+   * - G-4
+     - The control and acquisition sections say that every enable comes from a flop on the ungated clock and that a
+       DSP reset closes the acquisition gate, against the RTL and the new section.
+     - text
+     - The unit sections describe the unit gates and the bank gates as built.
+     - specification, sections Control, Acquisition and Channel
+   * - G-5
+     - The enables' lead of 0.2 to 0.4 ns was unsupported: release 1.1's unit gates sit 1.1 to 1.45 ns ahead of
+       their flip-flops.
+     - risk
+     - The measured figures, and the worst gate setup slack in every run record.
+     - timing of the first layout with the gates
+   * - G-6
+     - An OR with the reset in the enable of a bank without a reset adds an asynchronous input to the latch and loads
+       on the reset trees, and does nothing.
+     - risk
+     - Only banks with a reset have the reset term.
+     - four-state reset check; bench runs ``dsp_reset`` and ``fabric_reset``
+   * - G-7
+     - Two statements about the reset release and about capture hold in ``func`` mode only. In test mode the resets
+       come from the ports.
+     - text
+     - Both are stated for their mode.
+     - specification, section Clock gates
+   * - G-8
+     - The NCO's gates are open about one edge in ten, while ``clear`` holds, against loads at one edge in 80.
+     - text
+     - Noted beside the estimate.
+     - gate activity at the workload
+   * - G-9
+     - 54 small gated trees: the command FIFO's words behind their gates may become the deepest leaves of the
+       shallow ``fabric_clk`` tree, and scan stitching by location chains flip-flops of different trees.
+     - risk
+     - Watched in each layout.
+     - skew, fast-corner hold in both modes and hold cells of the first layout with the gates
+   * - G-10
+     - The specification did not say how release 1.2 changes frozen RTL.
+     - text
+     - The freeze is lifted for the gates alone, with run record activity-1 as the reason.
+     - specification, section RTL freeze

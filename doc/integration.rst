@@ -4,9 +4,9 @@ Integration notes
 These notes are for the chip top that receives the hardened ``trk_core``. They cover what the chip needs to place,
 connect, time, power and test the block, and what it must check itself because the block could not. Every figure
 below comes from the release layout of run release-1.1 (commit 83c2f40), unless a sentence names another run.
-Release 1.0 (commit 74d5264, run release-1.0) has the same outline, pins, keep-out and supply straps; its
-placement, routes, clock latencies and timing models differ. What
-each port carries is in the interface document (Interface of the tracking receiver core, section Ports).
+Release 1.1.1 (run release-1.1.1) has the same layout, byte for byte, and a new LEF abstract, described in section
+Abstract. Release 1.0 (commit 74d5264, run release-1.0) has the same outline, pins, keep-out and supply straps; its
+placement, routes, clock latencies and timing models differ. What each port carries is in the interface document (Interface of the tracking receiver core, section Ports).
 
 Views
 -----
@@ -14,7 +14,7 @@ Views
 The hand-off set comes from one clean run of ``make release`` at the release commit. The LEF abstract, the two
 Liberty models and the two SDC files are also kept in the repository under ``views/``, and every whole sign-off run
 holds them to the ones it has just built. The GDS, the netlist and the parasitics are not kept in the repository.
-The release record (run release-1.1) lists every file with its size and SHA-256 sum, so the chip can match what it
+The release records (runs release-1.1 and release-1.1.1) list every file with its size and SHA-256 sum, so the chip can match what it
 received. The files under ``views/`` at a later commit are those of the layout that commit builds, which may not be
 a release; the chip takes the release commit's.
 
@@ -22,7 +22,7 @@ a release; the chip takes the release commit's.
 File                       Contents                                              Corner
 =========================  ====================================================  ===========
 ``trk_core.gds``           layout with filler cells and density fill             none
-``trk_core.lef``           abstract, signal pins on Metal3, supply on TopMetal1  none
+``trk_core.lef``           abstract, as in section Abstract                      none
 ``trk_core.v``             routed netlist with the scan chains, fillers removed  none
 ``trk_core_func.sdc``      functional mode as the layout was timed               both
 ``trk_core_shift.sdc``     scan shift mode                                       both
@@ -47,8 +47,8 @@ Outline and pins
 ----------------
 
 The die is 2,260.80 x 1,508.22 um. Its north-east corner has a 150 x 150 um keep-out with no cells, wires, straps
-or fill, reserved for the chip's process monitor. The LEF obstructs it on every layer up to TopMetal1, so the chip
-may place the monitor there and route to it over TopMetal2.
+or fill, reserved for the chip's process monitor. The block is the die less the keep-out, an L shape, and the
+abstract states that shape on the OVERLAP layer.
 
 All signal pins are on Metal3, 0.72 x 0.2 um at the die edge, on a 2.1 um pitch within a group. Within each group the
 pins run in the order below from the lower y to the higher. Coordinates are the pin centres from the die's south-west
@@ -84,6 +84,57 @@ corner.
 
 The IF bus and ``dsp_clk`` face the ADC interface on the west. Everything else faces the chip's fabric and test
 access on the east, below the keep-out.
+
+Abstract
+--------
+
+The LEF abstract is written from the hand-off rules, so that the chip's placer and router read them:
+
+- Metal1 to TopMetal1 are obstructed over the whole block, the die less the keep-out, because the block's cells,
+  routes, straps and density fill leave no room for a chip wire on those layers.
+- The obstructions open only at the pins. Each signal pin has 0.6 um of free Metal3 around it, the kit's spacing to
+  a wide Metal3 shape, and each TopMetal1 strap has 1.64 um on either side.
+- Nothing is obstructed in the keep-out on any layer.
+- TopMetal2 is free over the whole die. The chip routes over the block on TopMetal2 only, and drops its supply grid
+  onto the straps with TopVia2.
+- The OVERLAP layer holds the outline, a polygon through (0, 0), (2,260.8, 0), (2,260.8, 1,358.22),
+  (2,110.8, 1,358.22), (2,110.8, 1,508.22) and (0, 1,508.22) um. ``SIZE`` still gives the whole rectangle, as LEF
+  requires, and a placer that reads OVERLAP can put the monitor's cells in the keep-out.
+
+A chip wire reaches a signal pin from the die edge through the pin's own opening, 1.32 um deep and 1.4 um tall,
+and should not be wider than the pin (0.2 um) inside it. Neighbouring openings are 0.7 um apart, so a chip wire
+cannot pass from one to the next.
+
+The views step finds the keep-out, the pins and the straps in the routed database and writes the obstructions from
+them, so they no longer follow the block's routes. A new layout with the same outline, pins and straps gives the
+same obstructions. The pins' antenna figures still come from each layout's routes.
+
+The layout tool reads the abstract with the kit's technology LEF without an error or a warning. In the views check
+of run release-1.1.1 it reads these obstructions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Rectangles
+     - Area (um2)
+   * - Metal1, Metal2, Metal4, Metal5, each
+     - 2
+     - 3,387,284
+   * - Metal3
+     - 250
+     - 3,386,966
+   * - TopMetal1
+     - 142
+     - 2,462,147
+   * - OVERLAP
+     - 2
+     - 3,387,284
+
+3,387,284 um2 is the block's area, the die less the keep-out. The tool takes the OVERLAP polygon as two boxes,
+(0, 0) to (2,260.8, 1,358.22) and (0, 1,358.22) to (2,110.8, 1,508.22) um, but still gives the macro the whole
+rectangle as its placement boundary. A chip placed with that tool must therefore keep the monitor's cells in the
+keep-out with a placement region of its own.
 
 Clocks and resets
 -----------------
@@ -242,16 +293,15 @@ belongs to the chip: its grid and fill over the block's area must bring TopMetal
 TM2.c and TM2.d), and the chip's density run over the whole die should then see the block's other layers as in the
 table above. The chip must not draw metal fill of its own below TopMetal2 inside the block's outline.
 
-The chip must not route over the block below TopMetal2 either. The fill covers Metal1 to TopMetal1 across the
-block's area outside the SRAMs and the keep-out, but the LEF's obstructions on Metal1 to Metal5 show only the
-block's own cells and routes, with gaps between them that the fill occupies in the GDS. Those obstructions follow the routes,
-so they differ between releases; the outline, the pins, the keep-out and the TopMetal1 obstructions do not.
+The fill covers Metal1 to TopMetal1 across the block's area outside the SRAMs and the keep-out. The abstract
+obstructs all of that area, so a router that reads it keeps the chip's wires off the fill.
 
 Keep-out
 --------
 
-The 150 x 150 um corner has no cells, wires, straps or fill of the block on any layer. The chip may put its process
-monitor and the monitor's wiring there on any layer, and route over it on TopMetal2.
+The 150 x 150 um corner has no cells, wires, straps or fill of the block on any layer, and the abstract leaves it
+free on every layer. The keep-out is the chip's: the process monitor, its wiring and the chip's own fill may go
+there on any layer.
 
 What the block did not check
 ----------------------------

@@ -383,7 +383,8 @@ ci:
 
 # Whole runs from the layout to GDS and the hand-off views, through the sign-off command, to the project's own
 # checks. A release applies the release bars, must end in SIGNOFF PASS and writes the release record.
-OWN_CHECKS := check check-abstract-mutants check-region-usage-input scan-shift scan-shift-routed scan-shift-mutant xcheck xcheck-mutant
+OWN_CHECKS := check check-abstract-mutants check-region-usage-input scan-shift scan-shift-routed scan-shift-mutant xcheck xcheck-mutant \
+  gate-activity gate-activity-mutant
 RELEASE_DIR := build/release
 
 # $(1): the run's folder under build/signoff, $(2): sign-off options, $(3): the verdicts that pass

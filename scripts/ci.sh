@@ -43,6 +43,9 @@ step scan-shift make scan-shift
 step scan-shift-mutant make scan-shift-mutant
 step x-check make xcheck
 step x-check-mutant make xcheck-mutant
+# The bank gates against their banks' loads at the workload, banks named from the placed netlist
+step gate-activity make gate-activity ACTIVITY_NETLIST=build/equiv/in/placed.v
+step gate-activity-mutant make gate-activity-mutant ACTIVITY_NETLIST=build/equiv/in/placed.v
 step early signoff_step build/signoff/ci_early --early build/pnr/6_place.def
 
 [ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"

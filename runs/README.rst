@@ -252,3 +252,14 @@ global router's adjusted capacity. Area is standard-cell area without the SRAMs.
      - 77,758
      - 1,154,566
      - :doc:`release-1.1`
+   * - release-1.1.1
+     - 9f7ba79
+     - clean ``make release``, PASS at the release bars; the layout of release 1.1 byte for byte, a new abstract
+     - +0.755
+     - 0
+     - +0.118
+     - 0
+     - 0 (density record: TM2.c)
+     - 77,758
+     - 1,154,566
+     - :doc:`release-1.1.1`

@@ -6,30 +6,41 @@
 carriers with a 1,024-point FFT acquisition engine over seven 256-word SRAMs. Configuration and reports travel as
 packets on two 32-bit streams in a second clock domain.
 
-**Release 1.1 is signed off.** A clean `make release` of commit 83c2f40 (run release-1.1) built the layout of
-run signoff-6 and ended in SIGNOFF PASS at the release bars. The kit's density rules, which judge a filled chip, run
-beside the block's sign-off as a record for the chip: every one is met but the global TopMetal2 density, since
-TopMetal2 belongs to the chip and the block draws nothing on it. The RTL is frozen at 4ee533c, and the outline is
-fixed at 2,260.80 x 1,508.22 um. The release record in `runs/` gives the hand-off files with their SHA-256 sums, and
-the GDS repeats byte for byte from its DEF. The views under `views/` are release 1.1's.
+**Release 1.1.1 is signed off.** A clean `make release` of commit 9f7ba79 (run release-1.1.1) built the layout of
+release 1.1 (run signoff-6) byte for byte, with a new LEF abstract, and ended in SIGNOFF PASS at the release bars.
+The kit's density rules, which judge a filled chip, run beside the block's sign-off as a record for the chip: every
+one is met but the global TopMetal2 density, since TopMetal2 belongs to the chip and the block draws nothing on it.
+The outline is fixed at 2,260.80 x 1,508.22 um. The release record in `runs/` gives the hand-off files with their
+SHA-256 sums, and the GDS repeats byte for byte from its DEF. The views under `views/` are release 1.1.1's.
 
-**What changed since release 1.0** (commit 74d5264, run release-1.0, which still builds from its commit): the RTL,
-the outline, the pins, the macros, the keep-out and the TopMetal1 straps are the same; the placement follows the
-data flow. The channel, the loop filter, the baseband output registers and the stream framers have fences around
-the centred decimator, the SRAM read registers sit in front of their pins, and the ECO on the routed database holds
-every margin of release 1.0: each port group's, the `shift` mode's setup and both modes' hold (specification,
-section Floorplan). Against release 1.0, power at the workload fell by 0.8% (the 5% aimed at is missed), routed wire
-by 1.2%, the `dsp_clk` skew from 0.253 to 0.171 ns, and the worst baseband output path from 2.2 mm to 0.21 mm;
-every setup, hold and port-group margin is at least as wide. The LEF's outline, pins, TopMetal1
-obstructions and keep-out obstructions are release 1.0's; the rest of its obstructions on Metal1 to Metal5 follow
-the block's own cells and routes, so they differ (1,512 shapes on Metal2 against 670, for example).
+**What changed in release 1.1.1** (against release 1.1, commit 83c2f40, run release-1.1): the abstract alone. It
+obstructs Metal1 to TopMetal1 over the whole block less the keep-out, opens only at the pins and the TopMetal1
+straps, leaves the keep-out and TopMetal2 free, and gives the block's L-shaped outline on the OVERLAP layer, so that
+the chip's placer and router read the hand-off rules from it (integration notes, section Abstract). The views check
+reads it back with the layout tool and runs the project's abstract check, which fails on nine broken copies and on
+release 1.1's abstract. The final DEF, the GDS, the netlist, the parasitics, the Liberty models and the SDC are
+release 1.1's, byte for byte.
+
+**What changed in release 1.1** (against release 1.0, commit 74d5264, run release-1.0, which still builds from its
+commit): the RTL, the outline, the pins, the macros, the keep-out and the TopMetal1 straps are the same; the placement
+follows the data flow. The channel, the loop filter, the baseband output registers and the stream framers have
+fences around the centred decimator, the SRAM read registers sit in front of their pins, and the ECO on the routed
+database holds every margin of release 1.0: each port group's, the `shift` mode's setup and both modes' hold
+(specification, section Floorplan). Against release 1.0, power at the workload fell by 0.8% (the 5% aimed at is
+missed), routed wire by 1.2%, the `dsp_clk` skew from 0.253 to 0.171 ns, and the worst baseband output path from
+2.2 mm to 0.21 mm; every setup, hold and port-group margin is at least as wide.
+
+**Work after release 1.1.1 on main:** the RTL gates each register bank that seldom loads behind a clock gate of its
+own (specification, section Clock gates; run record activity-1 gives the reason). This is not yet released: the
+commit of release 1.1.1 builds release 1.1.1.
 
 ![Placement by unit, run signoff-6](runs/signoff-6-units.png)
 
 ## Targets and results
 
 Every figure is from run release-1.1 (commit 83c2f40, the layout of run signoff-6) unless the row says otherwise;
-release 1.0's are from run signoff-3, the same layout as release 1.0.
+release 1.1.1 (run release-1.1.1) has the same layout and every figure below. Release 1.0's are from run signoff-3,
+the same layout as release 1.0.
 
 | Target | Specification, or aim of this release | Release 1.1 | Release 1.0 |
 | --- | --- | --- | --- |
@@ -70,9 +81,15 @@ Open, or checked only in part:
 - the power aim of release 1.1 (5% below release 1.0 at the workload) is missed: -0.8%, because 42.5 of the
   73.2 mW are the registers' own, which follow the flip-flop count and the clock (run records signoff-4 to
   signoff-6);
-- the LEF's obstructions on Metal1 to Metal5 follow the block's routes and differ from release 1.0's; they do not
-  show the density fill, which covers Metal1 to TopMetal1 over the block in the GDS, so the chip must not route over
-  the block below TopMetal2 (integration notes);
+- the sign-off command's `mutants` check can stop with an error of its own: in a clean `make release` of release
+  1.1 it ended after 36 s with `the bench did not start: prlimit: failed to execute .../mutants/bench0/test=workload.sh:
+  Text file busy`, so that run ended in SIGNOFF FAIL while every other check passed, and the same check run again
+  alone with its own `--out` passed (2 of 2, the four survivors already listed). The error comes from the command
+  starting its own bench, not from the design; a release run that meets it is run again whole, and its record says so
+  (run release-1.1.1 did not meet it);
+- the layout tool reads the abstract's OVERLAP outline but still gives the block the whole rectangle as its
+  placement boundary, so a chip placed with it keeps the monitor's cells in the keep-out by a region of its own
+  (integration notes, section Abstract);
 - the kit's global TopMetal2 density, in the density record beside the sign-off: the block leaves TopMetal2 to the
   chip, whose grid and fill must bring it to 25% (integration notes);
 - four mutants survive because no activity at the ports shows them with one channel (run record function-1);
@@ -93,8 +110,9 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the sign-off command's function checks (design, bench, coverage, mutants), the flow through placement, the
-floorplan and constraint checks, the equivalence check of the placed netlist, the scan shift simulation, the
-four-state reset check, each with a run on a broken input that must fail, and the early sign-off of the placed DEF.
+floorplan and constraint checks, the abstract check, the equivalence check of the placed netlist, the scan shift
+simulation, the four-state reset check, the bank clock gates' activity at the workload, each with a run on a broken
+input that must fail, and the early sign-off of the placed DEF.
 
 `make place` builds through placement, `make layout` through routing and the filled GDS, `make views` the hand-off
 views, and `make reports` the cell, path, unit and fill-timing reports of the routed layout. `make signoff` runs the layout, the

@@ -34,6 +34,9 @@ proc violations {} {
 # comes out narrower. Each mode's SDC is read again with these changes:
 # - func: each port group's input or output delay moved by its margin at its worst path, less the repair margin,
 #   so that a port path that keeps less counts as a violation here and the rounds repair it;
+# - func: the worst setup slack of dsp_clk (+0.596 ns at the slow corner) kept on every path, by a dsp_clk setup
+#   uncertainty that much higher; the delays of the two port groups that dsp_clk captures (if_ in, bb_ out) are
+#   moved back by the same amount, so that their own margins stay as above;
 # - shift: the worst setup slack (+2.090 ns at the slow corner) kept on every path, by a setup uncertainty that much
 #   higher on the clocked paths and a set_max_delay that much lower on the bounded ones, which no clock uncertainty
 #   reaches;
@@ -49,6 +52,10 @@ set port_margins {
   rpt_ready                        {setup 4.848 hold 0.187}
 }
 set port_margin_guard 0.02
+set func_setup_slack 0.596
+set func_margin_guard 0.02
+set func_setup_clock dsp_clk
+set func_setup_ports {{if_valid if_data[*]} {bb_valid[*] bb_i[*] bb_q[*]}}
 set shift_setup_slack 2.090
 set shift_margin_guard 0.02
 set hold_guard 0.04
@@ -83,12 +90,17 @@ proc hold_guard_line {line} {
 }
 
 proc func_margin_line {line} {
+  set extra [expr {$::func_setup_slack + $::func_margin_guard - $::setup_margin}]
+  if {[regexp {^(set_clock_uncertainty -setup )(\S+)( \[get_clocks (\S+)\])$} $line -> head value tail clock]} {
+    if {$clock eq $::func_setup_clock} { return "$head[format %.4f [expr {$value + $extra}]]$tail" }
+  }
   if {[regexp {^(set_(?:input|output)_delay \{\*\}\$outside -(max|min) )(\S+)( \[get_ports (.*)\])$} $line -> head check value tail ports]} {
     set ports [string trim $ports "{}"]
     if {[dict exists $::port_margins $ports]} {
       set margins [dict get $::port_margins $ports]
       if {$check eq "max"} {
         set value [expr {$value + [dict get $margins setup] + $::port_margin_guard - $::setup_margin}]
+        if {$ports in $::func_setup_ports} { set value [expr {$value - $extra}] }
       } else {
         set value [expr {$value - [dict get $margins hold] - $::port_margin_guard + $::hold_margin}]
       }
@@ -110,10 +122,10 @@ proc shift_margin_line {line} {
 }
 
 proc release_margins {} {
-  # func: two delays per port group and one hold uncertainty; shift: one setup and one hold uncertainty and six
+  # func: two delays per port group, the dsp_clk setup uncertainty and one hold uncertainty; shift: one setup and one hold uncertainty and six
   # bounded crossings
   margin_sdc shift shift_margin_line 8
-  margin_sdc func func_margin_line [expr {2 * [dict size $::port_margins] + 1}]
+  margin_sdc func func_margin_line [expr {2 * [dict size $::port_margins] + 2}]
 }
 
 # Buffer chains that double back
@@ -202,6 +214,7 @@ while {[violations] && $round < $eco_rounds} {
   }
   global_route -start_incremental
   if {$round == 1} {
+    puts "Bank gates moved up the tree: [llength [lift_gates $gate_lift_late $cts_cluster_size]]"
     set chains [detoured_chains]
     if {[llength $chains]} {
       # an empty list would make remove_buffers take every buffer

@@ -381,11 +381,13 @@ set sram_hold_margin 0.1
 # Global route
 # Metal1 and Metal2 give up most of their tracks to the cells' pins and the rails, and the upper layers keep most
 # of theirs for the long wires around the network region. With 0.15 or 0.10 on Metal4, one or two gcell edges west
-# of the region, where the FFT engine's buses turn north and south, ended a track over.
+# of the region, where the FFT engine's buses turn north and south, ended a track over. With the bank gates
+# (trial run gates-1), 0.80 on Metal1 and 0.60 on Metal2 left one Metal1 edge in the FFT butterfly and one Metal2
+# edge in the mixer a track over their adjusted capacity, both with free tracks, so both layers give up less.
 set routing_layers Metal1-Metal5
 set layer_adjustments {
-  Metal1 0.80
-  Metal2 0.60
+  Metal1 0.75
+  Metal2 0.55
   Metal3 0.50
   Metal4 0.05
   Metal5 0.15
@@ -401,3 +403,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO on the routed database
 set eco_rounds 2
+# A bank gate whose registers' latest clock arrival lies this far after its clock's mean is moved up the tree
+# in the ECO's first round (timing.tcl). Moving gates in the second round too, on the first round's extraction,
+# moved one more gate and cost 56 ps of setup in the flow's timing (trial run gates-3).
+set gate_lift_late 0.05

@@ -159,3 +159,85 @@ proc clock_report {file} {
   }
   close $report
 }
+
+# Bank gates moved up the tree
+# The tree builder hangs a bank gate where a buffer of the same depth would hang, so the gate's own delay comes on
+# top of its branch. In the first layout with the bank gates (trial run gates-1) their registers reached the
+# flip-flops up to 0.18 ns after the mean of the clock's registers once routed, and the slow-corner skew was
+# 0.274 ns. A gate whose registers' latest arrival at the slow corner lies more than gate_lift_late after the mean of
+# its clock's registers is moved onto the input net of the buffer in front of it, if its registers' earliest arrival
+# then stays at or after the clock's earliest and that net stays within the fanout limit. A buffer left without
+# loads goes. Only buffers are passed, never another gate, so each register keeps the gates it had. The arrivals
+# come from the parasitics loaded at the call; the caller routes and extracts the changed nets.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# The nearest gate in front of a clock pin, through buffers, or "" for the clock's root
+proc gate_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [set driver [clock_driver $net]] ne ""} {
+    set inst [$driver getInst]
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} { return [$inst getName] }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc net_loads {net} {
+  llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+}
+
+proc lift_gates {late_limit fanout_limit} {
+  set block [ord::get_db_block]
+  set moved {}
+  set plans {}
+  foreach clock [get_clocks *] {
+    set sums {}
+    set all {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+      set arrival [clock_arrival slow $pin]
+      if {$arrival eq ""} continue
+      lappend all $arrival
+      set gate [gate_of [sta::sta_to_db_pin $pin]]
+      if {$gate ne ""} { dict lappend sums $gate $arrival }
+    }
+    if {![llength $all]} continue
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set earliest [tcl::mathfunc::min {*}$all]
+    dict for {gate arrivals} $sums {
+      set late [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]
+      if {$late <= $late_limit} continue
+      set clock_pin [[$block findInst $gate] findITerm CLK]
+      set driver [clock_driver [$clock_pin getNet]]
+      if {$driver eq ""} continue
+      set buffer [$driver getInst]
+      if {[[$buffer getMaster] getName] ni $::buffer_masters} continue
+      set delay [expr {[clock_arrival slow [sta::db_to_sta_pin $clock_pin]] - \
+        [clock_arrival slow [sta::db_to_sta_pin [$buffer findITerm A]]]}]
+      if {[tcl::mathfunc::min {*}$arrivals] - $delay < $earliest} continue
+      lappend plans [list $gate $buffer $late $delay [llength $arrivals]]
+    }
+  }
+  # The moves after all arrivals are read, so that none reads a half-changed tree
+  foreach plan $plans {
+    lassign $plan gate buffer late delay count
+    set clock_pin [[$block findInst $gate] findITerm CLK]
+    set net [$clock_pin getNet]
+    set upper [[$buffer findITerm A] getNet]
+    if {[net_loads $upper] >= $fanout_limit} continue
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    puts [format "Gate %s: %d registers, the latest %.3f ns after the mean, moved in front of %s (%.3f ns)" $gate \
+      $count $late [$buffer getName] $delay]
+    if {[net_loads $net] == 0} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+    lappend moved $gate
+  }
+  return $moved
+}

@@ -197,6 +197,15 @@ if {[info exists ::env(PATH_SESSION)]} {
     }
   }
 
+  # Worst enable path into the clock gates' latches, which sit earlier in the tree than the registers they gate
+  set enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*"] -filter "name == GATE"]
+  if {![llength $enables]} { error "no clock gate enable pins" }
+  set found [json_paths -to $enables -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $found]} { error "no $check path to the [llength $enables] clock gate enables" }
+  set path [lindex [lsort -real -index 1 [lmap path $found { list $path [dict get $path slack] }]] 0 0]
+  lappend rows [dict merge [list kind gate mode $mode corner $corner check $check \
+    group "[llength $enables] gates, [dict get $path path_group]"] [describe $path]]
+
   set file [open $report_dir/paths_${mode}_$corner.tsv w]
   puts $file [join $fields \t]
   foreach row $rows {
@@ -267,6 +276,16 @@ foreach row $rows {
   dict with row {
     lappend lines [format "%-14s %-5s %10.3f %8.3f %8.3f %8.3f %5d %8.3f %8.0f  %s -> %s" $group $check $outside_ns $used_ns \
       $limit_ns $slack_ns $depth $net_ns $distance_um $start $end]
+  }
+}
+
+title "Worst enable path into the clock gates, each mode and corner of the sessions"
+lappend lines [format "%-5s %-6s %-5s %8s %5s %8s %8s  %s" mode corner check slack_ns depth skew_ns dist_um "gates: start -> end"]
+foreach row $rows {
+  if {[dict get $row kind] ne "gate"} continue
+  dict with row {
+    lappend lines [format "%-5s %-6s %-5s %8.3f %5d %+8.3f %8.0f  %s: %s -> %s" $mode $corner $check $slack_ns $depth \
+      $skew_ns $distance_um $group $start $end]
   }
 }
 

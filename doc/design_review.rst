@@ -272,8 +272,8 @@ become enables. It found no lost write, stale read, reset or scan fault. The fin
        unit.
      - aim of release 1.2
      - Gates by register bank, chosen from the workload's load fractions.
-     - run record activity-1; power at the workload against release 1.1 and each new gate's clock activity in the
-       first layout with the gates
+     - run record activity-1; power at the workload against release 1.1 (run signoff-7) and each bank gate's clock
+       activity (run record activity-2)
    * - G-1
      - The stated rule (16 flip-flops, under a quarter of the edges) selects 3,661 flip-flops, not the 2,356 of the
        list. Among them are SRAM read data registers, which would get a load mux between the macro and the register.
@@ -288,7 +288,7 @@ become enables. It found no lost write, stale read, reset or scan fault. The fin
      - risk
      - A word's enable is ``wr_ready`` with the write pointer at the word, which keeps the port off the latches and
        still stops seven words of eight. The text names the enables' real sources.
-     - bench runs ``commands`` and ``fabric_reset``; the enable slack in the first layout's timing
+     - bench runs ``commands`` and ``fabric_reset``; the enable slacks in the path report of run signoff-7
    * - G-3
      - The split of banks over 64 flip-flops, the counts in RTL bits, the new test enable ports and the names that
        the constraints and the crossing list depend on were left to the RTL.
@@ -307,7 +307,7 @@ become enables. It found no lost write, stale read, reset or scan fault. The fin
        their flip-flops.
      - risk
      - The measured figures, and the worst gate setup slack in every run record.
-     - timing of the first layout with the gates
+     - enable paths in the path report of run signoff-7
    * - G-6
      - An OR with the reset in the enable of a bank without a reset adds an asynchronous input to the latch and loads
        on the reset trees, and does nothing.
@@ -328,9 +328,13 @@ become enables. It found no lost write, stale read, reset or scan fault. The fin
    * - G-9
      - 54 small gated trees: the command FIFO's words behind their gates may become the deepest leaves of the
        shallow ``fabric_clk`` tree, and scan stitching by location chains flip-flops of different trees.
-     - risk
-     - Watched in each layout.
-     - skew, fast-corner hold in both modes and hold cells of the first layout with the gates
+     - risk, seen: the gated words are 256 of the 351 ``fabric_clk`` registers, the port delays count from one of
+       them, and the port registers on the free branches drift from it by corner, so four port groups kept 11 to
+       183 ps less setup margin than release 1.0 in the trials
+     - Watched in each layout. Not fixed: clocking the command FIFO's words from ``fabric_clk`` again did not win
+       the margins back (trials gates-4 to gates-6), so release 1.2 is not released (specification, section Clock
+       gates).
+     - run record gates-trials; skew, hold in both modes and port groups of run signoff-7
    * - G-10
      - The specification did not say how release 1.2 changes frozen RTL.
      - text

@@ -305,9 +305,28 @@ which the estimate above does not count.
 
 The clock tree keeps every gate as an inner node and balances the flip-flops behind the gates against all others.
 Each gate is connected only to its part of a bank, so the placer puts it within its unit's fence and beside its
-flip-flops, and the tree builder buffers the short net behind it. The ``fabric_clk`` tree is only about 0.5 ns deep,
-so the command FIFO's words behind their gates may become its deepest leaves. The skew, the fast-corner hold in both
-modes and the number of hold cells are watched for that in each layout.
+flip-flops, and the tree builder buffers the short net behind it. No gate is copied, and how far each bank spreads
+was not measured. The ``fabric_clk`` tree is only about 0.5 ns deep, so the command FIFO's words behind their gates
+may become its deepest leaves. The skew, the fast-corner hold in both modes and the number of hold cells are watched
+for that in each layout.
+
+As built, the tree builder hangs a bank gate where a buffer of the same depth would hang, so the gate's own delay
+comes on top of its branch, and once routed the registers behind bank gates arrived up to 0.18 ns after the mean of
+the clock's registers (run record gates-trials). The ECO therefore moves such a gate, in its first round and on the
+extracted routes, onto the input of the buffer in front of it, when its latest register arrives more than 0.05 ns
+after the clock's mean, its earliest then stays at or after the clock's earliest, and the buffer's input net keeps
+within the fanout limit of 8. Only buffers are passed, so every register keeps the gates it had. The enable paths of
+the moved gates lose that buffer's delay, and the ECO's setup repair sees them like any other path.
+
+Port delays count from the mean clock arrival (section Clocks), through the register nearest to it at every
+corner. On ``fabric_clk`` the command FIFO's gated words are 256 of the 351 registers, and in trial gates-2 that
+register was ``u_cmd_fifo/store[0]``, behind its word gate. The report framer's registers, on a free branch, reached
+their flip-flops 63 ps after it at the slow corner and 50 ps before it at the fast one, so each report output's
+window between its setup and its hold margin lost about 0.1 ns. On ``dsp_clk`` 2,100 of the 7,415 registers are
+behind bank gates; the same drift was not traced there path by path. In the layouts with the bank gates four port
+groups (``if_*`` in, ``cmd_*`` in, ``cmd_ready``, ``rpt_*`` out) kept 11 to 183 ps less setup margin than release
+1.0 (run record gates-trials), and no repair of their short paths won it back, since their hold margins bound them
+from the other side. Release 1.2 is not released for that.
 
 Resets
 ------

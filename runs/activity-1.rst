@@ -1,7 +1,7 @@
 activity-1: register bank loads at the workload
 ================================================
 
-We ran the testbench's workload (``+test=workload`` at 7.2727 ns) with a monitor that counts, for each register
+The testbench's workload (``+test=workload`` at 7.2727 ns) ran with a monitor that counts, for each register
 bank, the edges of the bank's own clock at which any of its bits takes a new value (``make activity``, and ``make
 activity-netlist`` for the routed netlist, with the scripts of this record's commit). A bank is a register of the RTL as the routed netlist
 names its flip-flops, 293 banks in all with 7,755 flip-flops. The netlist is that of release 1.1, which release 1.1.1

@@ -1,4 +1,4 @@
-Trials gates-1 to gates-3: the layout with the bank clock gates
+Trials gates-1 to gates-6: the layout with the bank clock gates
 ================================================================
 
 The RTL with the 54 bank gates (specification, section Clock gates) was laid out with the flow of release 1.1.1,
@@ -97,3 +97,77 @@ What limits the skew in gates-2: the five loop monitor gates of the channel (200
 moving the gate in front of it would put its registers before the clock's earliest (1.96 ns), which widens the skew.
 Gates are moved a whole buffer at a time; sizing the buffers in front of them, which would move them by less, was
 not tried.
+
+Port groups
+-----------
+
+The path report (``make reports``) of gates-2, the trial that looked closed, against release 1.0's margins (run
+record signoff-3), which the ECO holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group, setup
+     - release 1.0 (signoff-3)
+     - release 1.1 (release-1.1.1's layout)
+     - gates-2
+     - gates-6
+   * - ``if_*`` in
+     - 3.185
+     - 3.189
+     - 3.154
+     - 3.100
+   * - ``bb_*`` out
+     - 1.611
+     - 1.793
+     - 1.710
+     - 1.704
+   * - ``cmd_*`` in
+     - 5.373
+     - 5.396
+     - 5.290
+     - 5.190
+   * - ``cmd_ready`` out
+     - 5.620
+     - 5.819
+     - 5.581
+     - 5.579
+   * - ``rpt_*`` out
+     - 6.612
+     - 6.645
+     - 6.564
+     - 6.601
+   * - ``rpt_ready`` in
+     - 4.848
+     - 5.102
+     - 5.074
+     - 5.167
+
+Every port group's hold margin stayed at least release 1.0's in both trials. The ECO ended gates-2 with 56 and
+gates-6 with 69 paths under the margins, all of them port paths, and repair reported that it could not mend them.
+In gates-2 the report outputs' reference was the clock pin of ``u_cmd_fifo/store[0]``, the register nearest the
+mean arrival of ``fabric_clk`` at every corner, behind its word gate; the framer register of ``rpt_data[10]``
+reached its flip-flop 63 ps after it at the slow corner and 50 ps before it at the fast one, so the path's setup
+and hold margins share a window some 0.1 ns narrower than in release 1.1 (report outputs: 6.564 + 0.225 ns against
+release 1.1's 6.645 + 0.227 ns), and a hold buffer that keeps the hold margin takes the setup margin.
+
+Further trials, each from gates-2:
+
+- gates-4: the command FIFO's words clocked from ``fabric_clk`` again, so that ``fabric_clk`` had no bank gate and
+  its tree kept release 1.1's depth (0.66 against 0.91 ns of latency); the ECO's port delays moved by each margin
+  and guard in full, with a third round. Detailed routing left a spacing marker at a tie pin of ``u_spec_bank1``
+  whose tie cell the placer had put 3.5 um along the macro edge, past two neighbouring pins; drawing the tie net
+  anew and routing again, three times, cleared one of two markers and not the other.
+- gates-5: as gates-4, with such tie cells moved to their pin's height after design repair (145 cells). Detailed
+  routing closed, global route ended one Metal2 edge over (CIC comb section, free tracks), and the ECO ended with
+  163 port paths under the margins: with the whole margin and guard in the port delays, hold repair padded the
+  report outputs so that their setup margin fell to 6.468 ns.
+- gates-6: as gates-5, with the ECO's port delays as in gates-2 and 0.50 on Metal2. One Metal2 edge was still over,
+  in the loop filter; the port groups are in the table above.
+
+Outcome: the bank gates meet the power aim by far (56.90 mW in gates-1, -22% against release 1.1) and, in gates-2,
+the setup, hold and ``shift`` margins of release 1.0, zero overflow and a skew of 0.210 ns (aim: under 0.2), but no
+trial kept every port group's setup margin. Release 1.2 is therefore not released, and release 1.1.1 stays the
+release. The RTL and the flow on main are those of gates-2; the changes of gates-4 to gates-6 were taken back. What
+would be tried next: port registers' clock pins moved along their branches so that they follow the reference at
+both corners, which the ECO's gate moves could be extended to.

@@ -92,8 +92,9 @@ What each trial showed:
 - gates-3: a second round of moves on the first round's extraction moved one more gate and cost 56 ps of setup in
   the flow's timing, so it was dropped.
 
-What limits the skew in gates-2: the five loop monitor gates of the channel (200 flip-flops) reach their registers at
-2.16 to 2.20 ns, the latest of the clock, but the buffer in front of each is a ``sg13g2_buf_4`` of 0.295 ns, and
+What limits the skew in gates-2: the five loop monitor gates of the channel (232 flip-flops) reach their registers at
+2.16 to 2.20 ns, the latest of the clock, but the buffer in front of each is a ``sg13g2_buf_4`` of about 0.3 ns (by
+the tree step's estimates), and
 moving the gate in front of it would put its registers before the clock's earliest (1.96 ns), which widens the skew.
 Gates are moved a whole buffer at a time; sizing the buffers in front of them, which would move them by less, was
 not tried.

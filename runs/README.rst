@@ -263,3 +263,47 @@ global router's adjusted capacity. Area is standard-cell area without the SRAMs.
      - 77,758
      - 1,154,566
      - :doc:`release-1.1.1`
+   * - gates-1
+     - 8c315a9
+     - sign-off's slack, clocks and power alone; the bank gates with release 1.1.1's flow
+     - +0.573
+     - 0
+     - +0.115
+     - 2 (flow)
+     - 
+     - 76,791 (flow)
+     - 1,143,772 (flow)
+     - :doc:`gates-trials`
+   * - gates-2
+     - dc1991b
+     - sign-off's slack and clocks alone; late bank gates moved up the tree in the ECO, ``func`` setup margin held
+     - +0.665
+     - 0
+     - +0.116
+     - 0
+     - 
+     - 78,082
+     - 1,155,513
+     - :doc:`gates-trials`
+   * - gates-4 to gates-6
+     - dc1991b with the changes the record names
+     - global route, ECO or detailed route; taken back
+     - 
+     - 
+     - 
+     - 0 to 1 (flow)
+     - 1 marker in gates-4
+     - 
+     - 
+     - :doc:`gates-trials`
+   * - signoff-7
+     - 8c24b1d
+     - sign-off, PASS with ``--record``; not released, four port groups under release 1.0's setup margin
+     - +0.665
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 78,082
+     - 1,155,513
+     - :doc:`signoff-7`

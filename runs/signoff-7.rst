@@ -29,7 +29,11 @@ The run with ``--record``:
    SIGNOFF PASS trk_core: 30 passed; not applicable: frozen, levels, faults, record
 
 Both runs gave the same figures. The layout is not released: four port groups keep less setup margin than release 1.0 (below), which the aims of
-release 1.2 do not allow. Release 1.1.1 stays the release.
+release 1.2 do not allow. Release 1.1.1 stays the release. The outline, the keep-out, the macros, the TopMetal1
+straps and the abstract's obstructions are release 1.1.1's (the views check printed the same obstructions), but the
+pins are not all: the 34 pins of the ``cmd_*`` group (``cmd_valid``, ``cmd_ready`` and ``cmd_data``) sit one
+2.1 um slot lower on the east edge, since the pin step places each group within its range as the netlist draws it.
+A release of this layout would first have to hold every pin at release 1.1.1's place.
 
 .. figure:: signoff-7-units.png
    :width: 100%

@@ -35,8 +35,10 @@ missed), routed wire by 1.2%, the `dsp_clk` skew from 0.253 to 0.171 ns, and the
 clock gate of its own, 54 bank gates over 2,356 flip-flops beside the five unit gates (specification, section Clock
 gates; run record activity-1 gives the reason). Its layout (run signoff-7, commit and figures in the table below)
 ends in SIGNOFF PASS and takes the power at the workload from 73.18 to 56.97 mW (-22%, the aim was -10%), with every
-setup and hold margin of release 1.0, no overflow and the same outline, pins, keep-out, straps and abstract
-obstructions. It is not released, because four port groups (`if_*` in, `cmd_*` in, `cmd_ready` out, `rpt_*` out)
+setup and hold margin of release 1.0, no overflow and the same outline, keep-out, straps and abstract
+obstructions; the 34 pins of the `cmd_*` group sit one 2.1 um slot lower than in release 1.1.1, because the pin
+step places each group within its range as the netlist draws it, so a release of it would first have to hold the
+pins where they are. It is not released, because four port groups (`if_*` in, `cmd_*` in, `cmd_ready` out, `rpt_*` out)
 keep 31 to 83 ps less setup margin than release 1.0, which the release's aims do not allow, and six trials did not
 win them back (run record gates-trials). Release 1.1.1 stays the release and builds from commit 9f7ba79; the views
 under `views/` are those of main's layout, run signoff-7, not a release's.

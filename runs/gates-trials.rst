@@ -169,7 +169,7 @@ Further trials, each from gates-2:
 Outcome: the bank gates meet the power aim by far (56.90 mW in gates-1, -22% against release 1.1) and, in gates-2,
 the setup, hold and ``shift`` margins of release 1.0, zero overflow and a skew of 0.210 ns (aim: under 0.2), but no
 trial kept every port group's setup margin. Release 1.2 is therefore not released, and release 1.1.1 stays the
-release. In every trial the pin step also placed the 34 ``cmd_*`` pins one 2.1 um slot lower than release 1.1.1,
+release. In gates-2 the pin step also placed the 34 ``cmd_*`` pins one 2.1 um slot lower than release 1.1.1,
 as it places each group within its range from the netlist. The RTL and the flow on main are those of gates-2; the changes of gates-4 to gates-6 were taken back. What
 would be tried next: port registers' clock pins moved along their branches so that they follow the reference at
 both corners, which the ECO's gate moves could be extended to.

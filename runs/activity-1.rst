@@ -110,7 +110,7 @@ Saving
 A flip-flop whose output never toggles spends its power at its clock pin: the median of 940 such ``sg13g2_sdfrbpq_1``
 on ``dsp_clk`` is 5.89 uW. Scaled by each clock's edges, that figure gives 2.68 uW on ``fabric_clk`` against 2.70 uW
 measured, and agrees within 0.01 uW on four of the five gated clocks. On the comb gate's clock it predicts 1.01 uW
-against 2.75 uW, which we take to be the D pins' own activity. The clock pins so counted take 34.9 of the 42.4 mW of
+against 2.75 uW; the difference is taken to be the D pins' own activity. The clock pins so counted take 34.9 of the 42.4 mW of
 the flip-flops. A bank's saving is its clock-pin power and its share of the leaf buffers, times the fraction of edges
 at which it does not load. The gates' own power is not subtracted.
 

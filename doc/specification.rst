@@ -541,5 +541,6 @@ in a die of 2,260.80 x 1,508.22 um. The floorplan settings now hold that core, s
 utilization. A later change to the RTL needs a reason from a report, a review or a failing test, named in its commit.
 
 Release 1.2 changes the frozen RTL for the bank gates alone, with run record activity-1 as the reason. The outline,
-the keep-out, the pins, the macros and the TopMetal1 straps stay as they are, so the added gates and the changed
-cells change the utilization only.
+the keep-out, the pins, the macros and the TopMetal1 straps are to stay as they are, so that the added gates and the
+changed cells change the utilization only. In run signoff-7 the pin step, which places each pin group within its
+range as the netlist draws it, put the ``cmd_*`` group one 2.1 um slot lower; a release must hold the pins first.

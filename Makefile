@@ -79,7 +79,7 @@ $(PNR_DIR)/1_floorplan.hash: flow/floorplan.tcl $(SETTINGS) $(FUNC_SDC) $(SYNTH_
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.hash
 	$(call layout_stage,floorplan)
 
-$(PNR_DIR)/2_pins.hash: flow/pins.tcl $(SETTINGS) $(FUNC_SDC) $(PNR_DIR)/1_floorplan.odb FORCE
+$(PNR_DIR)/2_pins.hash: flow/pins.tcl flow/pin_places.csv $(SETTINGS) $(FUNC_SDC) $(PNR_DIR)/1_floorplan.odb FORCE
 	$(input_hash)
 $(PNR_DIR)/2_pins.odb: $(PNR_DIR)/2_pins.hash
 	$(call layout_stage,pins)

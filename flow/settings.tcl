@@ -114,6 +114,8 @@ set pin_groups {
   east below u_spec_bank1 {bb_valid[*] bb_i[*] bb_q[*]}
   east below u_spec_bank1 {scan_en test_mode scan_in[*] scan_out[*]}
 }
+# The pins' places: those of the abstract of release 1.1.1, written by scripts/pin_places.py from that release's LEF
+set pin_places flow/pin_places.csv
 
 # Scan
 set scan_chains 8

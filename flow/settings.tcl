@@ -149,7 +149,14 @@ set read_register_offset 20.0
 # Fences during insertion
 # The tree builder and repair put each new cell at a legal place, and a fence is no legal place for a cell outside
 # its group, so they would push every tree, repair and hold buffer of a unit out of its fence. The fences are
-# lifted while cells are added, and restored before legalization, when each new cell inside a box joins that fence.
+# lifted while cells are added, and restored before legalization. The members by hierarchy come back, and each
+# other cell inside a box joins that fence if it connects to it: a net of at most fence_join_pins pins ties it to a
+# member, or to a cell that joined. A cell that joined once is judged so again at each restore, as repair moves
+# cells. Before, a cell that once joined by place stayed in its fence: reset-tree buffers that repair had moved
+# hundreds of um out of the boxes were legalized back into them, up to 1,500 um from their loads (a layout with the
+# pins of release 1.1.1: -3.2 ns of recovery and setup slack after the CTS stage, 84,000 to 88,000 um of total
+# displacement in its last legalization, against 3,300 in run signoff-7).
+set fence_join_pins 16
 set ::lifted_fences {}
 
 proc lift_fences {} {
@@ -171,10 +178,22 @@ proc join_fences {} {
     set region [odb::dbRegion_create $block $region_name]
     foreach box $boxes { odb::dbBox_create $region {*}$box }
     set group [odb::dbGroup_create $region $name]
-    # Members that repair removed meanwhile are gone
-    foreach name $members {
-      set inst [$block findInst $name]
-      if {$inst ne "NULL"} { $group addInst $inst }
+    # Members by hierarchy come back; cells that joined by place, such as buffers, are judged again by place below,
+    # since repair may have moved them out of the boxes. Members that repair removed meanwhile are gone.
+    set patterns [expr {$name eq "network" ? [list $::network_pattern] : {}}]
+    foreach {fence_name fence_patterns fence_boxes} $::unit_fences {
+      if {$fence_name eq $name} { set patterns $fence_patterns }
+    }
+    if {![llength $patterns]} { error "join_fences: no member pattern for fence $name" }
+    foreach member $members {
+      set inst [$block findInst $member]
+      if {$inst eq "NULL"} continue
+      foreach pattern $patterns {
+        if {[string match $pattern $member]} {
+          $group addInst $inst
+          break
+        }
+      }
     }
   }
   set ::lifted_fences {}
@@ -186,20 +205,50 @@ proc join_fences {} {
       lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
     }
   }
-  set joined 0
+  # New cells inside a box, with the fence of that box
+  set inside {}
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
     lassign [$inst getLocation] x y
     foreach fence $fences {
       lassign $fence x0 y0 x1 y1 group
       if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        $group addInst $inst
-        incr joined
+        dict set inside [$inst getName] [list $inst $group]
         break
       }
     }
   }
-  puts "join_fences: $joined added cells joined their fences"
+  # Each joins once a short net ties it to its fence's cells, until no more join
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    dict for {name entry} $inside {
+      lassign $entry inst group
+      set tied 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] > $::fence_join_pins} continue
+        foreach other $iterms {
+          set peer [$other getInst]
+          if {$peer ne $inst && [$peer getGroup] ne "NULL" && [[$peer getGroup] getName] eq [$group getName]} {
+            set tied 1
+            break
+          }
+        }
+        if {$tied} break
+      }
+      if {$tied} {
+        $group addInst $inst
+        dict unset inside $name
+        incr joined
+        set changed 1
+      }
+    }
+  }
+  puts "join_fences: $joined added cells joined their fences, [dict size $inside] inside a box left free"
 }
 
 # SRAM read registers: the read leaves about 1 ns for the wire, so each flip-flop that a data output drives, with

@@ -119,10 +119,10 @@ clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_s
 set_propagated_clock [all_clocks]
 balance_clock_trees
 
-# Port budgets now follow the mean clock arrival
+# Port budgets now follow the mean clock arrival, on the new tree's estimated wires
 set ::clock_tree_built 1
-read_modes
 estimate_parasitics -placement
+budgets_on_wires {estimate_parasitics -placement}
 stage_report 7_cts_tree
 
 # Design rules, setup at the slow corner, hold at both

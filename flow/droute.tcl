@@ -28,6 +28,7 @@ check_route_markers $markers
 check_antennas -report_file $pnr_dir/9_droute_antenna.rpt
 
 extracted_parasitics $pnr_dir/9_droute
+budgets_on_wires [list read_corner_spefs $pnr_dir/9_droute]
 stage_report 9_droute "wires extracted"
 report_design_area
 

@@ -6,6 +6,8 @@ source flow/routing.tcl
 set ::clock_tree_built 1
 open_corners $pnr_dir/9_droute.odb
 read_corner_spefs $pnr_dir/9_droute
+budgets_on_wires [list read_corner_spefs $pnr_dir/9_droute]
+set wires $pnr_dir/9_droute
 
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 lassign [split $routing_layers -] bottom_layer top_layer
@@ -126,6 +128,8 @@ proc release_margins {} {
   # bounded crossings
   margin_sdc shift shift_margin_line 8
   margin_sdc func func_margin_line [expr {2 * [dict size $::port_margins] + 2}]
+  # the wires again, as for budgets_on_wires
+  read_corner_spefs $::wires
 }
 
 # Buffer chains that double back
@@ -205,6 +209,7 @@ puts "With release 1.0's margins: [violations]"
 file copy -force $pnr_dir/9_droute_timing.summary $pnr_dir/9_eco_before_timing.summary
 
 # Each round repairs on the extracted wires, legalizes the new and moved cells only, and routes what changed
+eco_repair_config
 set round 0
 while {[violations] && $round < $eco_rounds} {
   incr round
@@ -245,10 +250,12 @@ while {[violations] && $round < $eco_rounds} {
   }
   mend_tie_markers $markers
   extracted_parasitics $pnr_dir/9_eco
+  set wires $pnr_dir/9_eco
+  release_margins
   puts "ECO round $round: [violations] violations"
 }
 
-read_modes
+budgets_on_wires [list read_corner_spefs $wires]
 check_route_markers $markers
 check_antennas -report_file $pnr_dir/9_eco_antenna.rpt
 stage_report 9_eco "wires extracted, $round ECO rounds"

@@ -28,4 +28,5 @@ puts "Fill as grounded metal: [join [lmap {name count} $counts { string cat $nam
 
 set ::pnr_dir $::env(FILL_TIMING_DIR)
 extracted_parasitics $::pnr_dir/filled
+budgets_on_wires [list read_corner_spefs $::pnr_dir/filled]
 stage_report filled "wires extracted with the density fill grounded"

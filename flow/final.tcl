@@ -13,6 +13,7 @@ foreach {mode sdc} $modes {
 }
 set_mode [lindex $modes 0]
 extracted_parasitics $pnr_dir/final
+budgets_on_wires [list read_corner_spefs $pnr_dir/final]
 
 stage_report final "wires extracted"
 report_clock_skew >> $pnr_dir/final_timing.rpt

@@ -11,6 +11,7 @@ dict for {layer adjustment} $layer_adjustments {
 }
 global_route -verbose
 estimate_parasitics -global_routing
+budgets_on_wires {estimate_parasitics -global_routing}
 stage_report 8_groute_first "wires estimated from the first global routes"
 
 # Repair on the routed wires, rerouting what it touches
@@ -40,6 +41,7 @@ global_route -congestion_report_file $markers -congestion_iterations $groute_con
 if {![file exists $markers]} { close [open $markers w] }
 
 estimate_parasitics -global_routing
+budgets_on_wires {estimate_parasitics -global_routing}
 stage_report 8_groute "wires estimated from the global routes"
 report_design_area
 

@@ -315,6 +315,7 @@ proc open_stage {odb {sdc default}} {
 proc cts_options {} { return {} }
 proc balance_clock_trees {} {}
 proc repair_options {} { return {} }
+proc eco_repair_config {} {}
 proc check_route_markers {report} { error "this tool counts no router markers on a routed design" }
 if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 

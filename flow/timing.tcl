@@ -241,3 +241,13 @@ proc lift_gates {late_limit fanout_limit} {
   }
   return $moved
 }
+
+# Port budgets on the stage's wires
+# The constraints pick the port budgets' reference register, the one nearest the mean clock arrival, when they are
+# read, from the wires loaded at that moment; a session that opens a database reads them before any wires. And a
+# load that they set is timed wrongly until the wires are loaded again ('signoff help timing'). So a stage reads
+# the constraints once its wires are there, then loads the same wires again: load is the command that loads them.
+proc budgets_on_wires {load} {
+  read_modes
+  {*}$load
+}

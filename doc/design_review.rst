@@ -328,13 +328,15 @@ become enables. It found no lost write, stale read, reset or scan fault. The fin
    * - G-9
      - 54 small gated trees: the command FIFO's words behind their gates may become the deepest leaves of the
        shallow ``fabric_clk`` tree, and scan stitching by location chains flip-flops of different trees.
-     - risk, seen: the gated words are 256 of the 351 ``fabric_clk`` registers, the port delays count from one of
-       them, and the port registers on the free branches drift from it by corner, so four port groups kept 11 to
-       183 ps less setup margin than release 1.0 in the trials
-     - Watched in each layout. Not fixed: clocking the command FIFO's words from ``fabric_clk`` again did not win
-       the margins back (trials gates-4 to gates-6), so release 1.2 is not released (specification, section Clock
-       gates).
-     - run record gates-trials; skew, hold in both modes and port groups of run signoff-7
+     - risk, seen: the gated words are 256 of the 351 ``fabric_clk`` registers, and the gates made both trees
+       about 0.30 ns deeper; a port path takes its reference register's latency late and its own register's early
+       with no reconvergence credit, so four port groups kept 26 ps to 0.37 ns less setup margin than release 1.0
+       in the trials. The drift by corner first given as the cause was read against a register picked before the
+       wires were loaded.
+     - Watched in each layout. Not fixed: clocking the command FIFO's words from ``fabric_clk`` again (trials
+       gates-4 to gates-6) and repairing the port paths to the margins from the tree stage on (gates-11, gates-12)
+       did not win the margins back, so release 1.2 is not released (specification, section Clock gates).
+     - run records gates-trials and gates-trials-2; skew, hold in both modes and port groups of run signoff-7
    * - G-10
      - The specification did not say how release 1.2 changes frozen RTL.
      - text

@@ -318,15 +318,18 @@ after the clock's mean, its earliest then stays at or after the clock's earliest
 within the fanout limit of 8. Only buffers are passed, so every register keeps the gates it had. The enable paths of
 the moved gates lose that buffer's delay, and the ECO's setup repair sees them like any other path.
 
-Port delays count from the mean clock arrival (section Clocks), through the register nearest to it at every
-corner. On ``fabric_clk`` the command FIFO's gated words are 256 of the 351 registers, and in trial gates-2 that
-register was ``u_cmd_fifo/store[0]``, behind its word gate. The report framer's registers, on a free branch, reached
-their flip-flops 63 ps after it at the slow corner and 50 ps before it at the fast one, so each report output's
-window between its setup and its hold margin lost about 0.1 ns. On ``dsp_clk`` 2,100 of the 7,415 registers are
-behind bank gates; the same drift was not traced there path by path. In the layouts with the bank gates four port
-groups (``if_*`` in, ``cmd_*`` in, ``cmd_ready``, ``rpt_*`` out) kept 11 to 183 ps less setup margin than release
-1.0 (run record gates-trials), and no repair of their short paths won it back, since their hold margins bound them
-from the other side. Release 1.2 is not released for that.
+Port delays count from the mean clock arrival (section Clocks), through the register nearest to it, which the
+constraints pick when they are read; each layout stage reads them again once its wires are estimated or extracted.
+A port path takes that register's clock latency late and its own register's early, 5% each way, with no
+reconvergence credit between the two, so each port group gives up about a tenth of its clock's latency. The bank
+gates made both trees about 0.30 ns deeper at the slow corner (mean latency of ``dsp_clk`` 1.857 to 2.157 ns, of
+``fabric_clk`` 0.569 to 0.865 ns, release 1.1.1 against run signoff-7), and in every layout with them the ``if_*``
+and ``rpt_*`` groups kept 29 to 90 ps less setup margin than release 1.0, ``cmd_ready`` up to 39 ps and ``cmd_*``
+up to 0.37 ns less, whatever the repairs did (run records gates-trials and gates-trials-2). Release 1.2 is not
+released for that. The port registers themselves sit within 77 ps of their clock's mean at the slow corner, much as
+in release 1.1.1; a drift by corner that run record gates-trials reported was read against a register picked before
+the wires were loaded. A tree shallower through the gates, with each bank gate copied so that a copy drives one
+leaf's registers directly, is what would win the latency back.
 
 Resets
 ------
@@ -542,5 +545,7 @@ utilization. A later change to the RTL needs a reason from a report, a review or
 
 Release 1.2 changes the frozen RTL for the bank gates alone, with run record activity-1 as the reason. The outline,
 the keep-out, the pins, the macros and the TopMetal1 straps are to stay as they are, so that the added gates and the
-changed cells change the utilization only. In run signoff-7 the pin step, which places each pin group within its
-range as the netlist draws it, put the ``cmd_*`` group one 2.1 um slot lower; a release must hold the pins first.
+changed cells change the utilization only. In run signoff-7 the pin step, which placed each pin group within its
+range as the netlist drew it, put the ``cmd_*`` group one 2.1 um slot lower. The pin step now puts every signal pin
+on its rectangle in release 1.1.1's abstract, from a table that ``scripts/pin_places.py`` writes from that LEF
+(``flow/pin_places.csv``), and stops on a port that the table lacks or a pin off its place.

@@ -307,3 +307,69 @@ global router's adjusted capacity. Area is standard-cell area without the SRAMs.
      - 78,082
      - 1,155,513
      - :doc:`signoff-7`
+   * - gates-7
+     - 6a84765 with the ECO's price of 039b33e
+     - the ECO alone on signoff-7's routes; 27 paths under release 1.0's margins
+     - +0.542 (flow)
+     - 0
+     - +0.131 (flow)
+     - 0 (signoff-7's)
+     - not read
+     - 78,573 (flow)
+     - 1,159,915 (flow)
+     - :doc:`gates-trials-2`
+   * - gates-8
+     - 9487c86 with the constraints read on each stage's wires and the ECO's price
+     - ECO; -3.201 ns after the tree stage
+     - +0.283 (flow)
+     - 0
+     - +0.122 (flow)
+     - not read
+     - not read
+     - 78,855 (flow)
+     - 1,156,758 (flow)
+     - :doc:`gates-trials-2`
+   * - gates-9
+     - gates-8 with fences joined by connection
+     - ECO
+     - +0.525 (flow)
+     - 0
+     - +0.134 (flow)
+     - not read
+     - not read
+     - 80,551 (flow)
+     - 1,173,030 (flow)
+     - :doc:`gates-trials-2`
+   * - gates-10
+     - ab46f6f
+     - ECO and path report; four port groups under release 1.0's margins
+     - +0.637 (flow)
+     - 0
+     - +0.138 (flow)
+     - 2 (flow)
+     - not read
+     - 78,656 (flow)
+     - 1,161,831 (flow)
+     - :doc:`gates-trials-2`
+   * - gates-11
+     - ab46f6f with port margins in the tree and global-route repairs
+     - ECO and path report
+     - +0.135 (flow)
+     - 0
+     - +0.139 (flow)
+     - not read
+     - not read
+     - 77,701 (flow)
+     - 1,146,552 (flow)
+     - :doc:`gates-trials-2`
+   * - gates-12
+     - ab46f6f with port margins in the global-route repair
+     - ECO and path report
+     - +0.511 (flow)
+     - 0
+     - +0.137 (flow)
+     - not read
+     - not read
+     - 82,526 (flow)
+     - 1,195,356 (flow)
+     - :doc:`gates-trials-2`

@@ -36,12 +36,15 @@ clock gate of its own, 54 bank gates over 2,356 flip-flops beside the five unit 
 gates; run record activity-1 gives the reason). Its layout (run signoff-7, commit and figures in the table below)
 ends in SIGNOFF PASS and takes the power at the workload from 73.18 to 56.97 mW (-22%, the aim was -10%), with every
 setup and hold margin of release 1.0, no overflow and the same outline, keep-out, straps and abstract
-obstructions; the 34 pins of the `cmd_*` group sit one 2.1 um slot lower than in release 1.1.1, because the pin
-step places each group within its range as the netlist draws it, so a release of it would first have to hold the
-pins where they are. It is not released, because four port groups (`if_*` in, `cmd_*` in, `cmd_ready` out, `rpt_*` out)
-keep 31 to 83 ps less setup margin than release 1.0, which the release's aims do not allow, and six trials did not
-win them back (run record gates-trials). Release 1.1.1 stays the release and builds from commit 9f7ba79; the views
-under `views/` are those of main's layout, run signoff-7, not a release's.
+obstructions; the 34 pins of the `cmd_*` group sit one 2.1 um slot lower than in release 1.1.1. It is not
+released, because four port groups (`if_*` in, `cmd_*` in, `cmd_ready` out, `rpt_*` out) keep 31 to 83 ps less
+setup margin than release 1.0, which the release's aims do not allow. Twelve trials did not win them back (run
+records gates-trials and gates-trials-2): the gates make both clock trees about 0.30 ns deeper, and a port path
+gives up about a tenth of its clock's latency to the on-chip variation derates. Since run signoff-7 the flow on
+main holds every pin at release 1.1.1's place, reads the constraints on each stage's wires, restores the unit
+fences by hierarchy, place and connection, and lets the ECO's repairs spend more area on period; its layout (trial
+gates-10) is not signed off. Release 1.1.1 stays the release and builds from commit 9f7ba79; the views under
+`views/` are those of run signoff-7 (commit 8c24b1d), not a release's and not main's present layout.
 
 ![Placement by unit, run signoff-6](runs/signoff-6-units.png)
 
@@ -92,9 +95,12 @@ Open, or checked only in part:
 
 - release 1.2, the bank clock gates on main: signed off (run signoff-7) but not released, since the `if_*`,
   `cmd_*`, `cmd_ready` and `rpt_*` port groups keep 31, 83, 39 and 48 ps less setup margin than release 1.0; the
-  port delays count from the clock's mean arrival, which the gated branches now set, and the port registers on free
-  branches drift from it by corner, which narrows each port path's window between its setup and hold margins
-  (specification, section Clock gates; run record gates-trials). Its `dsp_clk` skew, 0.210 ns, also misses the aim
+  gates make the clock trees about 0.30 ns deeper, and a port path takes its reference register's latency late and
+  its own register's early with no reconvergence credit, so each group gives up about 30 ps (specification, section
+  Clock gates; run records gates-trials and gates-trials-2). Main's flow has changed since run signoff-7 (pins held
+  at release 1.1.1's places among others), and its layout, trial gates-10, is not signed off: its `dsp_clk` setup
+  slack in the flow's timing is +0.637 ns, but its `cmd_*` group is 0.37 ns short. Run signoff-7's `dsp_clk`
+  skew, 0.210 ns, also misses the aim
   of 0.2 ns: the five loop monitor gates are the latest, and moving them a whole buffer up the tree would put them
   before the earliest registers;
 - the power aim of release 1.1 (5% below release 1.0 at the workload) is missed in the release: -0.8%, because

@@ -95,6 +95,54 @@ dict for {root_name count} $reset_sinks {
   puts "Reset tree from $driver: $count reset pins, [llength $old] old buffers out, $level levels"
 }
 
+# Bank gates copied per leaf
+# A gate that drives more than gate_copy_size sinks gets a buffer tree behind it, and the tree builder then delays
+# every free branch to match it. Each such gate of at most gate_copy_limit sinks is copied so that each copy drives
+# one cluster of at most gate_copy_size sinks, cut by location, beside them; the copies share the gate's clock,
+# enable and test enable, so each register keeps the gate it had, in function.
+set gate_copy_size 8
+set gate_copy_limit 64
+set copied 0
+set copies 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+  set out [$inst findITerm GCLK]
+  set net [$out getNet]
+  if {$net eq "NULL"} continue
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] <= $gate_copy_size || [llength $loads] > $gate_copy_limit} continue
+  set groups [cluster $loads $gate_copy_size]
+  set k 0
+  foreach group [lrange $groups 1 end] {
+    incr k
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$k"]
+    foreach pin {CLK GATE SCE} {
+      set source [[$inst findITerm $pin] getNet]
+      if {$source ne "NULL"} { [$copy findITerm $pin] connect $source }
+    }
+    set copy_net [odb::dbNet_create $block "[$net getName]_copy$k"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach load $group {
+      $load disconnect
+      $load connect $copy_net
+    }
+    set xs [lmap load $group { lindex [centre $load] 0 }]
+    set ys [lmap load $group { lindex [centre $load] 1 }]
+    $copy setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+  # the gate itself moves beside its own cluster
+  set group [lindex $groups 0]
+  set xs [lmap load $group { lindex [centre $load] 0 }]
+  set ys [lmap load $group { lindex [centre $load] 1 }]
+  $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  incr copied
+}
+puts "Bank gates copied: $copied gates, $copies copies"
+global_connect
+
 # Port buffers: every switching port meets a buffer before any logic, as the chip's wiring to it is unknown
 buffer_ports -inputs -outputs
 join_fences

@@ -15,6 +15,8 @@ GATE_CELL = re.compile(r"^sg13g2_s?lgcp_\d+$")
 BUFFER_CELL = re.compile(r"^sg13g2_(buf|inv)_\d+$")
 CLOCK_NAMES = ("clkbuf", "clkload")
 BUFFER_PINS = (("X", "A"), ("Y", "A"))
+# The layout copies a bank gate so that each copy drives one leaf of its registers; a copy stands for its gate
+GATE_COPY = re.compile(r"^(.*)_copy\d+$")
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+\s|\w+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
@@ -75,7 +77,7 @@ def clock_drivers(instances):
     drivers = {}
     for name, (cell, pins) in instances.items():
         if GATE_CELL.match(cell) and "GCLK" in pins:
-            drivers[pins["GCLK"]] = (name, "CLK", True)
+            drivers[pins["GCLK"]] = (GATE_COPY.sub(r"\1", name), "CLK", True)
         elif BUFFER_CELL.match(cell):
             for output, source in BUFFER_PINS:
                 if output in pins and source in pins:
@@ -300,13 +302,22 @@ def list_banks(arguments):
             else:
                 network["trunk"] += row["total"]
     gates = {}
-    for name, (cell, pins) in instances.items():
+    for name, (cell, pins) in sorted(instances.items()):
         if GATE_CELL.match(cell):
             clock = trace_clock(pins.get("CLK", ""), instances, drivers, ports)
             if clock is None:
                 fail(f"the clock of gate {name} reaches no clock port")
+            original = GATE_COPY.sub(r"\1", name)
+            if original != name:
+                if original not in instances:
+                    fail(f"gate copy {name} has no gate {original}")
+                continue
             gates[name] = dict(name=gate_name(name), instance=name, root=clock["root"], gates=clock["gates"],
                                power_w=power.get(name, {}).get("total", 0.0))
+    for name, (cell, pins) in instances.items():
+        original = GATE_COPY.sub(r"\1", name)
+        if GATE_CELL.match(cell) and original != name:
+            gates[original]["power_w"] += power.get(name, {}).get("total", 0.0)
 
     # RTL names
     for bank in banks.values():

@@ -115,7 +115,7 @@ final: $(PNR_DIR)/final.def
 gds: $(PNR_DIR)/final.gds
 layout: gds routed-picture check-region-usage
 
-BACK_END := flow/timing.tcl flow/routing.tcl $(LAYOUT_HOOKS) $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
+BACK_END := flow/timing.tcl flow/margins.tcl flow/routing.tcl $(LAYOUT_HOOKS) $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
 
 $(PNR_DIR)/7_cts.hash: flow/cts.tcl $(BACK_END) $(PNR_DIR)/6_place.odb FORCE
 	$(input_hash)

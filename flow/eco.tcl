@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/timing.tcl
 source flow/routing.tcl
+source flow/margins.tcl
 set ::clock_tree_built 1
 open_corners $pnr_dir/9_droute.odb
 read_corner_spefs $pnr_dir/9_droute
@@ -29,107 +30,6 @@ proc violations {} {
   }
   foreach kind {max_slew max_capacitance max_fanout} { incr count [limit_count $kind] }
   return $count
-}
-
-# Margins of release 1.0
-# The ECO holds the routed layout to the margins of release 1.0 (run signoff-3), so that no margin of a new layout
-# comes out narrower. Each mode's SDC is read again with these changes:
-# - func: each port group's input or output delay moved by its margin at its worst path, less the repair margin,
-#   so that a port path that keeps less counts as a violation here and the rounds repair it;
-# - func: the worst setup slack of dsp_clk (+0.596 ns at the slow corner) kept on every path, by a dsp_clk setup
-#   uncertainty that much higher; the delays of the two port groups that dsp_clk captures (if_ in, bb_ out) are
-#   moved back by the same amount, so that their own margins stay as above;
-# - shift: the worst setup slack (+2.090 ns at the slow corner) kept on every path, by a setup uncertainty that much
-#   higher on the clocked paths and a set_max_delay that much lower on the bounded ones, which no clock uncertainty
-#   reaches;
-# - both: the hold uncertainty raised by a guard, since sign-off read the worst fast-corner hold path 12 ps below
-#   the repair's margin in run signoff-5 (+0.075 against +0.086 ns in release 1.0).
-# The layout's other paths keep their slack.
-set port_margins {
-  {if_valid if_data[*]}            {setup 3.185 hold 0.137}
-  {bb_valid[*] bb_i[*] bb_q[*]}    {setup 1.611 hold 0.416}
-  {cmd_valid cmd_data[*]}          {setup 5.373 hold 0.151}
-  cmd_ready                        {setup 5.620 hold 0.241}
-  {rpt_valid rpt_data[*]}          {setup 6.612 hold 0.198}
-  rpt_ready                        {setup 4.848 hold 0.187}
-}
-set port_margin_guard 0.02
-set func_setup_slack 0.596
-set func_margin_guard 0.02
-set func_setup_clock dsp_clk
-set func_setup_ports {{if_valid if_data[*]} {bb_valid[*] bb_i[*] bb_q[*]}}
-set shift_setup_slack 2.090
-set shift_margin_guard 0.02
-set hold_guard 0.04
-
-# One mode's SDC, each line passed through a command that returns it changed or as it was; count tells how many
-# lines the command changed, and a different count stops the ECO
-proc margin_sdc {mode command count} {
-  set file [open [dict get $::modes $mode]]
-  set lines [split [read $file] \n]
-  close $file
-  set changed 0
-  set sdc {}
-  foreach line $lines {
-    set new [{*}$command $line]
-    if {$new ne $line} { incr changed }
-    lappend sdc $new
-  }
-  if {$changed != $count} { error "$mode margins: $changed lines changed, $count expected" }
-  set file [open $::pnr_dir/${mode}_margins.sdc w]
-  puts $file [join $sdc \n]
-  close $file
-  read_sdc -mode $mode $::pnr_dir/${mode}_margins.sdc
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
-
-proc hold_guard_line {line} {
-  if {[regexp {^(set_clock_uncertainty -hold )(\S+)( .*)$} $line -> head value tail]} {
-    return "$head[format %.4f [expr {$value + $::hold_guard}]]$tail"
-  }
-  return $line
-}
-
-proc func_margin_line {line} {
-  set extra [expr {$::func_setup_slack + $::func_margin_guard - $::setup_margin}]
-  if {[regexp {^(set_clock_uncertainty -setup )(\S+)( \[get_clocks (\S+)\])$} $line -> head value tail clock]} {
-    if {$clock eq $::func_setup_clock} { return "$head[format %.4f [expr {$value + $extra}]]$tail" }
-  }
-  if {[regexp {^(set_(?:input|output)_delay \{\*\}\$outside -(max|min) )(\S+)( \[get_ports (.*)\])$} $line -> head check value tail ports]} {
-    set ports [string trim $ports "{}"]
-    if {[dict exists $::port_margins $ports]} {
-      set margins [dict get $::port_margins $ports]
-      if {$check eq "max"} {
-        set value [expr {$value + [dict get $margins setup] + $::port_margin_guard - $::setup_margin}]
-        if {$ports in $::func_setup_ports} { set value [expr {$value - $extra}] }
-      } else {
-        set value [expr {$value - [dict get $margins hold] - $::port_margin_guard + $::hold_margin}]
-      }
-      return "$head[format %.4f $value]$tail"
-    }
-  }
-  return [hold_guard_line $line]
-}
-
-proc shift_margin_line {line} {
-  set extra [expr {$::shift_setup_slack + $::shift_margin_guard - $::setup_margin}]
-  if {[regexp {^(set_clock_uncertainty -setup )(\S+)( .*)$} $line -> head value tail]} {
-    return "$head[format %.4f [expr {$value + $extra}]]$tail"
-  }
-  if {[regexp {^(set_max_delay (?:-ignore_clock_latency )?)(\S+)( .*)$} $line -> head value tail]} {
-    return "$head[format %.4f [expr {$value - $extra}]]$tail"
-  }
-  return [hold_guard_line $line]
-}
-
-proc release_margins {} {
-  # func: two delays per port group, the dsp_clk setup uncertainty and one hold uncertainty; shift: one setup and one hold uncertainty and six
-  # bounded crossings
-  margin_sdc shift shift_margin_line 8
-  margin_sdc func func_margin_line [expr {2 * [dict size $::port_margins] + 2}]
-  # the wires again, as for budgets_on_wires
-  read_corner_spefs $::wires
 }
 
 # Buffer chains that double back

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/timing.tcl
+source flow/margins.tcl
 set ::clock_tree_built 1
 open_corners $pnr_dir/7_cts.odb
 
@@ -14,7 +15,8 @@ estimate_parasitics -global_routing
 budgets_on_wires {estimate_parasitics -global_routing}
 stage_report 8_groute_first "wires estimated from the first global routes"
 
-# Repair on the routed wires, rerouting what it touches
+# Repair on the routed wires, rerouting what it touches; port paths to the margins of release 1.0
+port_margins {estimate_parasitics -global_routing}
 global_route -start_incremental
 lift_fences
 repair_design

@@ -1,0 +1,159 @@
+# Margins of release 1.0 for the layout's repairs
+# The ECO holds the routed layout to the margins of release 1.0 (run signoff-3), so that no margin of a new layout
+# comes out narrower, and the global-route repair holds the port groups of fabric_clk to theirs (port_margins,
+# below). Each mode's SDC is read again with these changes:
+# - func: each port group's input or output delay moved by its margin at its worst path, less the repair margin,
+#   so that a port path that keeps less counts as a violation here and the rounds repair it;
+# - func: the worst setup slack of dsp_clk (+0.596 ns at the slow corner) kept on every path, by a dsp_clk setup
+#   uncertainty that much higher; the delays of the two port groups that dsp_clk captures (if_ in, bb_ out) are
+#   moved back by the same amount, so that their own margins stay as above;
+# - shift: the worst setup slack (+2.090 ns at the slow corner) kept on every path, by a setup uncertainty that much
+#   higher on the clocked paths and a set_max_delay that much lower on the bounded ones, which no clock uncertainty
+#   reaches;
+# - both: the hold uncertainty raised by a guard, since sign-off read the worst fast-corner hold path 12 ps below
+#   the repair's margin in run signoff-5 (+0.075 against +0.086 ns in release 1.0). The port groups' minimum
+#   delays take that guard back, since their own guard stands for it: with both, hold repair padded the port paths
+#   past their margins and took the setup margin of the same paths (trials gates-10 to gates-15).
+# The layout's other paths keep their slack.
+set port_margins {
+  {if_valid if_data[*]}            {setup 3.185 hold 0.137}
+  {bb_valid[*] bb_i[*] bb_q[*]}    {setup 1.611 hold 0.416}
+  {cmd_valid cmd_data[*]}          {setup 5.373 hold 0.151}
+  cmd_ready                        {setup 5.620 hold 0.241}
+  {rpt_valid rpt_data[*]}          {setup 6.612 hold 0.198}
+  rpt_ready                        {setup 4.848 hold 0.187}
+}
+set port_margin_guard 0.02
+set func_setup_slack 0.596
+set func_margin_guard 0.02
+set func_setup_clock dsp_clk
+set func_setup_ports {{if_valid if_data[*]} {bb_valid[*] bb_i[*] bb_q[*]}}
+set shift_setup_slack 2.090
+set shift_margin_guard 0.02
+set hold_guard 0.04
+
+# Port budgets as sign-off reads them. Sign-off times each corner in a session of its own, so that its reference
+# register is the one nearest the mean clock arrival at that corner; the flow's sessions hold both corners and pick
+# one register for both. Each port group's -max delay is therefore moved by the mean less that register's arrival
+# at the slow corner, where setup binds, and its -min delay likewise at the fast corner, where hold binds (an
+# output's the other way).
+set corner_offsets {}
+proc read_corner_offsets {} {
+  set ::corner_offsets {}
+  set file [open [dict get $::modes func]]
+  set clocks [lsort -unique [regexp -all -inline -line {at_mean_arrival \S+\]} [read $file]]]
+  close $file
+  foreach clock [lsort -unique [lmap words $clocks { string trimright [lindex $words 1] \] }]] {
+    set pin [lindex [at_mean_arrival $clock] end]
+    foreach {scene side} {slow max fast min} {
+      set arrival [clock_arrival $scene $pin]
+      if {$arrival eq ""} { error "no $scene arrival at the reference register of $clock" }
+      dict set ::corner_offsets $clock $side [expr {[mean_clock_arrival $clock $scene] - $arrival}]
+    }
+    puts [format "Port budgets of %s: reference %s, %+.4f ns at the slow corner, %+.4f ns at the fast one" $clock \
+      [get_full_name $pin] [dict get $::corner_offsets $clock max] [dict get $::corner_offsets $clock min]]
+  }
+  if {![dict size $::corner_offsets]} { error "no port budget clock in [dict get $::modes func]" }
+}
+
+# One mode's SDC, each line passed through a command that returns it changed or as it was; count tells how many
+# lines the command changed, and a different count stops the stage
+proc margin_sdc {mode command count} {
+  set file [open [dict get $::modes $mode]]
+  set lines [split [read $file] \n]
+  close $file
+  set changed 0
+  set sdc {}
+  foreach line $lines {
+    set new [{*}$command $line]
+    if {$new ne $line} { incr changed }
+    lappend sdc $new
+  }
+  if {$changed != $count} { error "$mode margins: $changed lines changed, $count expected" }
+  set file [open $::pnr_dir/${mode}_margins.sdc w]
+  puts $file [join $sdc \n]
+  close $file
+  read_sdc -mode $mode $::pnr_dir/${mode}_margins.sdc
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+
+proc hold_guard_line {line} {
+  if {[regexp {^(set_clock_uncertainty -hold )(\S+)( .*)$} $line -> head value tail]} {
+    return "$head[format %.4f [expr {$value + $::hold_guard}]]$tail"
+  }
+  return $line
+}
+
+proc func_margin_line {line} {
+  set extra [expr {$::margins_ports_only ? 0.0 : $::func_setup_slack + $::func_margin_guard - $::setup_margin}]
+  if {[regexp {^(set_clock_uncertainty -setup )(\S+)( \[get_clocks (\S+)\])$} $line -> head value tail clock]} {
+    if {$clock eq $::func_setup_clock && !$::margins_ports_only} { return "$head[format %.4f [expr {$value + $extra}]]$tail" }
+    if {$clock eq $::func_setup_clock && $::margins_ports_only} {
+      return "$head[format %.4f [expr {$value + $::global_route_setup_slack - $::setup_margin}]]$tail"
+    }
+  }
+  if {[regexp {^set outside \[at_mean_arrival (\S+)\]$} $line -> clock]} { set ::margin_clock $clock }
+  if {[regexp {^(set_(?:input|output)_delay \{\*\}\$outside -(max|min) )(\S+)( \[get_ports (.*)\])$} $line -> head check value tail ports]} {
+    set ports [string trim $ports "{}"]
+    if {[dict exists $::port_margins $ports]} {
+      set margins [dict get $::port_margins $ports]
+      # an input's delay counts on from the reference's arrival, an output's back from it
+      set offset [dict get $::corner_offsets $::margin_clock $check]
+      if {[string match set_output_delay* $head]} { set offset [expr {-$offset}] }
+      if {$check eq "max"} {
+        set value [expr {$value + [dict get $margins setup] + $::port_margin_guard - $::setup_margin + $offset}]
+        if {$ports in $::func_setup_ports} { set value [expr {$value - $extra}] }
+      } else {
+        # the port's own guard stands for the hold guard that the full margins add to every path
+        set guard [expr {$::margins_ports_only ? 0.0 : $::hold_guard}]
+        set value [expr {$value - [dict get $margins hold] - $::port_margin_guard + $::hold_margin + $offset + $guard}]
+      }
+      return "$head[format %.4f $value]$tail"
+    }
+  }
+  if {$::margins_ports_only} { return $line }
+  return [hold_guard_line $line]
+}
+
+proc shift_margin_line {line} {
+  set extra [expr {$::shift_setup_slack + $::shift_margin_guard - $::setup_margin}]
+  if {[regexp {^(set_clock_uncertainty -setup )(\S+)( .*)$} $line -> head value tail]} {
+    return "$head[format %.4f [expr {$value + $extra}]]$tail"
+  }
+  if {[regexp {^(set_max_delay (?:-ignore_clock_latency )?)(\S+)( .*)$} $line -> head value tail]} {
+    return "$head[format %.4f [expr {$value - $extra}]]$tail"
+  }
+  return [hold_guard_line $line]
+}
+
+proc release_margins {} {
+  # func: two delays per port group, the dsp_clk setup uncertainty and one hold uncertainty; shift: one setup and
+  # one hold uncertainty and six bounded crossings
+  margin_sdc shift shift_margin_line 8
+  read_corner_offsets
+  margin_sdc func func_margin_line [expr {2 * [dict size $::port_margins] + 2}]
+  # the wires again, as for budgets_on_wires
+  read_corner_spefs $::wires
+}
+
+# The global-route repair with the port groups of fabric_clk held to their margins, and dsp_clk's setup slack to
+# global_route_setup_slack; then the wires again. Without the ports' margins there, the command port group came out
+# up to 0.44 ns short, which the ECO on the routed database did not mend (trials gates-10, gates-13). With them
+# alone, that repair gave dsp_clk's slack away for area (+0.327 to +0.115 ns at global route, trials gates-13 and
+# gates-15); it keeps +0.30 ns, which extraction has taken to about +0.6 ns (gates-13: +0.327 at global route,
+# +0.629 after detailed routing). The dsp_clk port groups are left to the ECO.
+set margins_ports_only 0
+set global_route_port_groups {{cmd_valid cmd_data[*]} cmd_ready {rpt_valid rpt_data[*]} rpt_ready}
+set global_route_setup_slack 0.30
+proc port_margins {load} {
+  set ::margins_ports_only 1
+  set all $::port_margins
+  set ::port_margins [dict filter $all script {ports margins} { expr {$ports in $::global_route_port_groups} }]
+  read_corner_offsets
+  margin_sdc func func_margin_line [expr {2 * [dict size $::port_margins] + 1}]
+  set ::port_margins $all
+  set ::margins_ports_only 0
+  {*}$load
+}
+

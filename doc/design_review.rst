@@ -333,9 +333,11 @@ become enables. It found no lost write, stale read, reset or scan fault. The fin
        with no reconvergence credit, so four port groups kept 26 ps to 0.37 ns less setup margin than release 1.0
        in the trials. The drift by corner first given as the cause was read against a register picked before the
        wires were loaded.
-     - Watched in each layout. Not fixed: clocking the command FIFO's words from ``fabric_clk`` again (trials
-       gates-4 to gates-6) and repairing the port paths to the margins from the tree stage on (gates-11, gates-12)
-       did not win the margins back, so release 1.2 is not released (specification, section Clock gates).
+     - Watched in each layout. In part: each bank gate is copied per leaf of 8 sinks, which took ``fabric_clk``'s
+       mean latency from 1.01 to 0.75 ns, and the global-route repair holds the ``fabric_clk`` port groups to their
+       margins (trials gates-13 to gates-16); the report, ``cmd_ready`` and ``rpt_ready`` groups then keep them,
+       but ``if_*`` stays 30 ps and ``cmd_*`` 106 ps short, so release 1.2 is not released (specification, section
+       Clock gates).
      - run records gates-trials and gates-trials-2; skew, hold in both modes and port groups of run signoff-7
    * - G-10
      - The specification did not say how release 1.2 changes frozen RTL.

@@ -305,10 +305,13 @@ which the estimate above does not count.
 
 The clock tree keeps every gate as an inner node and balances the flip-flops behind the gates against all others.
 Each gate is connected only to its part of a bank, so the placer puts it within its unit's fence and beside its
-flip-flops, and the tree builder buffers the short net behind it. No gate is copied, and how far each bank spreads
-was not measured. The ``fabric_clk`` tree is only about 0.5 ns deep, so the command FIFO's words behind their gates
-may become its deepest leaves. The skew, the fast-corner hold in both modes and the number of hold cells are watched
-for that in each layout.
+flip-flops. Before the tree is built, each bank gate that drives more than 8 and at most 64 sinks is copied, so
+that each copy drives one cluster of at most 8 of them, cut by location, and stands at its centre; the copies share
+the gate's clock, enable and test enable, so each register keeps the gate it had. A gate behind which the tree
+builder had to put buffers made it delay every free branch to match (``fabric_clk``'s mean latency at the slow
+corner was 1.01 ns with one gate per bank, and 0.75 ns with the copies, trial gates-13). The 54 bank gates have 248
+copies. The activity check takes the registers behind a copy as its gate's. The skew, the fast-corner hold in both modes and
+the number of hold cells are watched in each layout.
 
 As built, the tree builder hangs a bank gate where a buffer of the same depth would hang, so the gate's own delay
 comes on top of its branch, and once routed the registers behind bank gates arrived up to 0.18 ns after the mean of
@@ -322,14 +325,17 @@ Port delays count from the mean clock arrival (section Clocks), through the regi
 constraints pick when they are read; each layout stage reads them again once its wires are estimated or extracted.
 A port path takes that register's clock latency late and its own register's early, 5% each way, with no
 reconvergence credit between the two, so each port group gives up about a tenth of its clock's latency. The bank
-gates made both trees about 0.30 ns deeper at the slow corner (mean latency of ``dsp_clk`` 1.857 to 2.157 ns, of
-``fabric_clk`` 0.569 to 0.865 ns, release 1.1.1 against run signoff-7), and in every layout with them the ``if_*``
-and ``rpt_*`` groups kept 29 to 90 ps less setup margin than release 1.0, ``cmd_ready`` up to 39 ps and ``cmd_*``
-up to 0.37 ns less, whatever the repairs did (run records gates-trials and gates-trials-2). Release 1.2 is not
-released for that. The port registers themselves sit within 77 ps of their clock's mean at the slow corner, much as
-in release 1.1.1; a drift by corner that run record gates-trials reported was read against a register picked before
-the wires were loaded. A tree shallower through the gates, with each bank gate copied so that a copy drives one
-leaf's registers directly, is what would win the latency back.
+gates made both trees deeper at the slow corner (mean latency of ``dsp_clk`` 1.857 to 2.157 ns, of ``fabric_clk``
+0.569 to 0.865 ns, release 1.1.1 against run signoff-7); the gates' copies take ``fabric_clk`` back to 0.75 ns and
+``dsp_clk`` to 2.11 ns. The global-route repair holds the ``fabric_clk`` port groups to release 1.0's margins, and
+the ECO all of them, each port group's hold margin with its own guard alone (run record gates-trials-2). With these,
+the report, ``cmd_ready`` and ``rpt_ready`` groups keep their margins, but the ``if_*`` group stays about 30 ps and
+the ``cmd_*`` group about 0.1 ns short of release 1.0's setup margin, and the ``shift`` mode's setup slack 0.18 ns
+short of release 1.0's (trial gates-16). The ``if_*`` inputs' window
+between setup and hold is wider than release 1.0's (3.155 + 0.186 against 3.185 + 0.137 ns); the hold cells that
+keep its hold margin come in steps too coarse to split it. Release 1.2 is not released for that. The port registers
+themselves sit within 77 ps of their clock's mean at the slow corner, much as in release 1.1.1; a drift by corner
+that run record gates-trials reported was read against a register picked before the wires were loaded.
 
 Resets
 ------

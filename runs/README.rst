@@ -373,3 +373,70 @@ global router's adjusted capacity. Area is standard-cell area without the SRAMs.
      - 82,526 (flow)
      - 1,195,356 (flow)
      - :doc:`gates-trials-2`
+   * - gates-13
+     - ab46f6f with the bank gates copied per leaf
+     - ECO and path report
+     - +0.702 (flow)
+     - 0
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - :doc:`gates-trials-2`
+   * - gates-14
+     - gates-13 with the six port groups' margins in the global-route repair
+     - ECO and path report
+     - +0.309 (flow)
+     - 0
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - :doc:`gates-trials-2`
+   * - gates-15
+     - gates-14 with the four fabric_clk groups alone
+     - ECO and path report
+     - +0.121 (flow)
+     - 0
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - :doc:`gates-trials-2`
+   * - gates-16
+     - gates-15 with dsp_clk held at global route and the ECO's port budgets; main's flow
+     - sign-off's slack, clocks and power alone, PASS; ``if_*``, ``cmd_*`` and ``shift`` setup under release 1.0's
+       margins
+     - +0.885
+     - 0
+     - +0.113
+     - 3 (flow)
+     - not read
+     - 80,663 (flow)
+     - 1,191,894 (flow)
+     - :doc:`gates-trials-2`
+   * - gates-17
+     - gates-16 with later clocks for ``if_*`` registers; taken back
+     - ECO and path report
+     - +0.832 (flow)
+     - 0
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - :doc:`gates-trials-2`
+   * - gates-18
+     - gates-16 with Metal1 at 0.65 in global route; taken back
+     - ECO
+     - +0.522 (flow)
+     - 0
+     - not read
+     - 17 (flow)
+     - not read
+     - not read
+     - not read
+     - :doc:`gates-trials-2`

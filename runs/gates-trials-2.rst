@@ -1,11 +1,12 @@
-Trials gates-7 to gates-12: the pins of release 1.1.1, and what takes the port groups' margins
+Trials gates-7 to gates-18: the pins of release 1.1.1, and what takes the port groups' margins
 ==============================================================================================
 
 These trials follow gates-1 to gates-6 (run record gates-trials) on the RTL with the 54 bank gates. Each was judged
 by the flow's own timing (wire estimates at the tree and at global route, extraction after detailed routing and
 after the ECO) and by the path report of the routed layout (``make reports``, the flow's extraction, setup at the
 slow corner and hold at the fast one, one corner a session as sign-off times). None was signed off: none kept every
-margin of release 1.0, which the aims of release 1.2 ask for. Setup figures of ``dsp_clk`` are the flow's worst
+margin of release 1.0, which the aims of release 1.2 ask for; gates-16 alone went through three of sign-off's
+checks (below). Setup figures of ``dsp_clk`` are the flow's worst
 ``func`` slack at the slow corner; the ECO holds release 1.0's +0.596 ns on it.
 
 Changes
@@ -39,8 +40,72 @@ Changes
   the tree stage did not read the constraints again after the tree in this trial, so its repairs counted the port
   delays from the clock's edge at its port, without the tree's latency. Setup +0.364 ns after the tree stage, +0.511 ns after the ECO.
 
-Main carries gates-10's flow: the pins of release 1.1.1, the fences' restore by hierarchy, place and connection, the
-constraints read on each stage's wires, and the ECO's price of period.
+- **gates-13**: gates-10, with each bank gate of more than 8 and at most 64 sinks copied before the tree is built,
+  so that each copy drives one cluster of at most 8 sinks (54 gates, 248 copies). The tree builder's estimate of
+  ``fabric_clk``'s latency fell from 1.06 to 0.79 to 0.83 ns; on the routed layout the mean at the slow corner is
+  0.745 ns (gates-10: 1.012) and that of ``dsp_clk`` 2.110 ns (2.216). Setup +0.702 ns after the ECO; the command
+  port group 0.44 ns short.
+- **gates-14**: gates-13, with all six port groups' margins in the global-route repair. The command group came to
+  within 17 ps and the report groups met theirs, but setup fell to +0.150 ns at global route and +0.309 ns after
+  the ECO.
+- **gates-15**: gates-14 with the four ``fabric_clk`` groups alone in the global-route repair. Setup +0.115 ns at
+  global route and +0.121 ns after the ECO: with port paths short, that repair gives ``dsp_clk``'s slack away.
+- **gates-16**: gates-15, with ``dsp_clk`` held to +0.30 ns in the global-route repair, the port delays of the ECO
+  moved by each reference register's distance from the mean at the corner where the check binds (5 ps or less on
+  these extracted wires), and the port groups' hold margins without the ECO's general hold guard on top of their
+  own. Setup +0.535 ns at global route, +0.832 ns after detailed routing and after the ECO; the ECO ended with 23
+  paths under the margins.
+- **gates-17**: gates-16, with one buffer put in front of each leaf's ``u_if_rx`` registers that the clock reached
+  more than 30 ps before the mean at the slow corner (8 leaves). The ``if_*`` group did not gain (3.154 ns): the
+  ECO's hold repair padded the same paths again, the worst to 7 cells and 0.88 ns. Taken back.
+
+- **gates-18**: gates-16 with Metal1's global-route adjustment at 0.65 in place of 0.75, against gates-16's three
+  Metal1 edges over (below). 17 edges ended over, all with free tracks, and setup fell to +0.522 ns after the ECO.
+  Taken back.
+
+Global route: gates-10 ended with two gcell edges one track over their adjusted capacity (one on Metal1, one on
+Metal2), and gates-16 with three Metal1 edges four tracks over in all, at (2124, 1195), (1822, 900) and (526, 1087)
+um, all with free tracks by the router's own message. The flow's region-usage check fails on any overflow, so
+``make layout`` of main stops there; run signoff-7's layout had none.
+
+Sign-off's ``slack``, ``clocks`` and ``power`` checks on gates-16 (``--only``, its own ``--out``; the other checks
+were not run) pass, with these figures against run signoff-7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-7
+     - gates-16
+   * - power at the workload, typical corner
+     - 56.97 mW
+     - 60.05 mW
+   * - of it clock network / registers / logic / SRAMs (``scripts/power_groups.py``)
+     - 9.73 / 31.07 / 13.93 / 2.23
+     - 12.19 / 31.10 / 14.53 / 2.23
+   * - setup slack ``func`` / ``shift``, slow corner (release 1.0: +0.596 / +2.090)
+     - +0.665 / +2.162
+     - +0.885 / +1.913
+   * - hold slack, fast / slow corner (release 1.0: +0.086 / +0.322)
+     - +0.116 / +0.354
+     - +0.113 / +0.378
+   * - ``dsp_clk`` skew and mean latency, slow corner (aim: skew under 0.2 ns)
+     - 0.210, 2.199 ns
+     - 0.178, 2.157 ns
+   * - ``fabric_clk`` mean latency, slow corner
+     - 
+     - 0.753 ns
+   * - port skew; clock-pin slew, typical corner
+     - 0.107 ns; 91 ps
+     - 0.090 ns; 86 ps
+
+The gates' copies add 2.5 mW to the clock network, and the ``shift`` setup slack falls 0.18 ns below release 1.0's,
+which the aims do not allow either; the ``dsp_clk`` skew meets its aim.
+
+Main carries gates-16's flow: the pins of release 1.1.1, the fences' restore by hierarchy, place and connection,
+the constraints read on each stage's wires, the bank gates' copies, the ``fabric_clk`` port margins in the
+global-route repair, and the ECO's price of period and port budgets. Built again from main's files, the layout
+repeats gates-16's figures to the picosecond.
 
 Port groups
 -----------
@@ -57,54 +122,90 @@ signoff-7's are from the path report of that run.
      - gates-10
      - gates-11
      - gates-12
+     - gates-13
+     - gates-14
+     - gates-15
+     - gates-16
    * - ``if_*`` in, setup
      - 3.185
      - 3.154
      - 3.156
      - 3.149
      - 3.095
+     - 3.152
+     - 3.148
+     - 3.152
+     - 3.155
    * - ``bb_*`` out, setup
      - 1.611
      - 1.710
      - 1.713
      - 1.716
      - 1.773
+     - 1.741
+     - 1.713
+     - 1.704
+     - 1.762
    * - ``cmd_*`` in, setup
      - 5.373
      - 5.290
      - 5.001
      - 5.347
      - 5.266
+     - 4.931
+     - 5.356
+     - 5.332
+     - 5.267
    * - ``cmd_ready`` out, setup
      - 5.620
      - 5.581
      - 5.704
      - 5.701
      - 5.684
+     - 5.707
+     - 5.811
+     - 5.732
+     - 5.899
    * - ``rpt_*`` out, setup
      - 6.612
      - 6.564
      - 6.576
      - 6.564
      - 6.569
+     - 6.588
+     - 6.620
+     - 6.617
+     - 6.612
    * - ``rpt_ready`` in, setup
      - 4.848
      - 5.074
      - 4.974
      - 5.176
      - 5.045
+     - 5.074
+     - 5.302
+     - 4.947
+     - 5.153
    * - hold, the six groups in the order above
      - 0.137, 0.416, 0.151, 0.241, 0.198, 0.187
      - 0.192, 0.702, 0.258, 0.425, 0.225, 0.309
      - 0.169, 0.689, 0.268, 0.468, 0.240, 0.310
      - not read
      - 0.181, 0.694, 0.262, 0.412, 0.242, 0.300
+     - 0.181, 0.685, 0.245, 0.461, 0.229, 0.302
+     - 0.181, 0.691, 0.254, 0.458, 0.234, 0.292
+     - 0.185, 0.692, 0.252, 0.466, 0.234, 0.326
+     - 0.186, 0.682, 0.205, 0.421, 0.205, 0.249
    * - ``dsp_clk`` setup after the ECO (flow)
      - 
      - +0.665 (sign-off)
      - +0.637
      - +0.135
      - +0.511
+     - +0.702
+     - +0.309
+     - +0.121
+     - +0.832
 
 The reference register
 ----------------------
@@ -139,9 +240,18 @@ and ``rpt_*`` groups lost in signoff-7 (31, 39 and 48 ps), and what ``if_*`` and
 above (29 to 90 ps), whatever the repairs did. The ``cmd_*`` group adds a path through the FIFO's write decode to 256
 words, 600 to 840 um from the pins, that the ECO mends only partly.
 
-Outcome: no layout with the bank gates kept every port group's setup margin of release 1.0, so release 1.2 is not
-released and release 1.1.1 stays the release. What would be tried next is a tree that is shallower through the
-gates, so that the clocks' mean latency comes back towards release 1.1.1's: each bank gate copied so that a copy
-drives the registers of one leaf directly, as the specification allows for a spread bank, which takes the buffer
-levels behind each gate out of the tree; or the port registers' clocks moved within their hold margins (at gates-10,
-``if_*`` keeps 32 ps of hold beyond release 1.0's and ``rpt_*`` 42 ps).
+The gates' copies (gates-13) took a quarter of ``fabric_clk``'s latency back, and with the port margins in the
+global-route repair and the ECO's port budgets as sign-off reads them (gates-16) the report, ``cmd_ready`` and
+``rpt_ready`` groups keep release 1.0's margins. ``dsp_clk`` keeps most of its added latency (2.11 against
+1.857 ns). Why was not traced; one candidate is its 784 registers behind both a unit gate and a bank gate, two
+gates on one branch, which the copies do not shorten.
+
+Outcome: no layout with the bank gates kept every port group's setup margin of release 1.0: in gates-16 the
+``if_*`` group is 30 ps short and the ``cmd_*`` group 106 ps, and gates-16 also misses release 1.0's ``shift``
+setup slack and has three gcell edges over. Release 1.2 is therefore not released and release
+1.1.1 stays the release. The ``if_*`` group's window between its setup and hold margins (3.155 + 0.186 ns) is wider
+than release 1.0's (3.185 + 0.137 ns), but the hold cells that keep its hold margin add delay in steps too coarse to
+split it, and clocking its registers later (gates-17) only moved the padding. What would be tried next: finer hold
+padding on the ``if_*`` inputs (a smaller delay cell, or a buffer sized down in place of one taken out), the
+``dsp_clk`` bank gates behind a unit gate fed from the clock before that gate with both enables joined, and the
+command FIFO's write decode placed nearer the ``cmd_*`` pins.

@@ -38,13 +38,17 @@ ends in SIGNOFF PASS and takes the power at the workload from 73.18 to 56.97 mW 
 setup and hold margin of release 1.0, no overflow and the same outline, keep-out, straps and abstract
 obstructions; the 34 pins of the `cmd_*` group sit one 2.1 um slot lower than in release 1.1.1. It is not
 released, because four port groups (`if_*` in, `cmd_*` in, `cmd_ready` out, `rpt_*` out) keep 31 to 83 ps less
-setup margin than release 1.0, which the release's aims do not allow. Twelve trials did not win them back (run
-records gates-trials and gates-trials-2): the gates make both clock trees about 0.30 ns deeper, and a port path
-gives up about a tenth of its clock's latency to the on-chip variation derates. Since run signoff-7 the flow on
-main holds every pin at release 1.1.1's place, reads the constraints on each stage's wires, restores the unit
-fences by hierarchy, place and connection, and lets the ECO's repairs spend more area on period; its layout (trial
-gates-10) is not signed off. Release 1.1.1 stays the release and builds from commit 9f7ba79; the views under
-`views/` are those of run signoff-7 (commit 8c24b1d), not a release's and not main's present layout.
+setup margin than release 1.0, which the release's aims do not allow. Eighteen trials since (run records
+gates-trials and gates-trials-2) found the cause: the gates make both clock trees deeper, and a port path gives up
+about a tenth of its clock's latency to the on-chip variation derates. The flow on main now holds every pin at
+release 1.1.1's place, copies each bank gate per leaf of 8 registers (`fabric_clk`'s mean latency 1.01 to 0.75 ns),
+reads the constraints on each stage's wires, and holds the `fabric_clk` port groups to release 1.0's margins from
+global route on. Its layout (trial gates-16) keeps the report, `cmd_ready` and `rpt_ready` groups' margins, and
+sign-off's slack, clocks and power checks alone read +0.885 ns of `func` setup slack, a `dsp_clk` skew of 0.178 ns
+and 60.05 mW; but the `if_*` group stays 30 ps and the `cmd_*` group 106 ps short, `shift` setup slack is +1.913
+against release 1.0's +2.090 ns, and its global route ends with three Metal1 edges over, so `make layout` on main
+stops at the zero-overflow check. It is not signed off. Release 1.1.1 stays the release and builds from commit 9f7ba79; the views under `views/` are those of
+run signoff-7 (commit 8c24b1d), not a release's and not main's present layout.
 
 ![Placement by unit, run signoff-6](runs/signoff-6-units.png)
 
@@ -95,14 +99,15 @@ Open, or checked only in part:
 
 - release 1.2, the bank clock gates on main: signed off (run signoff-7) but not released, since the `if_*`,
   `cmd_*`, `cmd_ready` and `rpt_*` port groups keep 31, 83, 39 and 48 ps less setup margin than release 1.0; the
-  gates make the clock trees about 0.30 ns deeper, and a port path takes its reference register's latency late and
-  its own register's early with no reconvergence credit, so each group gives up about 30 ps (specification, section
-  Clock gates; run records gates-trials and gates-trials-2). Main's flow has changed since run signoff-7 (pins held
-  at release 1.1.1's places among others), and its layout, trial gates-10, is not signed off: its `dsp_clk` setup
-  slack in the flow's timing is +0.637 ns, but its `cmd_*` group is 0.37 ns short. Run signoff-7's `dsp_clk`
-  skew, 0.210 ns, also misses the aim
-  of 0.2 ns: the five loop monitor gates are the latest, and moving them a whole buffer up the tree would put them
-  before the earliest registers;
+  gates make the clock trees deeper, and a port path takes its reference register's latency late and its own
+  register's early with no reconvergence credit (specification, section Clock gates; run records gates-trials and
+  gates-trials-2). Main's flow has changed since run signoff-7; its layout, trial gates-16, is not signed off: the
+  `if_*` group is 30 ps and the `cmd_*` group 106 ps short of release 1.0's setup margin, its `shift` setup slack
+  is 0.18 ns short of release 1.0's, and its global route ends
+  with three Metal1 edges over their adjusted capacity (all with free tracks), so `make layout` on main fails its
+  zero-overflow check. A whole sign-off run of main would also find `views/` unlike its layout. Run signoff-7's
+  `dsp_clk` skew, 0.210 ns, also misses the aim of 0.2 ns: the five loop monitor gates are the latest, and moving
+  them a whole buffer up the tree would put them before the earliest registers;
 - the power aim of release 1.1 (5% below release 1.0 at the workload) is missed in the release: -0.8%, because
   42.5 of the 73.2 mW are the registers' own, which follow the flip-flop count and the clock (run records signoff-4
   to signoff-6); the bank gates on main take it to 57.0 mW;

@@ -429,6 +429,17 @@ global router's adjusted capacity. Area is standard-cell area without the SRAMs.
      - not read
      - not read
      - :doc:`gates-trials-2`
+   * - gates-19
+     - gates-16 with Metal1 at 0.80 in global route; taken back
+     - ECO and path report
+     - +0.871 (flow)
+     - 0
+     - not read
+     - 3 (flow)
+     - not read
+     - not read
+     - not read
+     - :doc:`gates-trials-2`
    * - gates-18
      - gates-16 with Metal1 at 0.65 in global route; taken back
      - ECO

@@ -1,4 +1,4 @@
-Trials gates-7 to gates-18: the pins of release 1.1.1, and what takes the port groups' margins
+Trials gates-7 to gates-19: the pins of release 1.1.1, and what takes the port groups' margins
 ==============================================================================================
 
 These trials follow gates-1 to gates-6 (run record gates-trials) on the RTL with the 54 bank gates. Each was judged
@@ -63,10 +63,17 @@ Changes
   Metal1 edges over (below). 17 edges ended over, all with free tracks, and setup fell to +0.522 ns after the ECO.
   Taken back.
 
+- **gates-19**: gates-16 with Metal1's adjustment at 0.80. Three Metal1 edges ended one track over each, at the
+  gcells (749, 1066), (2124, 1195) and (2102, 1354) um (lower-left corners), all with free tracks; setup +0.871 ns
+  after the ECO (flow); port groups ``if_*`` 3.157, ``cmd_*`` 5.313 and ``rpt_*`` 6.596 ns of setup, so the report
+  outputs fell short again. Taken back.
+
 Global route: gates-10 ended with two gcell edges one track over their adjusted capacity (one on Metal1, one on
-Metal2), and gates-16 with three Metal1 edges four tracks over in all, at (2124, 1195), (1822, 900) and (526, 1087)
-um, all with free tracks by the router's own message. The flow's region-usage check fails on any overflow, so
-``make layout`` of main stops there; run signoff-7's layout had none.
+Metal2), and gates-16 with three Metal1 edges four tracks over in all, at the gcells (2124, 1195), (1822, 900) and
+(526, 1087) um (lower-left corners), all with free tracks by the router's own message. The edge of the gcell at
+(2124, 1195) um ended over with 0.75 and 0.80 on Metal1 alike (gates-16, gates-19), with 3 of its 20 tracks used;
+what takes its other tracks was not traced. The flow's region-usage check fails on any overflow, so ``make layout``
+of main stops there; run signoff-7's layout had none.
 
 Sign-off's ``slack``, ``clocks`` and ``power`` checks on gates-16 (``--only``, its own ``--out``; the other checks
 were not run) pass, with these figures against run signoff-7:

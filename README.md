@@ -38,7 +38,7 @@ ends in SIGNOFF PASS and takes the power at the workload from 73.18 to 56.97 mW 
 setup and hold margin of release 1.0, no overflow and the same outline, keep-out, straps and abstract
 obstructions; the 34 pins of the `cmd_*` group sit one 2.1 um slot lower than in release 1.1.1. It is not
 released, because four port groups (`if_*` in, `cmd_*` in, `cmd_ready` out, `rpt_*` out) keep 31 to 83 ps less
-setup margin than release 1.0, which the release's aims do not allow. Eighteen trials since (run records
+setup margin than release 1.0, which the release's aims do not allow. The trials since (run records
 gates-trials and gates-trials-2) found the cause: the gates make both clock trees deeper, and a port path gives up
 about a tenth of its clock's latency to the on-chip variation derates. The flow on main now holds every pin at
 release 1.1.1's place, copies each bank gate per leaf of 8 registers (`fabric_clk`'s mean latency 1.01 to 0.75 ns),

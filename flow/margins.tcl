@@ -137,8 +137,8 @@ proc release_margins {} {
   read_corner_spefs $::wires
 }
 
-# The global-route repair with the port groups of fabric_clk held to their margins, and dsp_clk's setup slack to
-# global_route_setup_slack; then the wires again. Without the ports' margins there, the command port group came out
+# The global-route repair with the port groups of fabric_clk held to their margins, dsp_clk's setup slack to
+# global_route_setup_slack and the shift mode's setup slack to release 1.0's; then the wires again. Without the ports' margins there, the command port group came out
 # up to 0.44 ns short, which the ECO on the routed database did not mend (trials gates-10, gates-13). With them
 # alone, that repair gave dsp_clk's slack away for area (+0.327 to +0.115 ns at global route, trials gates-13 and
 # gates-15); it keeps +0.30 ns, which extraction has taken to about +0.6 ns (gates-13: +0.327 at global route,
@@ -146,7 +146,16 @@ proc release_margins {} {
 set margins_ports_only 0
 set global_route_port_groups {{cmd_valid cmd_data[*]} cmd_ready {rpt_valid rpt_data[*]} rpt_ready}
 set global_route_setup_slack 0.30
+# The shift mode's setup margin in the global-route repair as well, without the hold guard: with it in the ECO
+# alone, the shift mode's setup slack ended at +1.913 ns against release 1.0's +2.090 (sign-off, trial gates-16),
+# and at +2.926 ns with it here too (trial gates-20).
+proc shift_setup_line {line} {
+  if {[regexp {^set_clock_uncertainty -hold } $line]} { return $line }
+  shift_margin_line $line
+}
+
 proc port_margins {load} {
+  margin_sdc shift shift_setup_line 7
   set ::margins_ports_only 1
   set all $::port_margins
   set ::port_margins [dict filter $all script {ports margins} { expr {$ports in $::global_route_port_groups} }]

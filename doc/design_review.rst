@@ -335,9 +335,9 @@ become enables. It found no lost write, stale read, reset or scan fault. The fin
        wires were loaded.
      - Watched in each layout. In part: each bank gate is copied per leaf of 8 sinks, which took ``fabric_clk``'s
        mean latency from 1.01 to 0.75 ns, and the global-route repair holds the ``fabric_clk`` port groups to their
-       margins (trials gates-13 to gates-16); the report, ``cmd_ready`` and ``rpt_ready`` groups then keep them,
-       but ``if_*`` stays 30 ps and ``cmd_*`` 106 ps short, so release 1.2 is not released (specification, section
-       Clock gates).
+       margins (trials gates-13 to gates-20); the ``cmd_*``, ``cmd_ready`` and ``rpt_ready`` groups then keep
+       them, but ``if_*`` stays 33 ps and the report outputs 25 ps short (gates-20), so release 1.2 is not
+       released (specification, section Clock gates).
      - run records gates-trials and gates-trials-2; skew, hold in both modes and port groups of run signoff-7
    * - G-10
      - The specification did not say how release 1.2 changes frozen RTL.

@@ -327,13 +327,12 @@ A port path takes that register's clock latency late and its own register's earl
 reconvergence credit between the two, so each port group gives up about a tenth of its clock's latency. The bank
 gates made both trees deeper at the slow corner (mean latency of ``dsp_clk`` 1.857 to 2.157 ns, of ``fabric_clk``
 0.569 to 0.865 ns, release 1.1.1 against run signoff-7); the gates' copies take ``fabric_clk`` back to 0.75 ns and
-``dsp_clk`` to 2.11 ns. The global-route repair holds the ``fabric_clk`` port groups to release 1.0's margins, and
-the ECO all of them, each port group's hold margin with its own guard alone (run record gates-trials-2). With these,
-the report, ``cmd_ready`` and ``rpt_ready`` groups keep their margins, but the ``if_*`` group stays about 30 ps and
-the ``cmd_*`` group about 0.1 ns short of release 1.0's setup margin, and the ``shift`` mode's setup slack 0.18 ns
-short of release 1.0's (trial gates-16). The ``if_*`` inputs' window
-between setup and hold is wider than release 1.0's (3.155 + 0.186 against 3.185 + 0.137 ns); the hold cells that
-keep its hold margin come in steps too coarse to split it. Release 1.2 is not released for that. The port registers
+``dsp_clk`` to 2.11 ns. The global-route repair holds the ``fabric_clk`` port groups and the ``shift`` mode's setup
+slack to release 1.0's margins, and the ECO all margins, each port group's hold margin with its own guard alone (run
+record gates-trials-2). With these, the ``cmd_*``, ``cmd_ready``, ``rpt_ready`` and ``bb_*`` groups keep their
+margins, but the ``if_*`` group stays 33 ps and the report outputs 25 ps short of release 1.0's setup margin (trial
+gates-20). The ``if_*`` inputs' window between setup and hold is wider than release 1.0's (3.152 + 0.185 against
+3.185 + 0.137 ns); the hold cells that keep its hold margin come in steps too coarse to split it. Release 1.2 is not released for that. The port registers
 themselves sit within 77 ps of their clock's mean at the slow corner, much as in release 1.1.1; a drift by corner
 that run record gates-trials reported was read against a register picked before the wires were loaded.
 

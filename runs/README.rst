@@ -407,7 +407,7 @@ global router's adjusted capacity. Area is standard-cell area without the SRAMs.
      - not read
      - :doc:`gates-trials-2`
    * - gates-16
-     - gates-15 with dsp_clk held at global route and the ECO's port budgets; main's flow
+     - gates-15 with dsp_clk held at global route and the ECO's port budgets
      - sign-off's slack, clocks and power alone, PASS; ``if_*``, ``cmd_*`` and ``shift`` setup under release 1.0's
        margins
      - +0.885
@@ -425,6 +425,17 @@ global router's adjusted capacity. Area is standard-cell area without the SRAMs.
      - 0
      - not read
      - not read
+     - not read
+     - not read
+     - not read
+     - :doc:`gates-trials-2`
+   * - gates-20
+     - gates-16 with the ``shift`` setup margin in the global-route repair; main's flow
+     - sign-off's slack alone, PASS; ``if_*`` and ``rpt_*`` under release 1.0's setup margins
+     - +0.784
+     - 0
+     - +0.122
+     - 3 (flow)
      - not read
      - not read
      - not read

@@ -1,12 +1,12 @@
-Trials gates-7 to gates-19: the pins of release 1.1.1, and what takes the port groups' margins
+Trials gates-7 to gates-20: the pins of release 1.1.1, and what takes the port groups' margins
 ==============================================================================================
 
 These trials follow gates-1 to gates-6 (run record gates-trials) on the RTL with the 54 bank gates. Each was judged
 by the flow's own timing (wire estimates at the tree and at global route, extraction after detailed routing and
 after the ECO) and by the path report of the routed layout (``make reports``, the flow's extraction, setup at the
 slow corner and hold at the fast one, one corner a session as sign-off times). None was signed off: none kept every
-margin of release 1.0, which the aims of release 1.2 ask for; gates-16 alone went through three of sign-off's
-checks (below). Setup figures of ``dsp_clk`` are the flow's worst
+margin of release 1.0, which the aims of release 1.2 ask for; gates-16 went through three of sign-off's checks
+(below) and gates-20 through its ``slack`` check. Setup figures of ``dsp_clk`` are the flow's worst
 ``func`` slack at the slow corner; the ECO holds release 1.0's +0.596 ns on it.
 
 Changes
@@ -68,6 +68,12 @@ Changes
   after the ECO (flow); port groups ``if_*`` 3.157, ``cmd_*`` 5.313 and ``rpt_*`` 6.596 ns of setup, so the report
   outputs fell short again. Taken back.
 
+- **gates-20**: gates-16 with the ``shift`` mode's setup margin (release 1.0's +2.090 ns, without the hold guard)
+  in the global-route repair as well. Sign-off's ``slack`` check alone: ``func`` setup +0.784 ns, ``shift`` setup
+  +2.926 ns, hold +0.122 ns fast and +0.388 ns slow, all within release 1.0's margins. The command port group meets
+  its margin (5.381 ns), the report outputs are 25 ps short (6.587 ns) and ``if_*`` 33 ps (3.152 ns); global route
+  ended with three Metal1 edges one track over, all with free tracks, one of them the gcell at (2124, 1195) um.
+
 Global route: gates-10 ended with two gcell edges one track over their adjusted capacity (one on Metal1, one on
 Metal2), and gates-16 with three Metal1 edges four tracks over in all, at the gcells (2124, 1195), (1822, 900) and
 (526, 1087) um (lower-left corners), all with free tracks by the router's own message. The edge of the gcell at
@@ -109,10 +115,9 @@ were not run) pass, with these figures against run signoff-7:
 The gates' copies add 2.5 mW to the clock network, and the ``shift`` setup slack falls 0.18 ns below release 1.0's,
 which the aims do not allow either; the ``dsp_clk`` skew meets its aim.
 
-Main carries gates-16's flow: the pins of release 1.1.1, the fences' restore by hierarchy, place and connection,
-the constraints read on each stage's wires, the bank gates' copies, the ``fabric_clk`` port margins in the
-global-route repair, and the ECO's price of period and port budgets. Built again from main's files, the layout
-repeats gates-16's figures to the picosecond.
+Main carries gates-20's flow: the pins of release 1.1.1, the fences' restore by hierarchy, place and connection,
+the constraints read on each stage's wires, the bank gates' copies, the ``fabric_clk`` port margins and the
+``shift`` setup margin in the global-route repair, and the ECO's price of period and port budgets.
 
 Port groups
 -----------
@@ -133,6 +138,7 @@ signoff-7's are from the path report of that run.
      - gates-14
      - gates-15
      - gates-16
+     - gates-20
    * - ``if_*`` in, setup
      - 3.185
      - 3.154
@@ -143,6 +149,7 @@ signoff-7's are from the path report of that run.
      - 3.148
      - 3.152
      - 3.155
+     - 3.152
    * - ``bb_*`` out, setup
      - 1.611
      - 1.710
@@ -153,6 +160,7 @@ signoff-7's are from the path report of that run.
      - 1.713
      - 1.704
      - 1.762
+     - 1.727
    * - ``cmd_*`` in, setup
      - 5.373
      - 5.290
@@ -163,6 +171,7 @@ signoff-7's are from the path report of that run.
      - 5.356
      - 5.332
      - 5.267
+     - 5.381
    * - ``cmd_ready`` out, setup
      - 5.620
      - 5.581
@@ -173,6 +182,7 @@ signoff-7's are from the path report of that run.
      - 5.811
      - 5.732
      - 5.899
+     - 5.891
    * - ``rpt_*`` out, setup
      - 6.612
      - 6.564
@@ -183,6 +193,7 @@ signoff-7's are from the path report of that run.
      - 6.620
      - 6.617
      - 6.612
+     - 6.587
    * - ``rpt_ready`` in, setup
      - 4.848
      - 5.074
@@ -193,6 +204,7 @@ signoff-7's are from the path report of that run.
      - 5.302
      - 4.947
      - 5.153
+     - 5.266
    * - hold, the six groups in the order above
      - 0.137, 0.416, 0.151, 0.241, 0.198, 0.187
      - 0.192, 0.702, 0.258, 0.425, 0.225, 0.309
@@ -203,6 +215,7 @@ signoff-7's are from the path report of that run.
      - 0.181, 0.691, 0.254, 0.458, 0.234, 0.292
      - 0.185, 0.692, 0.252, 0.466, 0.234, 0.326
      - 0.186, 0.682, 0.205, 0.421, 0.205, 0.249
+     - 0.185, 0.681, 0.210, 0.391, 0.209, 0.281
    * - ``dsp_clk`` setup after the ECO (flow)
      - 
      - +0.665 (sign-off)
@@ -213,6 +226,7 @@ signoff-7's are from the path report of that run.
      - +0.309
      - +0.121
      - +0.832
+     - +0.745
 
 The reference register
 ----------------------
@@ -253,9 +267,9 @@ global-route repair and the ECO's port budgets as sign-off reads them (gates-16)
 1.857 ns). Why was not traced; one candidate is its 784 registers behind both a unit gate and a bank gate, two
 gates on one branch, which the copies do not shorten.
 
-Outcome: no layout with the bank gates kept every port group's setup margin of release 1.0: in gates-16 the
-``if_*`` group is 30 ps short and the ``cmd_*`` group 106 ps, and gates-16 also misses release 1.0's ``shift``
-setup slack and has three gcell edges over. Release 1.2 is therefore not released and release
+Outcome: no layout with the bank gates kept every port group's setup margin of release 1.0: in gates-20, main's
+flow, the ``if_*`` group is 33 ps short and the report outputs 25 ps, and its global route ends with three gcell
+edges over. Release 1.2 is therefore not released and release
 1.1.1 stays the release. The ``if_*`` group's window between its setup and hold margins (3.155 + 0.186 ns) is wider
 than release 1.0's (3.185 + 0.137 ns), but the hold cells that keep its hold margin add delay in steps too coarse to
 split it, and clocking its registers later (gates-17) only moved the padding. What would be tried next: finer hold

@@ -42,12 +42,12 @@ setup margin than release 1.0, which the release's aims do not allow. The trials
 gates-trials and gates-trials-2) found the cause: the gates make both clock trees deeper, and a port path gives up
 about a tenth of its clock's latency to the on-chip variation derates. The flow on main now holds every pin at
 release 1.1.1's place, copies each bank gate per leaf of 8 registers (`fabric_clk`'s mean latency 1.01 to 0.75 ns),
-reads the constraints on each stage's wires, and holds the `fabric_clk` port groups to release 1.0's margins from
-global route on. Its layout (trial gates-16) keeps the report, `cmd_ready` and `rpt_ready` groups' margins, and
-sign-off's slack, clocks and power checks alone read +0.885 ns of `func` setup slack, a `dsp_clk` skew of 0.178 ns
-and 60.05 mW; but the `if_*` group stays 30 ps and the `cmd_*` group 106 ps short, `shift` setup slack is +1.913
-against release 1.0's +2.090 ns, and its global route ends with three Metal1 edges over, so `make layout` on main
-stops at the zero-overflow check. It is not signed off. Release 1.1.1 stays the release and builds from commit 9f7ba79; the views under `views/` are those of
+reads the constraints on each stage's wires, and holds the `fabric_clk` port groups and the `shift` mode's setup
+slack to release 1.0's margins from global route on. Its layout (trial gates-20) keeps the `cmd_*`, `cmd_ready`,
+`rpt_ready` and `bb_*` groups' margins, and sign-off's slack check alone reads +0.784 ns of `func` and +2.926 ns of
+`shift` setup slack and +0.122 ns of hold (trial gates-16, one layout before, read a `dsp_clk` skew of 0.178 ns and
+60.05 mW); but the `if_*` group stays 33 ps and the report outputs 25 ps short, and its global route ends with
+three Metal1 edges over, so `make layout` on main stops at the zero-overflow check. It is not signed off. Release 1.1.1 stays the release and builds from commit 9f7ba79; the views under `views/` are those of
 run signoff-7 (commit 8c24b1d), not a release's and not main's present layout.
 
 ![Placement by unit, run signoff-6](runs/signoff-6-units.png)
@@ -101,9 +101,8 @@ Open, or checked only in part:
   `cmd_*`, `cmd_ready` and `rpt_*` port groups keep 31, 83, 39 and 48 ps less setup margin than release 1.0; the
   gates make the clock trees deeper, and a port path takes its reference register's latency late and its own
   register's early with no reconvergence credit (specification, section Clock gates; run records gates-trials and
-  gates-trials-2). Main's flow has changed since run signoff-7; its layout, trial gates-16, is not signed off: the
-  `if_*` group is 30 ps and the `cmd_*` group 106 ps short of release 1.0's setup margin, its `shift` setup slack
-  is 0.18 ns short of release 1.0's, and its global route ends
+  gates-trials-2). Main's flow has changed since run signoff-7; its layout, trial gates-20, is not signed off: the
+  `if_*` group is 33 ps and the report outputs 25 ps short of release 1.0's setup margin, and its global route ends
   with three Metal1 edges over their adjusted capacity (all with free tracks), so `make layout` on main fails its
   zero-overflow check. A whole sign-off run of main would also find `views/` unlike its layout. Run signoff-7's
   `dsp_clk` skew, 0.210 ns, also misses the aim of 0.2 ns: the five loop monitor gates are the latest, and moving

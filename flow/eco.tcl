@@ -103,6 +103,149 @@ proc detoured_chains {} {
   return [dict keys $found]
 }
 
+# Port paths padded past their hold margins
+# Hold repair pads a port path in whole cells (a delay cell adds up to 0.33 ns at the slow corner and 0.12 ns at the
+# fast one), later repairs add delay of their own, and the setup repair leaves the port buffers and hold cells as
+# they are. So a port path can keep its hold margin with room to spare while its setup slack is short of its margin
+# (trial gates-20: if_data[43] 33 ps short of its setup margin with 92 ps of hold to spare; rpt_data[24] 25 ps short
+# with 57 ps). On each port path under its setup margin, the slowest kind of hold cell first: a hold cell is made one step
+# smaller, or taken out where it is a plain buffer, and a port buffer is made one step larger, each only where the
+# hold slack of every scene through the cell keeps hold_margin + trim_guard. A change in size is timed after it is
+# made and taken back if it fails; a buffer taken out is judged beforehand, by the hold slack through it less its
+# own delay and that of its output wire, which the merged net does not lose in full.
+set trim_guard 0.015
+set trim_hold_steps {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+set trim_port_buffer_steps {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+
+proc path_stages {path} {
+  # the data path's cells in order, each as {instance input_pin output_pin}, with the arrival at each pin
+  set stages {}
+  set previous {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} { set previous {}; continue }
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $pin direction] eq "input"} {
+      set previous [list $cell $pin]
+    } elseif {[llength $previous] && [get_full_name [lindex $previous 0]] eq [get_full_name $cell]} {
+      lappend stages [list $cell [lindex $previous 1] $pin]
+      set previous {}
+    }
+  }
+  return $stages
+}
+
+proc worst_hold_through {pin} {
+  set worst {}
+  foreach {scene mode corner} [scenes] {
+    set paths [find_timing_paths -scenes $scene -path_delay min -through $pin]
+    if {![llength $paths]} continue
+    set slack [get_property [lindex $paths 0] slack]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# Hold slack through a buffer's output once the buffer is gone: at each scene, that slack less the delay from the
+# buffer's input to its load
+proc hold_without {cell input output} {
+  set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  if {[llength $loads] != 1} { return "" }
+  set worst {}
+  foreach {scene mode corner} [scenes] {
+    set paths [find_timing_paths -scenes $scene -path_delay min -through $output]
+    if {![llength $paths]} continue
+    set path [lindex $paths 0]
+    set arrivals {}
+    foreach point [get_property $path points] { dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival] }
+    set load [get_full_name $loads]
+    if {![dict exists $arrivals $load] || ![dict exists $arrivals [get_full_name $input]]} { return "" }
+    set slack [expr {[get_property $path slack] - ([dict get $arrivals $load] - [dict get $arrivals [get_full_name $input]])}]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc port_setup_path {direction port} {
+  lindex [find_timing_paths -scenes slow -path_delay max -$direction $port] 0
+}
+
+proc trim_port_padding {} {
+  set floor [expr {$::hold_margin + $::trim_guard}]
+  set changes 0
+  foreach ports [dict keys $::port_margins] {
+    foreach port [get_ports $ports] {
+      set direction [expr {[get_property $port direction] eq "input" ? "from" : "to"}]
+      set tried {}
+      while 1 {
+        set path [port_setup_path $direction $port]
+        if {$path eq "" || [get_property $path slack] >= $::setup_margin} break
+        set slack [get_property $path slack]
+        set done 0
+        # hold cells first, the slowest kind first, then the port buffers
+        set order {}
+        foreach stage [path_stages $path] {
+          set master [get_property [lindex $stage 0] ref_name]
+          set rank [lsearch $::trim_hold_steps $master]
+          if {![string match hold* [get_full_name [lindex $stage 0]]] || $rank < 0} { set rank [llength $::trim_hold_steps] }
+          lappend order [list $rank $stage]
+        }
+        foreach entry [lsort -integer -index 0 $order] {
+          lassign [lindex $entry 1] cell input output
+          set name [get_full_name $cell]
+          if {$name in $tried} continue
+          set master [get_property $cell ref_name]
+          set hold_step [lsearch $::trim_hold_steps $master]
+          set port_step [lsearch $::trim_port_buffer_steps $master]
+          if {[string match hold* $name] && $hold_step >= 0 && $hold_step < [llength $::trim_hold_steps] - 1} {
+            set smaller [lindex $::trim_hold_steps [expr {$hold_step + 1}]]
+            replace_cell $cell $smaller
+            set hold [worst_hold_through $output]
+            set after [get_property [port_setup_path $direction $port] slack]
+            if {$hold ne "" && $hold >= $floor && $after > $slack} {
+              puts [format "port padding: %s %s to %s, setup %+.4f to %+.4f, hold %+.4f" $name $master $smaller $slack $after $hold]
+              [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
+              incr changes
+              set done 1
+              break
+            }
+            replace_cell $cell $master
+            lappend tried $name
+          } elseif {[string match hold* $name] && $master eq [lindex $::trim_hold_steps end]} {
+            set hold [hold_without $cell $input $output]
+            lappend tried $name
+            if {$hold ne "" && $hold >= $floor} {
+              puts [format "port padding: %s %s taken out, setup %+.4f, hold %+.4f expected" $name $master $slack $hold]
+              remove_buffers $cell
+              incr changes
+              # the merged net has no parasitics of its own until the wires are extracted again
+              lappend tried $port
+              set done 2
+              break
+            }
+          } elseif {[regexp {^(input|output)\d+$} $name] && $port_step >= 0 && $port_step < [llength $::trim_port_buffer_steps] - 1} {
+            set larger [lindex $::trim_port_buffer_steps [expr {$port_step + 1}]]
+            replace_cell $cell $larger
+            set hold [worst_hold_through $output]
+            set after [get_property [port_setup_path $direction $port] slack]
+            if {$hold ne "" && $hold >= $floor && $after > $slack} {
+              puts [format "port padding: %s %s to %s, setup %+.4f to %+.4f, hold %+.4f" $name $master $larger $slack $after $hold]
+              [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
+              incr changes
+              set done 1
+              break
+            }
+            replace_cell $cell $master
+            lappend tried $name
+          }
+        }
+        if {$done != 1} break
+      }
+    }
+  }
+  return $changes
+}
+
 puts "Violations on the routed database: [violations]"
 release_margins
 puts "With release 1.0's margins: [violations]"
@@ -135,6 +278,7 @@ while {[violations] && $round < $eco_rounds} {
   sram_hold_margin
   repair_timing -hold -hold_margin $hold_margin
   sram_hold_margin 0
+  puts "Port path cells changed: [trim_port_padding]"
   join_fences
   detailed_placement
   foreach inst [$block getInsts] {

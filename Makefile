@@ -123,10 +123,16 @@ $(PNR_DIR)/7_cts.odb: $(PNR_DIR)/7_cts.hash
 	$(call layout_stage,cts)
 	@cat $(PNR_DIR)/7_cts_timing.summary
 
-$(PNR_DIR)/8_groute.hash: flow/groute.tcl $(BACK_END) $(PNR_DIR)/7_cts.odb FORCE
+$(PNR_DIR)/8_groute_repair.hash: flow/groute.tcl $(BACK_END) $(PNR_DIR)/7_cts.odb FORCE
+	$(input_hash)
+$(PNR_DIR)/8_groute_repair.odb: $(PNR_DIR)/8_groute_repair.hash
+	$(call layout_stage,groute)
+	@cat $(PNR_DIR)/8_groute_first_timing.summary
+
+$(PNR_DIR)/8_groute.hash: flow/groute_final.tcl $(BACK_END) $(PNR_DIR)/8_groute_repair.odb FORCE
 	$(input_hash)
 $(PNR_DIR)/8_groute.odb $(PNR_DIR)/8_groute.segments $(PNR_DIR)/8_groute_congestion.rpt &: $(PNR_DIR)/8_groute.hash
-	$(call layout_stage,groute)
+	$(call layout_stage,groute_final)
 	@cat $(PNR_DIR)/8_groute_timing.summary
 
 # Track usage over the network region, and no overflow
@@ -135,8 +141,8 @@ REGION_USAGE = python3 scripts/region_usage.py --lef $(TECH_LEF) --layers Metal1
 
 check-region-usage: $(PNR_DIR)/8_groute_region.rpt
 
-$(PNR_DIR)/8_groute_region.rpt: $(PNR_DIR)/8_groute.segments $(PNR_DIR)/groute.log scripts/region_usage.py
-	$(REGION_USAGE) --segments $< --router-log $(PNR_DIR)/groute.log --output $@
+$(PNR_DIR)/8_groute_region.rpt: $(PNR_DIR)/8_groute.segments $(PNR_DIR)/groute_final.log scripts/region_usage.py
+	$(REGION_USAGE) --segments $< --router-log $(PNR_DIR)/groute_final.log --output $@
 
 # The usage check must refuse a router log without its congestion report
 check-region-usage-input: $(PNR_DIR)/8_groute.segments

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/timing.tcl
+source flow/margins.tcl
 open_corners $pnr_dir/6_place.odb
 estimate_parasitics -placement
 lift_fences
@@ -173,7 +174,15 @@ estimate_parasitics -placement
 budgets_on_wires {estimate_parasitics -placement}
 stage_report 7_cts_tree
 
-# Design rules, setup at the slow corner, hold at both
+# Design rules, setup at the slow corner, hold at both. The fabric_clk port groups are held to their margins here
+# already, as in the global-route repair, at the same price of period: from the tree stage alone the cmd_* group
+# reached global route 0.7 ns under its margin, and that repair ended 48 ps short of its aim (trial gates-25).
+# dsp_clk keeps the repair's own setup margin here.
+set dsp_slack $global_route_setup_slack
+set global_route_setup_slack $setup_margin
+port_margins {estimate_parasitics -placement}
+set global_route_setup_slack $dsp_slack
+eco_repair_config
 repair_design
 repair_timing -setup -setup_margin $setup_margin {*}[repair_options]
 sram_hold_margin
@@ -184,6 +193,7 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
+budgets_on_wires {estimate_parasitics -placement}
 stage_report 7_cts
 report_clock_skew > $pnr_dir/7_cts_skew.rpt
 report_design_area

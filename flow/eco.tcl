@@ -16,12 +16,20 @@ set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $
 set markers $pnr_dir/9_eco_drc.rpt
 
 # Violations on the extracted routes, with SRAM inputs that keep less than the SRAM hold margin
+# The margins' SDCs put each setup margin, with its guard, at the repair's setup margin, so a setup path is under its
+# margin once its slack there is below setup_margin less the guard. Counted below 0, as before, the rounds stopped
+# with paths up to 30 ps under their margins (trial gates-22: the cmd_* group at 5.345 ns against 5.373).
+if {$port_margin_guard != $func_margin_guard || $port_margin_guard != $shift_margin_guard} {
+  error "the margin guards differ, and violations counts with one"
+}
+set setup_violation [expr {$setup_margin - $port_margin_guard}]
 proc violations {} {
   set count 0
   set sram_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
   foreach {scene mode corner} [scenes] {
     foreach delay {max min} {
-      set paths [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+      set limit [expr {$delay eq "max" ? $::setup_violation : 0}]
+      set paths [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit]
       incr count [llength $paths]
     }
     set paths [find_timing_paths -scenes $scene -path_delay min -to $sram_inputs -group_path_count 100000 \

@@ -1,4 +1,5 @@
-# Global route on Metal1 to Metal5, timing repair on the routes and antenna diodes
+# Global route, timing repair on the routes and antenna diodes; the final netlist's routes follow in a session of
+# their own (flow/groute_final.tcl)
 
 source flow/settings.tcl
 source flow/timing.tcl
@@ -17,6 +18,10 @@ stage_report 8_groute_first "wires estimated from the first global routes"
 
 # Repair on the routed wires, rerouting what it touches; port paths to the margins of release 1.0
 port_margins {estimate_parasitics -global_routing}
+# The repairs' price of period as in the ECO: at the default price this repair left 258 endpoints of the command
+# FIFO under the cmd_* group's margin, and gave up with the message that further steps gained less than they cost
+# (trial gates-23)
+eco_repair_config
 global_route -start_incremental
 lift_fences
 repair_design
@@ -35,17 +40,4 @@ repair_antennas $antenna_cell -ratio_margin $antenna_margin
 join_fences
 check_placement
 
-# Routes of the final netlist, for detailed routing and the usage report. The router writes its congestion
-# markers only where a gcell was over, so an empty file stands for none.
-set markers $pnr_dir/8_groute_congestion.rpt
-file delete $markers
-global_route -congestion_report_file $markers -congestion_iterations $groute_congestion_iterations -verbose
-if {![file exists $markers]} { close [open $markers w] }
-
-estimate_parasitics -global_routing
-budgets_on_wires {estimate_parasitics -global_routing}
-stage_report 8_groute "wires estimated from the global routes"
-report_design_area
-
-write_global_route_segments $pnr_dir/8_groute.segments
-write_db $pnr_dir/8_groute.odb
+write_db $pnr_dir/8_groute_repair.odb

@@ -142,7 +142,8 @@ proc release_margins {} {
 # up to 0.44 ns short, which the ECO on the routed database did not mend (trials gates-10, gates-13). With them
 # alone, that repair gave dsp_clk's slack away for area (+0.327 to +0.115 ns at global route, trials gates-13 and
 # gates-15); it keeps +0.30 ns, which extraction has taken to about +0.6 ns (gates-13: +0.327 at global route,
-# +0.629 after detailed routing). The dsp_clk port groups are left to the ECO.
+# +0.629 after detailed routing). The dsp_clk port groups are left to the ECO. The tree stage's repair takes the
+# same port margins (flow/cts.tcl), with dsp_clk there at the repair's own setup margin.
 set margins_ports_only 0
 set global_route_port_groups {{cmd_valid cmd_data[*]} cmd_ready {rpt_valid rpt_data[*]} rpt_ready}
 set global_route_setup_slack 0.30
@@ -160,7 +161,9 @@ proc port_margins {load} {
   set all $::port_margins
   set ::port_margins [dict filter $all script {ports margins} { expr {$ports in $::global_route_port_groups} }]
   read_corner_offsets
-  margin_sdc func func_margin_line [expr {2 * [dict size $::port_margins] + 1}]
+  # the dsp_clk setup uncertainty line changes unless its slack is the repair's own margin
+  set dsp_line [expr {$::global_route_setup_slack != $::setup_margin}]
+  margin_sdc func func_margin_line [expr {2 * [dict size $::port_margins] + $dsp_line}]
   set ::port_margins $all
   set ::margins_ports_only 0
   {*}$load

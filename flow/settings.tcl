@@ -436,10 +436,15 @@ set sram_hold_margin 0.1
 # of the region, where the FFT engine's buses turn north and south, ended a track over. With the bank gates
 # (trial run gates-1), 0.80 on Metal1 and 0.60 on Metal2 left one Metal1 edge in the FFT butterfly and one Metal2
 # edge in the mixer a track over their adjusted capacity, both with free tracks, so both layers give up less.
-set routing_layers Metal1-Metal5
+# Signal routes start on Metal2, and Metal1 is left to the cells' pins and the rails. With the bank gates and their
+# copies, Metal1 at 0.65, 0.75 and 0.80 left one to seventeen Metal1 edges a track over, with free tracks, among
+# dense logic and beside the keep-out's corner (trials gates-16 to gates-20), and so did 0.85 to 0.95 in routes of
+# gates-20's netlist alone. Metal2 at 0.55 then left one edge a track over in some layouts, each in a column of a
+# TopMetal1 strap, whose via stacks take Metal2 tracks there (gates-20, gates-30); at 0.50 the netlist of gates-30
+# routed with none, and so did the layout of gates-31.
+set routing_layers Metal2-Metal5
 set layer_adjustments {
-  Metal1 0.75
-  Metal2 0.55
+  Metal2 0.50
   Metal3 0.50
   Metal4 0.05
   Metal5 0.15

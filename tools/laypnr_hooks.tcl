@@ -22,10 +22,11 @@ proc check_route_markers {report} {
   detailed_route -check_only -output_drc $report
 }
 
-# The ECO prices period higher than laypnr does far from the target (1.2 % of area for 1 % of period by default).
-# At that default the ECO of run signoff-7 left port paths up to 40 ps under their margins, and its log gave the
-# reason: further steps gained less than they cost (RSZ-9933). The core has room (130 % of the cells free), and
-# laypnr names 10 to 30 for such a core.
+# The repairs behind the tree, at global route and in the ECO price period higher than laypnr does far from the
+# target (1.2 % of area for 1 % of period by default). At that default the ECO of run signoff-7 left port paths up
+# to 40 ps under their margins, and the global-route repair of trial gates-23 left 258 endpoints of the command
+# FIFO under theirs; both logs gave the reason: further steps gained less than they cost (RSZ-9933). The core has
+# room (130 % of the cells free), and laypnr names 10 to 30 for such a core.
 proc eco_repair_config {} {
   set_opt_config -area_per_period 20
 }

@@ -333,12 +333,14 @@ become enables. It found no lost write, stale read, reset or scan fault. The fin
        with no reconvergence credit, so four port groups kept 26 ps to 0.37 ns less setup margin than release 1.0
        in the trials. The drift by corner first given as the cause was read against a register picked before the
        wires were loaded.
-     - Watched in each layout. In part: each bank gate is copied per leaf of 8 sinks, which took ``fabric_clk``'s
-       mean latency from 1.01 to 0.75 ns, and the global-route repair holds the ``fabric_clk`` port groups to their
-       margins (trials gates-13 to gates-20); the ``cmd_*``, ``cmd_ready`` and ``rpt_ready`` groups then keep
-       them, but ``if_*`` stays 33 ps and the report outputs 25 ps short (gates-20), so release 1.2 is not
-       released (specification, section Clock gates).
-     - run records gates-trials and gates-trials-2; skew, hold in both modes and port groups of run signoff-7
+     - Watched in each layout. Fixed in the flow: each bank gate is copied per leaf of 8 sinks, which took
+       ``fabric_clk``'s mean latency from 1.01 to 0.75 ns; the repairs behind the tree and at global route hold the
+       ``fabric_clk`` port groups to their margins; the ECO trims the hold padding of port paths under their setup
+       margins (specification, section Clock gates). Every port group keeps release 1.0's margins in trial gates-31
+       (narrowest: ``if_*`` 23 ps, ``rpt_*`` 24 ps and ``cmd_*`` 29 ps over), whose flow the release is built
+       from.
+     - run records gates-trials, gates-trials-2 and gates-trials-3; skew, hold in both modes and port groups of
+       run signoff-7 and of the release's run
    * - G-10
      - The specification did not say how release 1.2 changes frozen RTL.
      - text

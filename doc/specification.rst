@@ -327,12 +327,16 @@ A port path takes that register's clock latency late and its own register's earl
 reconvergence credit between the two, so each port group gives up about a tenth of its clock's latency. The bank
 gates made both trees deeper at the slow corner (mean latency of ``dsp_clk`` 1.857 to 2.157 ns, of ``fabric_clk``
 0.569 to 0.865 ns, release 1.1.1 against run signoff-7); the gates' copies take ``fabric_clk`` back to 0.75 ns and
-``dsp_clk`` to 2.11 ns. The global-route repair holds the ``fabric_clk`` port groups and the ``shift`` mode's setup
-slack to release 1.0's margins, and the ECO all margins, each port group's hold margin with its own guard alone (run
-record gates-trials-2). With these, the ``cmd_*``, ``cmd_ready``, ``rpt_ready`` and ``bb_*`` groups keep their
-margins, but the ``if_*`` group stays 33 ps and the report outputs 25 ps short of release 1.0's setup margin (trial
-gates-20). The ``if_*`` inputs' window between setup and hold is wider than release 1.0's (3.152 + 0.185 against
-3.185 + 0.137 ns); the hold cells that keep its hold margin come in steps too coarse to split it. Release 1.2 is not released for that. The port registers
+``dsp_clk`` to 2.11 ns. The repairs behind the tree and at global route hold the ``fabric_clk`` port groups to
+release 1.0's margins, the global-route repair also the ``shift`` mode's setup slack, and the ECO all margins, each
+port group's hold margin with its own guard alone (run records gates-trials-2 and gates-trials-3). Hold repair pads
+a port path in whole cells and the setup repair leaves hold cells and port buffers alone, so the ECO trims the
+padding of each port path under its setup margin where its hold margin allows: a hold cell one step smaller, a hold
+buffer taken out or a port buffer one step larger. The command FIFO's words stay 500 to 750 um from the ``cmd_*``
+pins (release 1.0: 91 um), and the group's margin rests on those repairs: from the tree stage alone it reached
+global route about 0.7 ns short, and a fence that held the FIFO beside the pins kept it but took the report outputs'
+margin and left ten edges over in global route (trial gates-27). In trial gates-31, main's flow, every port group
+keeps its margin. The port registers
 themselves sit within 77 ps of their clock's mean at the slow corner, much as in release 1.1.1; a drift by corner
 that run record gates-trials reported was read against a register picked before the wires were loaded.
 
@@ -532,7 +536,7 @@ this placement the findings that shaped it.
 Power
 -----
 
-Signals use Metal1 to Metal5. The grid has Metal1 rails, vertical TopMetal1 straps of 2.2 um every 40 um, which
+Signals use Metal2 to Metal5, and Metal1 is left to the cells' pins and the rails. The grid has Metal1 rails, vertical TopMetal1 straps of 2.2 um every 40 um, which
 are the block's supply pins, and horizontal Metal5 straps over the north and south macro rows, where they cross the
 vertical Metal4 supply pins of the SRAMs. Over the logic the rails reach TopMetal1 through via stacks, and Metal5 is
 left to the signals, which need it at the centre. The rotated

@@ -462,3 +462,135 @@ global router's adjusted capacity. Area is standard-cell area without the SRAMs.
      - not read
      - not read
      - :doc:`gates-trials-2`
+   * - gates-21
+     - a04554b, gates-20 with the ECO trimming the hold padding of port paths
+     - sign-off's slack, clocks and power alone, PASS; every port group at its margin
+     - +0.754
+     - 0
+     - +0.122
+     - 3 (flow)
+     - not read
+     - 78,591 (flow)
+     - 1,172,710 (flow)
+     - :doc:`gates-trials-3`
+   * - gates-22
+     - a04554b with signal routes from Metal2
+     - ECO and path report; ``cmd_*`` under its margin
+     - +0.672 (flow)
+     - 0
+     - +0.134 (flow)
+     - 1 (flow)
+     - not read
+     - 77,918 (flow)
+     - 1,155,034 (flow)
+     - :doc:`gates-trials-3`
+   * - gates-23
+     - gates-22 with the final global route in a stage of its own
+     - ECO and path report; ``cmd_*`` under its margin
+     - +0.700 (flow)
+     - 0
+     - +0.135 (flow)
+     - 0 (flow)
+     - not read
+     - 78,229 (flow)
+     - 1,157,636 (flow)
+     - :doc:`gates-trials-3`
+   * - gates-24
+     - the ECO alone on gates-23 at a higher price of period and effort; taken back
+     - ECO
+     - not read
+     - not read
+     - not read
+     - 0 (flow)
+     - not read
+     - not read
+     - not read
+     - :doc:`gates-trials-3`
+   * - gates-25
+     - gates-23 with the price of period at global route and the ECO counting paths under their margins
+     - sign-off's slack, clocks and power alone, PASS; ``cmd_*`` under its margin
+     - +0.652
+     - 0
+     - +0.119
+     - 0 (flow)
+     - not read
+     - 83,899 (flow)
+     - 1,227,685 (flow)
+     - :doc:`gates-trials-3`
+   * - gates-26
+     - gates-25 with a wider port guard at global route; taken back
+     - ECO and path report
+     - +0.990 (flow)
+     - 0
+     - +0.135 (flow)
+     - 0 (flow)
+     - not read
+     - 84,128 (flow)
+     - 1,230,312 (flow)
+     - :doc:`gates-trials-3`
+   * - gates-27
+     - gates-25 with a fence for the command FIFO; taken back
+     - ECO and path report
+     - +1.045 (flow)
+     - 0
+     - +0.126 (flow)
+     - 10 (flow)
+     - not read
+     - 85,656 (flow)
+     - 1,245,165 (flow)
+     - :doc:`gates-trials-3`
+   * - gates-28
+     - gates-25 with the FIFO's words clocked later; taken back
+     - ECO and path report
+     - +0.994 (flow)
+     - 0
+     - +0.140 (flow)
+     - 0 (flow)
+     - not read
+     - 84,589 (flow)
+     - 1,238,883 (flow)
+     - :doc:`gates-trials-3`
+   * - gates-29
+     - gates-27 with the fence moved; taken back
+     - ECO and path report
+     - +0.859 (flow)
+     - 0
+     - +0.122 (flow)
+     - 9 (flow)
+     - not read
+     - 86,831 (flow)
+     - 1,255,244 (flow)
+     - :doc:`gates-trials-3`
+   * - gates-30
+     - gates-25 with the fabric_clk port margins in the tree stage's repair
+     - ECO and path report; every port group at its margin
+     - +0.719 (flow)
+     - 0
+     - +0.135 (flow)
+     - 1 (flow)
+     - not read
+     - 80,732 (flow)
+     - 1,185,291 (flow)
+     - :doc:`gates-trials-3`
+   * - gates-31
+     - c34c0d5 (gates-30 with Metal2 at 0.50 in global route)
+     - sign-off's slack, clocks and power alone, PASS; every port group at its margin
+     - +0.747
+     - 0
+     - +0.121
+     - 0 (flow)
+     - not read
+     - 82,903 (flow)
+     - 1,197,831 (flow)
+     - :doc:`gates-trials-3`
+   * - signoff-8
+     - 395360a
+     - sign-off, PASS with ``--record``; main's flow (gates-31's layout, byte for byte); every port group at release 1.0's margin
+     - +0.747
+     - 0
+     - +0.121
+     - 0 (flow)
+     - 0
+     - 82,903
+     - 1,197,831
+     - :doc:`signoff-8`

@@ -1,16 +1,16 @@
 name,figure,value
 trk_core,bench_acq_block_cycles,5128
 trk_core,bench_loop_update_cycles,11
-trk_core,cell_area_um2,1.15551e+06
+trk_core,cell_area_um2,1.19783e+06
 trk_core,core_area_um2,3.37829e+06
 trk_core,die_area_um2,3.40978e+06
-trk_core,excepted_endpoints,606
+trk_core,excepted_endpoints,607
 trk_core,exceptions,31
-trk_core,hold_slack_ns,0.116268
+trk_core,hold_slack_ns,0.120809
 trk_core,max_delays_ns,7.2727
 trk_core,period_ns,7.2727
-trk_core,power_mw,56.9681
-trk_core,setup_slack_ns,0.664905
+trk_core,power_mw,60.0087
+trk_core,setup_slack_ns,0.746734
 trk_core,synth_cells,66612
-trk_core,timed_endpoints,39052
-trk_core,wire_length_um,4.51133e+06
+trk_core,timed_endpoints,39548
+trk_core,wire_length_um,4.49807e+06

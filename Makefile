@@ -304,7 +304,7 @@ REPORTER := openroad -exit -no_init -no_splash
 
 .PHONY: reports
 reports: $(REPORTS_DIR)/cell_report.txt $(REPORTS_DIR)/path_report.txt $(REPORTS_DIR)/unit_picture.png \
-         $(REPORTS_DIR)/fill_timing.txt
+         $(REPORTS_DIR)/fill_timing.txt $(REPORTS_DIR)/gate_report.txt
 
 # The density fill is in the GDS alone, so the extracted timing leaves it out. This run puts the fill's metal into a
 # copy of the final database as grounded metal, which bounds its coupling from above, and times it again.
@@ -321,6 +321,12 @@ $(REPORTS_DIR)/cell_report.txt: flow/cell_report.tcl $(SETTINGS) $(SYNTH_DIR)/tr
 	@mkdir -p $(@D)
 	REPORT_DIR=$(@D) $(REPORTER) -threads 4 flow/cell_report.tcl > $(@D)/cell_report.log 2>&1 || { tail -20 $(@D)/cell_report.log; exit 1; }
 	@cat $@
+
+# The flip-flops behind each clock gate, walked back through the routed tree, with the gates' copies
+$(REPORTS_DIR)/gate_report.txt: flow/gate_report.tcl $(SETTINGS) $(PNR_DIR)/final.def
+	@mkdir -p $(@D)
+	REPORT_DIR=$(@D) $(REPORTER) -threads 1 flow/gate_report.tcl > $(@D)/gate_report.log 2>&1 || { tail -20 $(@D)/gate_report.log; exit 1; }
+	@head -5 $@
 
 $(REPORTS_DIR)/path_report.txt: flow/path_report.tcl flow/timing.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $(PNR_DIR)/final.def
 	@mkdir -p $(@D)

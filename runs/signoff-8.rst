@@ -9,7 +9,8 @@ wrote the figures into ``runs/signoff.csv``, and the views it had rebuilt equall
 (``rebuilt``, 5 of 5). The project's own checks passed on this layout in the same session (``make check
 check-abstract-mutants check-region-usage-input scan-shift scan-shift-routed scan-shift-mutant xcheck xcheck-mutant
 gate-activity gate-activity-mutant``), each broken copy failing as it must, and ``make reports`` wrote the cell, path,
-unit and fill-timing reports that the rows below name.
+unit, fill-timing and gate reports that the rows below name (the gate report was added to ``make reports`` after
+this run's commit and run on the same layout).
 
 .. code-block:: text
 
@@ -60,6 +61,9 @@ signoff-7; this run's are sign-off's unless the row names the flow or ``make rep
    * - clock gates: unit gates, bank gates, copies in the layout
      - 5, 0, 0
      - 5, 54 (46 on ``dsp_clk``, 8 on ``fabric_clk``), 248 (307 gate cells)
+   * - flip-flops behind a gate, of 7,755 (``make reports``, gate report, walked back through the routed tree)
+     - 4,347 (run record signoff-7)
+     - 5,908: 2,356 behind bank gates, 784 of them behind a unit gate too; 4,336 behind a unit gate
    * - ``dsp_clk`` skew and mean latency, slow corner
      - 0.171, 1.911 ns
      - 0.167, 2.193 ns (aim: skew under 0.2 ns, met)

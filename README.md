@@ -146,7 +146,7 @@ simulation, the four-state reset check, the bank clock gates' activity at the wo
 input that must fail, and the early sign-off of the placed DEF.
 
 `make place` builds through placement, `make layout` through routing and the filled GDS, `make views` the hand-off
-views, and `make reports` the cell, path, unit and fill-timing reports of the routed layout. `make signoff` runs the layout, the
+views, and `make reports` the cell, path, unit, fill-timing and clock-gate reports of the routed layout. `make signoff` runs the layout, the
 views, the whole sign-off and the project's own checks. `make density` runs the kit's density rules on the GDS as a
 record beside the sign-off, and `make gds-repeat` streams the final DEF again and compares the two GDS files.
 `make release` does all of this with the release bars and writes the release record into `build/release/`, whatever

@@ -272,8 +272,8 @@ become enables. It found no lost write, stale read, reset or scan fault. The fin
        unit.
      - aim of release 1.2
      - Gates by register bank, chosen from the workload's load fractions.
-     - run record activity-1; power at the workload against release 1.1 (run signoff-7) and each bank gate's clock
-       activity (run record activity-2)
+     - run record activity-1; power at the workload against release 1.1 (runs signoff-7 and signoff-8: 73.18 to
+       60.01 mW in the release layout) and each bank gate's clock activity (run record activity-2)
    * - G-1
      - The stated rule (16 flip-flops, under a quarter of the edges) selects 3,661 flip-flops, not the 2,356 of the
        list. Among them are SRAM read data registers, which would get a load mux between the macro and the register.
@@ -288,7 +288,8 @@ become enables. It found no lost write, stale read, reset or scan fault. The fin
      - risk
      - A word's enable is ``wr_ready`` with the write pointer at the word, which keeps the port off the latches and
        still stops seven words of eight. The text names the enables' real sources.
-     - bench runs ``commands`` and ``fabric_reset``; the enable slacks in the path report of run signoff-7
+     - bench runs ``commands`` and ``fabric_reset``; the enable slacks in the path reports of runs signoff-7 and
+       signoff-8
    * - G-3
      - The split of banks over 64 flip-flops, the counts in RTL bits, the new test enable ports and the names that
        the constraints and the crossing list depend on were left to the RTL.
@@ -307,7 +308,8 @@ become enables. It found no lost write, stale read, reset or scan fault. The fin
        their flip-flops.
      - risk
      - The measured figures, and the worst gate setup slack in every run record.
-     - enable paths in the path report of run signoff-7
+     - enable paths in the path reports of runs signoff-7 and signoff-8 (release layout: setup +1.344 ns, hold
+       +0.444 ns)
    * - G-6
      - An OR with the reset in the enable of a bank without a reset adds an asynchronous input to the latch and loads
        on the reset trees, and does nothing.
@@ -336,11 +338,10 @@ become enables. It found no lost write, stale read, reset or scan fault. The fin
      - Watched in each layout. Fixed in the flow: each bank gate is copied per leaf of 8 sinks, which took
        ``fabric_clk``'s mean latency from 1.01 to 0.75 ns; the repairs behind the tree and at global route hold the
        ``fabric_clk`` port groups to their margins; the ECO trims the hold padding of port paths under their setup
-       margins (specification, section Clock gates). Every port group keeps release 1.0's margins in trial gates-31
-       (narrowest: ``if_*`` 23 ps, ``rpt_*`` 24 ps and ``cmd_*`` 29 ps over), whose flow the release is built
-       from.
+       margins (specification, section Clock gates). Every port group keeps release 1.0's margins in run signoff-8,
+       the release layout (narrowest: ``if_*`` 23 ps, ``rpt_*`` 24 ps and ``cmd_*`` 29 ps over).
      - run records gates-trials, gates-trials-2 and gates-trials-3; skew, hold in both modes and port groups of
-       run signoff-7 and of the release's run
+       runs signoff-7 and signoff-8
    * - G-10
      - The specification did not say how release 1.2 changes frozen RTL.
      - text

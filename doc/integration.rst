@@ -3,10 +3,12 @@ Integration notes
 
 These notes are for the chip top that receives the hardened ``trk_core``. They cover what the chip needs to place,
 connect, time, power and test the block, and what it must check itself because the block could not. Every figure
-below comes from the release layout of run release-1.1 (commit 83c2f40), unless a sentence names another run.
-Release 1.1.1 (run release-1.1.1) has the same layout, byte for byte, and a new LEF abstract, described in section
-Abstract. Release 1.0 (commit 74d5264, run release-1.0) has the same outline, pins, keep-out and supply straps; its
-placement, routes, clock latencies and timing models differ. What each port carries is in the interface document (Interface of the tracking receiver core, section Ports).
+below comes from the release layout of run release-1.2 (commit d480a4c), or from run signoff-8, the whole sign-off
+of the same layout byte for byte, unless a sentence names another run. Release 1.2 adds clock gates at the register
+banks to the RTL. Releases 1.1.1 (commit 9f7ba79) and 1.1 (commit 83c2f40) have the same outline, pins, keep-out,
+supply straps and abstract obstructions, and release 1.0 (commit 74d5264) the same outline, pins, keep-out and
+straps; their placement, routes, clock latencies and timing models differ, and release 1.2's abstract differs from
+release 1.1.1's only in the pins' antenna figures. What each port carries is in the interface document (Interface of the tracking receiver core, section Ports).
 
 Views
 -----
@@ -14,7 +16,7 @@ Views
 The hand-off set comes from one clean run of ``make release`` at the release commit. The LEF abstract, the two
 Liberty models and the two SDC files are also kept in the repository under ``views/``, and every whole sign-off run
 holds them to the ones it has just built. The GDS, the netlist and the parasitics are not kept in the repository.
-The release records (runs release-1.1 and release-1.1.1) list every file with its size and SHA-256 sum, so the chip can match what it
+The release records (runs release-1.1, release-1.1.1 and release-1.2) list every file with its size and SHA-256 sum, so the chip can match what it
 received. The files under ``views/`` at a later commit are those of the layout that commit builds, which may not be
 a release; the chip takes the release commit's.
 
@@ -36,8 +38,9 @@ Each Liberty model is written in a session that loads only its own corner's libr
 both loaded the fast model takes the slow clock-to-output. The models come from the functional SDC without its
 ``set_driving_cell`` lines, so the chip's own clock driver is not counted twice. They keep the SDC's 5% derates.
 The clock tree's latency sits on the model's clock pin, so the chip must time the block with propagated clocks. As
-an example, ``dsp_clk`` to ``bb_valid[0]`` into 15 fF reads 3.98 ns in the slow model and 1.61 ns in the fast one
-(3.51 and 1.38 ns in release 1.0), so the chip must time against release 1.1's models.
+an example, ``dsp_clk`` to ``bb_valid[0]`` into 15 fF reads 4.098 ns in the slow model and 1.649 ns in the fast one
+(views check of run signoff-8; 3.98 and 1.61 ns in release 1.1.1, 3.51 and 1.38 ns in release 1.0), since the bank
+gates make the clock tree deeper, so the chip must time against release 1.2's models.
 
 To rebuild the views, check out the release commit with an empty build folder and run ``make release``, or ``make
 views`` for the views alone. ``make update-views`` copies the rebuilt abstract, models and constraints into
@@ -110,7 +113,7 @@ them, so they no longer follow the block's routes. A new layout with the same ou
 same obstructions. The pins' antenna figures still come from each layout's routes.
 
 The layout tool reads the abstract with the kit's technology LEF without an error or a warning. In the views check
-of run release-1.1.1 it reads these obstructions:
+of runs release-1.1.1 and release-1.2 it reads the same obstructions:
 
 .. list-table::
    :header-rows: 1
@@ -153,20 +156,25 @@ must balance its own registers on these interfaces against the latencies below.
      - Spread over all registers (ns)
    * - ``dsp_clk``
      - slow
-     - 1.911
-     - 0.171
+     - 2.193
+     - 0.167
    * - ``dsp_clk``
      - fast
-     - 0.831
-     - 0.117
+     - 0.919
+     - 0.085
    * - ``fabric_clk``
      - slow
-     - 0.584
-     - 0.024
+     - 0.761
+     - 0.075
    * - ``fabric_clk``
      - fast
-     - 0.258
-     - 0.024
+     - 0.323
+     - 0.040
+
+The means and the slow ``dsp_clk`` spread are the sign-off clocks check's (run signoff-8); the other spreads are the
+flow's own, from the final clock report of the same layout, the earliest to the latest register midway between its
+early and late arrival. The clock gates sit earlier in the trees than the registers they stop (``dsp_clk`` gates at
+0.73 to 1.85 ns, ``fabric_clk`` gates at 0.46 ns, slow corner), and the chip sees none of them at the pins.
 
 Both resets may be asserted at any time and need no relation to either clock. The block synchronizes each one.
 
@@ -179,7 +187,8 @@ die's west edge. They run from the core's south edge to its north edge, except t
 x = 2,110.8 um stop at y = 1,356.58 um, below the keep-out. TopMetal2 belongs to the chip, which must drop its grid
 onto every TopMetal1 strap with TopVia2 arrays.
 
-At the sustained workload of the testbench the block draws 73.2 mW at the typical corner:
+At the sustained workload of the testbench the block draws 60.0 mW at the typical corner (run signoff-8; 73.2 mW in
+release 1.1.1, before the bank gates):
 
 .. list-table::
    :header-rows: 1
@@ -187,16 +196,16 @@ At the sustained workload of the testbench the block draws 73.2 mW at the typica
    * - Group
      - Power (mW)
    * - clock network
-     - 14.4
+     - 12.2
    * - registers
-     - 42.5
+     - 31.1
    * - logic
-     - 14.1
+     - 14.5
    * - SRAMs
      - 2.2
 
-Leakage is 0.016 mW of the total. The static IR drop at that workload, with the straps fed over their TopMetal1
-pins, is 0.052% on ``VDD`` and 0.054% on ``VSS``. The specification allows 2% per rail. The block's grid is designed
+Leakage is 0.017 mW of the total. The static IR drop at that workload, with the straps fed over their TopMetal1
+pins, is 0.057% on ``VDD`` and 0.042% on ``VSS``. The specification allows 2% per rail. The block's grid is designed
 for 1%, and the other 1% is the chip's: the drop of the chip's grid from its pads to the TopMetal1 straps over the
 block must stay within 1% of the supply at the same current.
 
@@ -234,7 +243,7 @@ file, and its SHA-256 names the layout.
 
 The kit's density rules judge a filled chip, so they are not part of the block's sign-off. They are run on every
 hand-off GDS all the same, as a record for the chip (``make density``, the sign-off command's drc check with the
-density deck), and the release record lists them rule by rule beside the block's verdict. In run release-1.1 every
+density deck), and the release record lists them rule by rule beside the block's verdict. In run release-1.2 every
 density rule was met but TM2.c, and the layers' densities were these (the fill's own report in the same run):
 
 .. list-table:: Density of the block's GDS, fill included (800 um windows as the deck steps them)
@@ -246,34 +255,34 @@ density rule was met but TM2.c, and the layers' densities were these (the fill's
      - Lowest and highest window
      - Kit's limits, global and window
    * - Activ
-     - 34.4%
-     - 35.4%
-     - 34.0 to 36.9%
+     - 34.5%
+     - 35.5%
+     - 34.3 to 36.9%
      - 35 to 55%, 25 to 65%
    * - Metal1
-     - 26.8%
-     - 43.8%
-     - 42.0 to 46.6%
+     - 26.5%
+     - 46.8%
+     - 44.9 to 49.0%
      - 35 to 60%, 25 to 75%
    * - Metal2
-     - 14.2%
-     - 38.9%
-     - 32.3 to 44.4%
+     - 13.2%
+     - 39.7%
+     - 31.9 to 45.6%
      - 35 to 60%, 25 to 75%
    * - Metal3
-     - 17.1%
-     - 41.5%
-     - 34.5 to 48.5%
+     - 16.1%
+     - 43.0%
+     - 36.4 to 49.3%
      - 35 to 60%, 25 to 75%
    * - Metal4
-     - 14.7%
-     - 42.9%
-     - 38.1 to 44.3%
+     - 15.5%
+     - 42.1%
+     - 36.9 to 44.2%
      - 35 to 60%, 25 to 75%
    * - Metal5
-     - 8.7%
-     - 40.4%
-     - 36.0 to 44.1%
+     - 10.0%
+     - 38.1%
+     - 33.3 to 42.0%
      - 35 to 60%, 25 to 75%
    * - TopMetal1
      - 10.9%
@@ -286,7 +295,7 @@ density rule was met but TM2.c, and the layers' densities were these (the fill's
      - 0%
      - 25 to 70%
 
-Activ has little margin (35.4% against the kit's 35%), because its fill can only go outside every cell and macro.
+Activ has little margin (35.5% against the kit's 35%), because its fill can only go outside every cell and macro.
 
 TopMetal2 has no shapes in the block, so the block alone fails the kit's global TopMetal2 rule (TM2.c). TopMetal2
 belongs to the chip: its grid and fill over the block's area must bring TopMetal2 to between 25% and 70% (the kit's
@@ -312,6 +321,8 @@ What the block did not check
   metal are checked, but not their inside. The chip must run DRC and LVS with the SRAMs' full layouts.
 - TopMetal2 density is left to the chip, as above.
 - The fill's coupling is not in the timing views, and the Liberty models say so in their header. Timed as grounded
-  metal, which bounds it from above, the fill takes the block's worst setup slack at the slow corner from +0.695 to
-  +0.619 ns and its worst hold slack at the fast corner from +0.135 to +0.124 ns in the flow's own timing (run
-  record signoff-6, the release layout); no path fails with it.
+  metal, which bounds it from above, the fill takes the block's worst setup slack at the slow corner from +0.735 to
+  +0.394 ns, the ``shift`` mode's ``fabric_clk`` setup slack from +2.252 to +1.914 ns, and leaves its worst hold
+  slack at the fast corner from +0.133 to +0.138 ns in the flow's own timing (run record signoff-8, the release layout);
+  no path fails with it, but the chip should keep that margin in mind where it times the block with its own
+  extraction.

@@ -262,7 +262,9 @@ clock for these reasons:
 Registers that load at most edges stay on their clock as well, like every register of the signal path. The run
 record's estimate of what the table saves is 14.9 mW at most, counted from value changes, which are fewer than the
 enables, and without the gates' own power. The aim of release 1.2 is 65.9 mW at the workload, 10% below
-release 1.1.
+release 1.1. Its layout (run signoff-8, which run release-1.2 repeats) measures 60.01 mW, 18.0% below: the registers'
+own power falls from 42.52 to 31.11 mW and the clock network's from 14.37 to 12.20 mW, and 5,908 of the 7,755
+flip-flops sit behind a gate, against 4,347 in release 1.1.
 
 Each bank gate works to these rules:
 

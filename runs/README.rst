@@ -594,3 +594,14 @@ global router's adjusted capacity. Area is standard-cell area without the SRAMs.
      - 82,903
      - 1,197,831
      - :doc:`signoff-8`
+   * - release-1.2
+     - d480a4c
+     - clean ``make release``, PASS at the release bars; density record beside it, TM2.c the chip's; the layout of signoff-8
+     - +0.747
+     - 0
+     - +0.121
+     - 0 (flow)
+     - 0 (density record: TM2.c)
+     - 82,903
+     - 1,197,831
+     - :doc:`release-1.2`

@@ -337,8 +337,8 @@ padding of each port path under its setup margin where its hold margin allows: a
 buffer taken out or a port buffer one step larger. The command FIFO's words stay 500 to 750 um from the ``cmd_*``
 pins (release 1.0: 91 um), and the group's margin rests on those repairs: from the tree stage alone it reached
 global route about 0.7 ns short, and a fence that held the FIFO beside the pins kept it but took the report outputs'
-margin and left ten edges over in global route (trial gates-27). In trial gates-31, main's flow, every port group
-keeps its margin. The port registers
+margin and left ten edges over in global route (trial gates-27). In release 1.2's layout (trial gates-31,
+repeated byte for byte by runs signoff-8 and release-1.2) every port group keeps its margin. The port registers
 themselves sit within 77 ps of their clock's mean at the slow corner, much as in release 1.1.1; a drift by corner
 that run record gates-trials reported was read against a register picked before the wires were loaded.
 
@@ -538,13 +538,13 @@ this placement the findings that shaped it.
 Power
 -----
 
-Signals use Metal2 to Metal5, and Metal1 is left to the cells' pins and the rails. The grid has Metal1 rails, vertical TopMetal1 straps of 2.2 um every 40 um, which
-are the block's supply pins, and horizontal Metal5 straps over the north and south macro rows, where they cross the
-vertical Metal4 supply pins of the SRAMs. Over the logic the rails reach TopMetal1 through via stacks, and Metal5 is
-left to the signals, which need it at the centre. The rotated
-spectrum banks have horizontal Metal4 supply pins, which TopMetal1 straps cross with stacked vias. TopMetal2 is left
-to the chip. The static IR drop limit is 2% of the supply on each rail. The chip's TopMetal2 grid adds its own drop
-to ours, so the block's grid is designed for 1% and the integration notes give the chip the other 1%.
+Signals use Metal2 to Metal5, and Metal1 is left to the cells' pins and the rails. The grid has Metal1 rails,
+vertical TopMetal1 straps of 2.2 um every 40 um, which are the block's supply pins, and horizontal Metal5 straps
+over the north and south macro rows, where they cross the vertical Metal4 supply pins of the SRAMs. Over the logic
+the rails reach TopMetal1 through via stacks, and Metal5 is left to the signals, which need it at the centre. The
+rotated spectrum banks have horizontal Metal4 supply pins, which TopMetal1 straps cross with stacked vias. TopMetal2
+is left to the chip. The static IR drop limit is 2% of the supply on each rail. The chip's TopMetal2 grid adds its
+own drop to the block's, so the block's grid is designed for 1% and the integration notes give the chip the other 1%.
 
 RTL freeze
 ----------

@@ -767,8 +767,8 @@ def write_table(arguments):
                  ""]
 
     text += ["Clock-pin share and saving", "--------------------------", ""]
-    text += ["A flip-flop whose Q never toggles at the workload spends its internal power on the clock pin. We take "
-             "the median internal power of such flops on the free clocks, divided by their clock's counted edges, "
+    text += ["A flip-flop whose Q never toggles at the workload spends its internal power on the clock pin. The "
+             "estimate takes the median internal power of such flops on the free clocks, divided by their clock's counted edges, "
              "as the clock-pin power per edge of each cell, and give every flop that power times the edges of its "
              "own clock, at most its own internal power. The same median on the gated clocks checks that scaling.",
              ""]
@@ -788,8 +788,9 @@ def write_table(arguments):
                      f"{predicted * 1e6:.2f}" if predicted else ""])
     text += table(["Clock", "Cell", "Edges", "Idle flops", "Their median uW", "Clock pin uW"], body)
     if above:
-        text += [f"On {', '.join(sorted(above))} the idle flops spend more than the scaled clock-pin power. We put "
-                 "that down to D pins that toggle far more often than the gated clock, and keep the scaled value.",
+        text += [f"On {', '.join(sorted(above))} the idle flops spend more than the scaled clock-pin power, "
+                 "most likely from D pins that toggle far more often than the gated clock; the estimate keeps the "
+                 "scaled value.",
                  ""]
     text += [f"Over all flip-flops the clock pins take {pin_power:.3f} of {flop_power:.3f} mW, a share of "
              f"{pin_power / flop_power:.2f}. The saving of gating a bank is its clock-pin power and its leaf "

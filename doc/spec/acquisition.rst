@@ -364,5 +364,5 @@ Implementation
 The twiddle product takes four 16 x 16 products, summed in pairs, in the stage from e3 to e4, and the powers two
 16-bit squares in the stage from e5 to e6. These two stages hold the deepest logic of the unit, about 5 ns at the
 slow corner in a build for speed, twice the 2.5 ns that the other units keep per stage. Synthesis meets 7.27 ns at
-the slow corner, and the same RTL still meets 5.5 ns by the layout estimate at 9% more area, so we did not split the
-stages. Splitting them would cost registers and up to two cycles of block time.
+the slow corner, and the same RTL still meets 5.5 ns by the layout estimate at 9% more area, so the stages are not
+split. Splitting them would cost registers and up to two cycles of block time.

@@ -331,7 +331,7 @@ Link resets
 ~~~~~~~~~~~
 
 A FIFO pointer that a reset clears could reach the other side before that side sees the reset, and the other side
-would then count stale words as new. We avoid that with a link reset in each domain. The two port resets are ANDed
+would then count stale words as new. A link reset in each domain avoids that. The two port resets are ANDed
 and the result goes through a ``rst_sync`` in each domain (``u_dsp_link_rst``, ``u_fabric_link_rst``), so each link
 reset is asserted at once when either port reset is asserted and released two edges of its own clock after both
 are released. Each link reset clears its side of both FIFOs, pointers and synchronizer flops included, so both

@@ -222,8 +222,53 @@ from above:
    fast       hold   fabric_clk        0.133    0.148   +0.015
    slow_shift setup  fabric_clk        2.252    1.914   -0.338
 
-That bound is wider than release 1.1's (+0.695 to +0.619 ns, -0.076 ns). The routes now leave Metal1 to the
-cells, so the fill has more free Metal1 under the Metal2 wires, and grounded fill beside a wire counts as its full
-capacitance; that is the likely cause, but it was not traced path by path. No path fails with the bound, but it
-takes 0.34 ns of the 0.74 ns of ``func`` setup slack, and no extraction of floating fill was run, so how much of it
-is real is not known.
+That bound is wider than release 1.1's (+0.695 to +0.619 ns, -0.076 ns). No path fails with it, but it takes 0.34
+ns of the 0.74 ns of ``func`` setup slack, and no extraction of floating fill was run, so how much of it is real is
+not known.
+
+Fill bound by layer
+-------------------
+
+To find where the bound comes from, the fill-timing run of ``make reports`` was repeated on this layout six times
+(trial fill-layers), each with the fill's shapes file (``build/reports/fill_timing/shapes.txt``) cut with ``grep``
+to one layer, to Metal1 alone, or to every layer but Metal1, and ``scripts/fill_timing.py`` compared each with the
+unfilled timing. Worst ``func`` setup slack at the slow corner, flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fill grounded on
+     - ``dsp_clk`` setup, slow (no fill: +0.735 ns)
+     - ``shift`` ``fabric_clk`` setup, slow (no fill: +2.252 ns)
+   * - Metal1 alone
+     - +0.727
+     - +2.241
+   * - Metal2 alone
+     - +0.725
+     - +2.215
+   * - Metal3 alone
+     - +0.719
+     - +2.190
+   * - Metal4 alone
+     - +0.699
+     - +2.137
+   * - Metal5 alone
+     - +0.697
+     - +2.171
+   * - every layer but Metal1
+     - +0.411
+     - +1.919
+   * - every layer (``make reports``)
+     - +0.394
+     - +1.914
+
+No single layer takes more than 38 ps; the loss comes when the fill is grounded above and below a wire at once,
+so the first guess, Metal1 fill under the Metal2 wires now that signals leave Metal1, was wrong (Metal1 alone: 8
+ps). With all the fill the worst path is the one sign-off reads as worst without it, ``u_cmd_rx/op_address[5]`` to
+``u_cmd_rx/op_data[14]`` (+0.747 ns at sign-off). Its logic is spread over the command receiver's cells, about 1.2 mm
+wide, and weak cells drive long wires on it: an ``a22oi_1`` drives 69 fF with a 0.92 ns slew and a ``nand2_2``
+146 fF with 0.80 ns (sign-off's slow-corner report), under the library's limits. Grounded fill adds 7 to 26 fF to
+each of its long nets, and on those slews the path loses 0.42 ns (+0.812 to +0.394 ns in the flow's timing). The
+repairs leave it alone because its slack is above every margin they hold. A layout that sized those drivers or
+held the command receiver's cells closer would take most of the bound back; that needs a new layout and is left
+open.

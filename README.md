@@ -92,9 +92,12 @@ Open, or checked only in part:
 - the fill in the GDS is not in the extracted timing or the Liberty models. Timed as grounded metal, which bounds
   its coupling from above, it takes the worst `func` setup slack from +0.735 to +0.394 ns and the `shift` mode's
   `fabric_clk` setup slack from +2.252 to +1.914 ns in the flow's timing (`make reports` of run signoff-8, the
-  release layout). No path fails with it, but the bound is wider than release 1.1's (+0.695 to +0.619 ns), likely
-  because the routes now leave Metal1 free for fill under the Metal2 wires; that cause was not traced path by path,
-  and no extraction of floating fill was run;
+  release layout). No path fails with it, but the bound is wider than release 1.1's (+0.695 to +0.619 ns). The
+  worst filled path is sign-off's worst, inside the command receiver, whose cells spread over 1.2 mm and where weak
+  cells drive long wires with 0.8 to 0.9 ns slews; fill on every layer together adds 7 to 26 fF to those nets and
+  0.42 ns to the path, while no single layer's fill takes more than 38 ps (run record signoff-8, section Fill
+  bound by layer). Sizing those drivers needs a new layout and was not done, and no extraction of floating fill
+  was run;
 - the command FIFO's words sit 500 to 700 um from the `cmd_*` pins (release 1.0: 91 um). The `cmd_*` group keeps
   release 1.0's margin (29 ps over) only through the setup repairs behind the clock tree and at global route; a
   fence that held the FIFO beside the pins kept that margin but took the report outputs' and left ten edges over

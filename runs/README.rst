@@ -610,7 +610,7 @@ global router's adjusted capacity. Area is standard-cell area without the SRAMs.
      - the fill-timing run of ``make reports`` with the fill on one layer at a time; no layer alone takes over 38 ps, all together 0.34 ns
      - +0.394 (flow, all fill grounded)
      - 0
-     - +0.133 (flow)
+     - +0.138 (flow, all fill grounded)
      - 0 (signoff-8's)
      - not read
      - 82,903

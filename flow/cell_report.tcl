@@ -103,6 +103,7 @@ set categories {
   tie           "tie cells"
   antenna       "antenna diodes"
   scan          "scan additions"
+  spare         "spare cells and their ties"
   other         "other"
 }
 
@@ -115,6 +116,8 @@ proc leaf {name} {
 # Delay cells count as hold cells whatever their name, as synthesis keeps them out and only hold repair wants
 # their delay. A synthesis-style name that the netlist lacks comes from an edit of the netlist after synthesis.
 proc added_category {name master} {
+  # spare groups first, whatever their kinds (specification, section Spare cells)
+  if {[regexp {^spare_\d+_} $name]} { return spare }
   switch -glob -- $master {
     sg13g2_antenna* { return antenna }
     sg13g2_tie* { return tie }

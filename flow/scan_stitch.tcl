@@ -1,46 +1,10 @@
-# Scan stitch: a first global placement, then chains by location and a buffer tree on scan_en
+# Scan stitch: chains by location, from the first global placement, and a buffer tree on scan_en
 
 source flow/settings.tcl
-open_stage $pnr_dir/4_pdn.odb
+open_stage $pnr_dir/4_spares.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# SRAM read registers held at their pins, so that the chains are stitched with them there
-set read_registers [hold_read_registers]
-
-# Starts from the units' guide places, where the floorplan gave them
-if {$guide_units} {
-  global_placement -skip_initial_place -density $seed_placement_density
-} else {
-  global_placement -density $seed_placement_density
-}
-foreach inst $read_registers { $inst setPlacementStatus PLACED }
-
-# Clock port that each flop hangs from, through buffers and clock gates
-proc clock_port {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set ports [$net getBTerms]
-    if {[llength $ports]} { return [[lindex $ports 0] getName] }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
-    }
-    if {$driver eq ""} break
-    set clock_input [$driver findITerm CLK]
-    if {$clock_input eq "NULL"} {
-      set inputs [lmap candidate [$driver getITerms] {
-        if {![$candidate isInputSignal]} continue
-        set candidate
-      }]
-      if {[llength $inputs] != 1} break
-      set clock_input [lindex $inputs 0]
-    }
-    set net [$clock_input getNet]
-  }
-  error "the clock of [[$iterm getInst] getName] comes from no port"
-}
 
 proc driver_of {net} {
   if {$net eq "NULL"} { return "" }

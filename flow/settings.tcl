@@ -130,6 +130,43 @@ set scan_data_pin SCD
 set scan_enable_pin SCE
 set scan_buffer sg13g2_buf_4
 
+# Spare cells for metal-only changes (specification, section Spare cells)
+# Each group is one row of the kinds below with its tie cells, placed after the first global placement and fixed
+# there. Groups stand on a triangular lattice that reaches every spot within spare_reach, where registers are, one
+# more at each cluster of the units where changes are most likely, and one more at any register still farther than
+# spare_reach from every group. The second placement moves registers, so spare_reach is kept under the 150 um aimed
+# at: at 140 um, 76 groups left the farthest register of a trial's second placement 148 um from its nearest group.
+set spare_cells {
+  sg13g2_sdfrbpq_1 1
+  sg13g2_mux2_1 1
+  sg13g2_dlygate4sd3_1 1
+  sg13g2_buf_2 1
+  sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1 2
+  sg13g2_inv_1 2
+}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_reach 140.0
+set spare_search 150.0
+# Units where changes are most likely: name, member patterns and the number of extra groups
+set spare_dense_units {
+  command_receiver {u_cmd_rx/*} 2
+  configuration {u_cfg/*} 3
+  report_path {u_rpt_tx/* u_rpt_fifo/* u_rpt_framer/*} 2
+  channel_control {gen_channel*/u_predict/* gen_channel*/u_monitor/*} 2
+  channel_output {gen_channel*/u_cic/out_*} 1
+}
+# Each spare flip-flop's reset pin takes its domain's synchronized reset: the root of the reset pins of a unit on
+# that reset alone, which must come from the domain's own synchronizer and from no link reset synchronizer
+set spare_resets {
+  dsp_clk {u_time/* u_dsp_rst/*}
+  fabric_clk {u_cmd_framer/* u_fabric_rst/*}
+}
+set spare_link_resets {u_dsp_link_rst/* u_fabric_link_rst/*}
+
 # Power grid
 set rail_width 0.44
 # The TopMetal1 pitch holds the worst static drop of the rails under 1% with input activity 0.1
@@ -185,6 +222,8 @@ proc join_fences {} {
       if {$fence_name eq $name} { set patterns $fence_patterns }
     }
     if {![llength $patterns]} { error "join_fences: no member pattern for fence $name" }
+    # Spare cells that the spare stage fixed inside a fence stay in it
+    lappend patterns spare_*
     foreach member $members {
       set inst [$block findInst $member]
       if {$inst eq "NULL"} continue
@@ -297,6 +336,31 @@ proc hold_read_registers {} {
   }
   puts "Read registers and their buffers held at the SRAM pins: [llength $held]"
   return $held
+}
+
+# Clock port that each flop hangs from, through buffers and clock gates
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} { return [[lindex $ports 0] getName] }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+    }
+    if {$driver eq ""} break
+    set clock_input [$driver findITerm CLK]
+    if {$clock_input eq "NULL"} {
+      set inputs [lmap candidate [$driver getITerms] {
+        if {![$candidate isInputSignal]} continue
+        set candidate
+      }]
+      if {[llength $inputs] != 1} break
+      set clock_input [lindex $inputs 0]
+    }
+    set net [$clock_input getNet]
+  }
+  error "the clock of [[$iterm getInst] getName] comes from no port"
 }
 
 # Opening a saved stage, with the functional constraints unless told otherwise

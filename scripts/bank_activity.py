@@ -21,6 +21,9 @@ GATE_COPY = re.compile(r"^(.*)_copy\d+$")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+\s|\w+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
 FLOP_NAME = re.compile(r"^(.*?)(\$_\w+_)$")
+# Spare flip-flops of the layout (specification, section Spare cells): no RTL register, data input tied, so they
+# load nothing at the workload; they are counted apart and belong to no bank
+SPARE_NAME = re.compile(r"^spare_\d+_")
 TRAILING_INDEX = re.compile(r"^(.*)\[(\d+)\]$")
 INDEX = re.compile(r"\[\d+\]")
 
@@ -221,8 +224,12 @@ def list_banks(arguments):
     zero = dict(internal=0.0, switching=0.0, total=0.0)
     clock_of = {}
     chains = defaultdict(set)
+    spares = []
     for name, (cell, pins) in instances.items():
         if not FLOP_CELL.match(cell):
+            continue
+        if SPARE_NAME.match(name):
+            spares.append(name)
             continue
         match = FLOP_NAME.match(name)
         if not match:
@@ -235,7 +242,7 @@ def list_banks(arguments):
         chains[(path, bank_key(register)[0])].add((clock["root"], tuple(clock["gates"])))
     banks = {}
     for name, (cell, pins) in instances.items():
-        if not FLOP_CELL.match(cell):
+        if not FLOP_CELL.match(cell) or SPARE_NAME.match(name):
             continue
         match = FLOP_NAME.match(name)
         if not match:
@@ -336,12 +343,13 @@ def list_banks(arguments):
 
     ordered = sorted(banks.values(), key=lambda bank: bank["name"])
     result = dict(netlist=arguments.netlist, power=arguments.power, clocks=arguments.clock, network=network,
-                  gates=sorted(gates.values(), key=lambda gate: gate["name"]), banks=ordered)
+                  gates=sorted(gates.values(), key=lambda gate: gate["name"]), banks=ordered, spares=sorted(spares))
     write(arguments.output, json.dumps(result, indent=1) + "\n")
     flops = sum(len(bank["flops"]) for bank in ordered)
     unresolved = sum(1 for bank in ordered if bank["reason"])
     print(f"bank_activity: {len(ordered)} banks, {flops} flops, {len(gates)} clock gates, "
-          f"{unresolved} banks without an RTL name; written to {arguments.output}")
+          f"{unresolved} banks without an RTL name, {len(spares)} spare flops left out of the banks; "
+          f"written to {arguments.output}")
 
 
 # Monitor

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placement of the routed block coloured by unit, and where each unit's cells sit."""
+"""Placement of the routed block coloured by unit, the spare groups marked, and where each unit's cells sit."""
 
 import argparse
 import os
@@ -24,6 +24,10 @@ UNITS = [
     ("control, FIFOs, synchronizers", "#ff8c00", ["*"]),
 ]
 ADDED = ("added by the layout", "#b4b4b4")
+# Spare cells, named spare_<group>_..., each group marked by a square over its cells
+SPARE = re.compile(r"(spare_\d+)_")
+SPARE_STYLE = ("spare group", "#00c8ff")
+SPARE_MARK = 14.0
 
 PIN_GROUPS = [
     ("if_*", r"if_"),
@@ -174,7 +178,7 @@ def main():
     dbu = layout.dbu
     top = layout.create_cell(TOP)
     layer = {key: layout.layer(number, 0) for number, key in enumerate(
-        [*range(len(UNITS)), "added", "sram", "keepout", "pin", "die", "text", "legend_frame"], start=1)}
+        [*range(len(UNITS)), "added", "spare", "sram", "keepout", "pin", "die", "text", "legend_frame"], start=1)}
 
     def box(x0, y0, x1, y1):
         return db.Box(int(round(x0 / dbu)), int(round(y0 / dbu)), int(round(x1 / dbu)), int(round(y1 / dbu)))
@@ -183,6 +187,7 @@ def main():
     placed = {index: [] for index in [*range(len(UNITS)), "added"]}
     modules = {}
     srams = []
+    spare_groups = {}
     matched = 0
     for name, master, x, y, orient in components:
         if FILL.match(master):
@@ -196,6 +201,10 @@ def main():
             srams.append((plain(name), x, y, x + width, y + height))
             continue
         flat = plain(name)
+        spare = SPARE.match(flat)
+        if spare:
+            spare_groups.setdefault(spare.group(1), []).append((x, y, width, height))
+            continue
         if flat in synthesized:
             matched += 1
             key = unit_of(flat)
@@ -207,6 +216,11 @@ def main():
         top.shapes(layer[key]).insert(box(x, y, x + width, y + height))
     if matched == 0:
         raise Fault(f"no cell of {args.def_file} is named as in {args.netlist}")
+
+    for cells in spare_groups.values():
+        cx = (min(x for x, *_ in cells) + max(x + width for x, _, width, _ in cells)) / 2
+        cy = (min(y for _, y, *_ in cells) + max(y + height for _, y, _, height in cells)) / 2
+        top.shapes(layer["spare"]).insert(box(cx - SPARE_MARK, cy - SPARE_MARK, cx + SPARE_MARK, cy + SPARE_MARK))
 
     text = top.shapes(layer["text"])
     for name, x0, y0, x1, y1 in srams:
@@ -234,6 +248,8 @@ def main():
     # Legend under the die, three to a row
     entries = [(layer[index], name) for index, (name, _, _) in enumerate(UNITS)]
     entries += [(layer["added"], ADDED[0]), (layer["sram"], "SRAM"), (layer["keepout"], "keep-out"), (layer["pin"], "pin")]
+    if spare_groups:
+        entries.append((layer["spare"], f"{SPARE_STYLE[0]} ({len(spare_groups)})"))
     column_width = (die[2] - die[0]) / 3
     for index, (shape_layer, name) in enumerate(entries):
         x = die[0] + (index % 3) * column_width
@@ -252,6 +268,7 @@ def main():
     view.show_layout(layout, False)
     view.clear_layers()
     styles = [(layer[index], UNITS[index][1], UNITS[index][1], 0) for index in range(len(UNITS))]
+    styles = [(layer["spare"], SPARE_STYLE[1], "#000000", 0)] + styles
     styles += [
         (layer["added"], ADDED[1], ADDED[1], 0),
         (layer["sram"], "#a0a0a0", "#404040", 5),
@@ -280,6 +297,7 @@ def main():
     # Centroid and extent of each unit and module, area weighted, in microns
     rows = [("unit", label, placed[index]) for index, (label, _, _) in enumerate(UNITS)]
     rows.append(("unit", ADDED[0], placed["added"]))
+    rows.append(("unit", "spare cells", [cell for cells in spare_groups.values() for cell in cells]))
     rows += [("module", module, modules[module]) for module in sorted(modules)]
     lines = [f"Cells by unit in {args.def_file}, um (centroid area weighted; 5-95% spans the middle of the cell centres)",
              f"{'':6} {'name':34} {'cells':>6} {'area':>9} {'cx':>6} {'cy':>6}  {'bounding box':23}  {'x 5-95%':11}  {'y 5-95%':11}"]
@@ -300,6 +318,17 @@ def main():
                      f"{spans[0]:5.0f}-{spans[1]:<5.0f}  {spans[2]:5.0f}-{spans[3]:<5.0f}")
         csv.append(",".join([kind, f'"{name}"', str(len(cells)), f"{area:.1f}", f"{cx:.1f}", f"{cy:.1f}",
                              *(f"{value:.1f}" for value in extent), *(f"{value:.1f}" for value in spans)]))
+    # The command FIFO's words against the cmd_* pins: Manhattan distance from each word flip-flop's centre to the
+    # nearest of those pins
+    cmd_pins = [(x, y) for pin, x, y in pins if re.match(r"cmd_(valid|data)", pin)]
+    words = [(x + width / 2, y + height / 2) for name, master, x, y, orient in components
+             if re.match(r"u_cmd_fifo/store\[", plain(name)) for width, height in [sizes[master]]]
+    if not cmd_pins or not words:
+        raise Fault("no cmd_valid or cmd_data pins, or no command FIFO words, in the DEF")
+    distances = sorted(min(abs(x - px) + abs(y - py) for px, py in cmd_pins) for x, y in words)
+    lines.append(f"command FIFO words: {len(words)}, Manhattan distance to the nearest cmd_valid or cmd_data pin: "
+                 f"median {percentile(distances, 0.5):.0f} um, largest {distances[-1]:.0f} um, "
+                 f"{sum(1 for d in distances if d <= 200)} within 200 um")
     lines.append(f"die {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um; SRAMs: " +
                  ", ".join(f"{name} at {x0:.0f},{y0:.0f}" for name, x0, y0, _, _ in srams))
     (out / "unit_report.txt").write_text("\n".join(lines) + "\n")

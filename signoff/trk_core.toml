@@ -78,3 +78,7 @@ built = "build/views/trk_core_func.sdc"
 [[rebuilt]]
 committed = "views/trk_core_shift.sdc"
 built = "build/views/trk_core_shift.sdc"
+
+[[rebuilt]]
+committed = "views/trk_core_spares.csv"
+built = "build/views/trk_core_spares.csv"

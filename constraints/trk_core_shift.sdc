@@ -17,6 +17,11 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
+# Signal transitions: at most 0.75 ns at every corner, well under the library's 2.5 ns (specification, section
+# Signal transitions). Density fill, which the extracted timing leaves out, adds 7 to 26 fF to a long net, and a
+# weak driver pays that load at its own resistance, so the limit keeps each net's driver strong for its wire.
+set_max_transition 0.75 [current_design]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

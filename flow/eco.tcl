@@ -254,6 +254,105 @@ proc trim_port_padding {} {
   return $changes
 }
 
+# Port paths still under their setup margins after the rounds, by the clock of their port registers
+# Each port group keeps release 1.0's setup and hold margins, and the sum of the two is set by the path's delay at the
+# slow corner less its delay at the fast one. A cell on the data path trades the two about 2.5 to 1 (its delay at the
+# slow corner to its delay at the fast one), so a path whose margins are both nearly spent cannot be mended there; the
+# register's clock can be. Clocking an output's register earlier, or an input's register later, gains its delay at
+# the slow corner in setup and loses its smaller delay at the fast one in hold (run record spares-trials: the report
+# framer's registers clocked 58 ps after the fabric_clk reference, the IF input registers 174 ps before the dsp_clk
+# one). So the clock buffer that drives such a register's clock pin is made one step larger (an output's register)
+# or one step smaller (an input's), and each change stays only where the count of violations against release 1.0's
+# margins, setup and hold in both modes at both corners, falls.
+set skew_buffer_steps {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set skew_rounds 8
+
+proc port_clock_driver {clock_pin} {
+  set net [get_nets -of_objects $clock_pin]
+  if {$net eq ""} { return "" }
+  set drivers [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} { return "" }
+  set cell [get_cells -of_objects $drivers]
+  if {[lsearch $::skew_buffer_steps [get_property $cell ref_name]] < 0} { return "" }
+  return $cell
+}
+
+# Setup paths under their margins and hold paths under theirs, with how far, in both modes at both corners
+proc margin_shortfall {} {
+  set setup 0.0
+  set hold 0
+  foreach {scene mode corner} [scenes] {
+    foreach path [find_timing_paths -scenes $scene -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max $::setup_violation] {
+      set setup [expr {$setup + $::setup_violation - [get_property $path slack]}]
+    }
+    incr hold [llength [find_timing_paths -scenes $scene -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                          -slack_max 0]]
+  }
+  return [list $setup $hold]
+}
+
+# The clock buffers behind a register's clock pin, leaf first, then the one that drives the leaf's input
+proc port_clock_buffers {register_pin} {
+  set cell [get_cells -of_objects $register_pin]
+  set pin [get_pins -quiet [get_full_name $cell]/CLK]
+  set found {}
+  for {set level 0} {$level < 2 && [llength $pin] == 1} {incr level} {
+    set driver [port_clock_driver $pin]
+    if {$driver eq ""} break
+    lappend found $driver
+    set pin [get_pins -quiet [get_full_name $driver]/A]
+  }
+  return $found
+}
+
+proc port_clock_skew {} {
+  set changes 0
+  lassign [margin_shortfall] setup hold
+  puts [format "port clock skew: setup %.4f ns short in all, %d hold paths under their margins" $setup $hold]
+  for {set step 0} {$step < $::skew_rounds} {incr step} {
+    set candidates {}
+    foreach ports [dict keys $::port_margins] {
+      foreach port [get_ports $ports] {
+        set input [expr {[get_property $port direction] eq "input"}]
+        set path [port_setup_path [expr {$input ? "from" : "to"}] $port]
+        if {$path eq "" || [get_property $path slack] >= $::setup_margin} continue
+        set register_pin [expr {$input ? [get_property $path endpoint] : [get_property $path startpoint]}]
+        if {[get_property $register_pin is_port]} continue
+        foreach driver [port_clock_buffers $register_pin] {
+          set name [get_full_name $driver]
+          if {[dict exists $candidates $name]} continue
+          set index [expr {[lsearch $::skew_buffer_steps [get_property $driver ref_name]] + ($input ? -1 : 1)}]
+          if {$index < 0 || $index >= [llength $::skew_buffer_steps]} continue
+          dict set candidates $name [list $driver [lindex $::skew_buffer_steps $index]]
+          # the parent only once the leaf has no step left
+          break
+        }
+      }
+    }
+    set progress 0
+    dict for {name entry} $candidates {
+      lassign $entry driver other
+      set master [get_property $driver ref_name]
+      replace_cell $driver $other
+      lassign [margin_shortfall] after_setup after_hold
+      if {$after_hold <= $hold && $after_setup < $setup - 1e-4} {
+        puts [format "port clock skew: %s %s to %s, setup shortfall %.4f to %.4f ns, hold paths %d to %d" $name \
+          $master $other $setup $after_setup $hold $after_hold]
+        [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
+        set setup $after_setup
+        set hold $after_hold
+        incr changes
+        set progress 1
+      } else {
+        replace_cell $driver $master
+      }
+    }
+    if {!$progress} break
+  }
+  return $changes
+}
+
 puts "Violations on the routed database: [violations]"
 release_margins
 puts "With release 1.0's margins: [violations]"
@@ -305,6 +404,34 @@ while {[violations] && $round < $eco_rounds} {
   set wires $pnr_dir/9_eco
   release_margins
   puts "ECO round $round: [violations] violations"
+}
+
+# The last port paths, by their registers' clock buffers, routed again where any changed
+if {[violations]} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  global_route -start_incremental
+  set skewed [port_clock_skew]
+  puts "Port register clock buffers resized: $skewed"
+  if {$skewed} {
+    lift_fences
+    join_fences
+    detailed_placement
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+  global_route -end_incremental
+  if {$skewed} {
+    detailed_route -output_drc $markers {*}$route_options
+    mend_tie_markers $markers
+    extracted_parasitics $pnr_dir/9_eco
+    set wires $pnr_dir/9_eco
+    release_margins
+  }
+  puts "After the port clock buffers: [violations] violations"
 }
 
 budgets_on_wires [list read_corner_spefs $wires]

@@ -259,11 +259,54 @@ set east_uy [expr {[lindex $east_bank 3] + $macro_halo}]
 lassign $keepout keep_lx keep_ly
 set fence_report {}
 
+# Cells that a fence leaves out although their names match: the first levels of logic behind the named flip-flops,
+# which synthesis may have moved into the fenced unit across the hierarchy (fence_cone_exclusions)
+proc cone_cells {pattern depth} {
+  set sources {}
+  foreach inst [$::block getInsts] {
+    if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { dict set sources [[$iterm getNet] getName] 1 }
+      }
+    }
+  }
+  set cone {}
+  for {set level 1} {$level <= $depth} {incr level} {
+    set found {}
+    foreach inst [$::block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $cone $name] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+      set inputs 0
+      set fed 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        incr inputs
+        if {[dict exists $sources [[$iterm getNet] getName]]} { incr fed }
+      }
+      # the first level takes any cell with an input from the flip-flops, the later ones only cells fed wholly
+      if {$fed && ($level == 1 || $fed == $inputs)} { lappend found $inst }
+    }
+    foreach inst $found {
+      dict set cone [$inst getName] 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { dict set sources [[$iterm getNet] getName] 1 }
+      }
+    }
+  }
+  return $cone
+}
+
 foreach {name patterns boxes} $unit_fences {
   set members {}
   set area 0.0
+  set excluded {}
+  foreach {fence pattern depth} $fence_cone_exclusions {
+    if {$fence eq $name} { set excluded [dict merge $excluded [cone_cells $pattern $depth]] }
+  }
+  set left_out 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+    if {[dict exists $excluded [$inst getName]]} { incr left_out; continue }
     foreach pattern $patterns {
       if {![string match $pattern [$inst getName]]} continue
       set master [$inst getMaster]
@@ -293,7 +336,8 @@ foreach {name patterns boxes} $unit_fences {
   }
   set group [odb::dbGroup_create $region $name]
   foreach inst $members { $group addInst $inst }
-  puts [format "Fence %s: %d cells, %.0f um2 in %.0f um2, %.0f%%" $name [llength $members] $area $box_area [expr {100 * $area / $box_area}]]
+  puts [format "Fence %s: %d cells, %.0f um2 in %.0f um2, %.0f%%, %d left out as a cone" $name [llength $members] $area \
+    $box_area [expr {100 * $area / $box_area}] $left_out]
   lappend fence_report [format "fence %s %.1f %.1f %s" $name $area $box_area [join $coordinates ", "]]
 }
 

@@ -68,8 +68,21 @@ set network_fill_limit 0.50
 # the corner under the east bank (corner_lx corner_uy), the top of the east bank (east_uy) and the keep-out's
 # corner (keep_lx keep_ly). Fences take their members in this order. An empty list leaves every unit but the
 # decimator free.
+# Release 1.3 (specification, section Command path placement): the whole command FIFO joins the framers' fence, which
+# reaches west from the pins below the keep-out, so that its words sit by the cmd_* pins with their gates and
+# pointers. The command receiver is held in a wide box west of the network region at 28%, whose long south edge its
+# buses to the configuration registers cross; at 50% and 36%, and at 28% in a box as tall as wide, Metal2 ended one
+# to six edges over there (trials spares-2, -4, -9).
 set sram_pin_strip 60.0
 set fence_fill_limit 0.60
+# Synthesis moved the command FIFO's read multiplexer into the command receiver, whose names its cells carry, so the
+# receiver's box drew the words' 256 outputs 1.3 mm across the die: the longest shift path, a word to the receiver's
+# state, ended 82 ps under release 1.0's margin, and the framers' fence's west end crowded (trials spares-2 and
+# spares-12). The two levels of logic behind the words stay out of the receiver's box, free to sit by the words.
+# Fence, flip-flops, levels:
+set fence_cone_exclusions {
+  command_receiver u_cmd_fifo/store* 2
+}
 set unit_fences {
   baseband {gen_channel*/u_cic/out_*} {
     {$corner_lx $south_strip $core_ux $corner_uy}
@@ -82,8 +95,12 @@ set unit_fences {
   loop {u_loop/*} {
     {$net_lx $south_strip {$net_ux + 40} {$net_ly - 40}}
   }
-  framers {u_cmd_framer/* u_rpt_framer/*} {
-    {$keep_lx $east_uy $core_ux $keep_ly}
+  framers {u_cmd_framer/* u_rpt_framer/* u_cmd_fifo/*} {
+    {$east_strip $east_uy $core_ux $keep_ly}
+    {{$east_strip - 196} 1200 $east_strip $keep_ly}
+  }
+  command_receiver {u_cmd_rx/*} {
+    {{$net_lx - 360} {$net_ly + 300} $net_lx {$net_ly + 480}}
   }
 }
 
@@ -506,10 +523,13 @@ set sram_hold_margin 0.1
 # gates-20's netlist alone. Metal2 at 0.55 then left one edge a track over in some layouts, each in a column of a
 # TopMetal1 strap, whose via stacks take Metal2 tracks there (gates-20, gates-30); at 0.50 the netlist of gates-30
 # routed with none, and so did the layout of gates-31.
+# Release 1.3's fences send the command path's wires out of the framers' fence at its west end and the command
+# receiver's buses out of its box's south edge; at 0.50 on Metal2 and Metal3, one to five edges there ended a track
+# over with the layers about a third used (trials spares-9 to spares-11), so both give up less.
 set routing_layers Metal2-Metal5
 set layer_adjustments {
-  Metal2 0.50
-  Metal3 0.50
+  Metal2 0.45
+  Metal3 0.45
   Metal4 0.05
   Metal5 0.15
 }

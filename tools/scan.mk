@@ -1,4 +1,4 @@
-# Scan shift simulation of the placed netlist and the four-state check of the RTL, in Poppy
+# Scan shift simulation of the placed netlist and the four-state check of the RTL and the routed netlist, in Poppy
 
 PNR_DIR ?= build/pnr
 SCAN_DIR := build/scan
@@ -29,7 +29,10 @@ XCHECK_MUTANT_FILE := rtl/rpt_framer.sv
 XCHECK_MUTATION := /if (!rst_n) begin/,/end else begin/{/rpt_valid <= 1'b0;/d}
 XCHECK_SIGNALS := 6
 
-.PHONY: scan-shift scan-shift-routed scan-shift-mutant xcheck xcheck-mutant
+# The routed netlist's copy has the reset pin of the rpt_valid register tied high.
+XCHECK_ROUTED_MUTATION := s/(\\u_rpt_framer\/rpt_valid\$$_\w+_  \(\.Q\(\S+\),\s+\.CLK\(\S+\),\s+\.RESET_B\()[^)]+\)/$${1}1\x27b1)/
+
+.PHONY: scan-shift scan-shift-routed scan-shift-mutant xcheck xcheck-mutant xcheck-routed xcheck-routed-mutant
 
 comma := ,
 
@@ -51,6 +54,15 @@ xcheck: $(SCAN_DIR)/xcheck.f
 # The register without its reset must be the one failure.
 xcheck-mutant: $(SCAN_DIR)/xcheck_mutant.f
 	$(call scan_sim,xcheck_mutant,xcheck_tb,1,^x check: [0-9]+ passed$(comma) 1 failed$$,rpt_valid: FAIL)
+
+# The same four-state check on the routed netlist with the kit's cell models: the clock and reset trees, the
+# repairs and the spare flip-flops in place
+xcheck-routed: $(SCAN_DIR)/xcheck_routed.f
+	$(call scan_sim,xcheck_routed,xcheck_tb,0,^x check: $(XCHECK_SIGNALS) passed$(comma) 0 failed$$)
+
+# The register without its reset must be the one failure there too.
+xcheck-routed-mutant: $(SCAN_DIR)/xcheck_routed_mutant.f
+	$(call scan_sim,xcheck_routed_mutant,xcheck_tb,1,^x check: [0-9]+ passed$(comma) 1 failed$$,rpt_valid: FAIL)
 
 # One simulator run that passes on exactly one exit code, its closing line and any other line it must print
 define scan_sim
@@ -86,6 +98,11 @@ $(SCAN_DIR)/trk_core_mutant.v: $(SCAN_DIR)/trk_core_placed.v $(SCAN_REPORT) scri
 	python3 scripts/scan_chains.py mutant $< $(SCAN_REPORT) --chain $(SCAN_MUTANT_CHAIN) --output $@
 	@if cmp -s $< $@; then echo "the mutation changed nothing"; exit 1; fi
 
+$(SCAN_DIR)/trk_core_routed_mutant.v: $(PNR_DIR)/final.v tools/scan.mk | $(SCAN_DIR)
+	perl -0pe '$(XCHECK_ROUTED_MUTATION)' $< > $@
+	@if cmp -s $< $@; then echo "the mutation changed nothing"; exit 1; fi
+	@diff $< $@ || true
+
 # Chain lengths and clocks, as plusargs
 $(SCAN_DIR)/chains.f: $(SCAN_REPORT) scripts/scan_chains.py | $(SCAN_DIR)
 	python3 scripts/scan_chains.py arguments $< --output $@
@@ -107,6 +124,12 @@ $(SCAN_DIR)/shift_routed.f: $(PNR_DIR)/final.v tools/scan.mk | $(SCAN_DIR)
 
 $(SCAN_DIR)/shift_mutant.f: $(SCAN_DIR)/trk_core_mutant.v tools/scan.mk
 	$(call scan_file_list,tb/scan_shift_tb.sv,$(filter %_pkg.sv,$(RTL_FILES)) $<)
+
+$(SCAN_DIR)/xcheck_routed.f: $(PNR_DIR)/final.v tools/scan.mk | $(SCAN_DIR)
+	$(call scan_file_list,tb/xcheck_tb.sv,$(filter %_pkg.sv,$(RTL_FILES)) $<)
+
+$(SCAN_DIR)/xcheck_routed_mutant.f: $(SCAN_DIR)/trk_core_routed_mutant.v tools/scan.mk
+	$(call scan_file_list,tb/xcheck_tb.sv,$(filter %_pkg.sv,$(RTL_FILES)) $<)
 
 $(SCAN_DIR)/xcheck.f: $(RTL_FILES) design.json tools/scan.mk | $(SCAN_DIR)
 	$(call scan_file_list,tb/xcheck_tb.sv,$(RTL_FILES))

@@ -428,6 +428,7 @@ ci:
 # Whole runs from the layout to GDS and the hand-off views, through the sign-off command, to the project's own
 # checks. A release applies the release bars, must end in SIGNOFF PASS and writes the release record.
 OWN_CHECKS := check check-abstract-mutants check-region-usage-input scan-shift scan-shift-routed scan-shift-mutant xcheck xcheck-mutant \
+  xcheck-routed xcheck-routed-mutant \
   gate-activity gate-activity-mutant
 RELEASE_DIR := build/release
 

@@ -347,3 +347,61 @@ become enables. It found no lost write, stale read, reset or scan fault. The fin
      - text
      - The freeze is lifted for the gates alone, with run record activity-1 as the reason.
      - specification, section RTL freeze
+
+Review of release 1.2's layout (release 1.3)
+--------------------------------------------
+
+Release 1.2's layout, its run records and its flow were read the way a chip team reads a block before tape-out
+(R4-1 to R4-3), and the plan of the spare cells against the requirements, the RTL and the sign-off command's
+documentation (R4-6). Release 1.3 makes new base layers for the fixes. The findings and the runs that cover them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 12 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - After tape-out a one-gate fix is needed, such as a wrong reset value or a missing term in a decode. The layout
+       has no spare gates or flip-flops, so the fix needs every mask again.
+     - risk
+     - Spare logic by region in the base layers, scan flip-flops with tied data among them, and a spare table
+       handed to the chip (specification, section Spare cells).
+     - spare table ``views/trk_core_spares.csv``, held to the rebuilt one by sign-off's ``rebuilt`` check; the
+       spare check of ``make check`` with its broken copies; run signoff-9 (87 groups, farthest register 139 um
+       from a group). The metal-only change that uses them is release 1.3.1's and not yet made.
+   * - R4-2
+     - On release 1.2's worst ``func`` path, inside the command receiver spread over about 1.2 mm, an ``a22oi_1``
+       drives 69 fF at a 0.92 ns slew and a ``nand2_2`` 146 fF at 0.80 ns. Density fill timed as grounded metal adds
+       7 to 26 fF to each long net and takes the path from +0.735 to +0.394 ns; no SDC transition limit below the
+       library's makes the repairs touch those drivers.
+     - risk
+     - A 0.75 ns transition limit in each mode's SDC (specification, section Signal transitions), and the command
+       receiver held in a box of its own (section Command path placement).
+     - fill-timing report of run signoff-9: ``func`` setup loses 0.094 ns (aim at most 0.1). Open: the ``shift``
+       mode's worst path, a buffered 2.2 mm port-to-port path across the die, loses 0.29 ns
+   * - R4-3
+     - The command FIFO's words sit 500 to 700 um from the ``cmd_*`` pins (release 1.0: 91 um), and the ``cmd_*``
+       group keeps release 1.0's margin only through the setup repairs.
+     - risk
+     - The whole FIFO in the framers' fence by the pins, keeping the report outputs' margin and zero overflow; the
+       read multiplexer, which synthesis put into the command receiver, left out of the receiver's box. Trial
+       gates-27's fence failed because the words' outputs crossed to a multiplexer fenced 1.3 mm away (run record
+       spares-trials).
+     - unit report of run signoff-9: median word 168 um from its nearest ``cmd_*`` pin, 167 of 256 within 200 um,
+       the farthest 330 um (aim: all within 200 um, missed; specification, section Command path placement); every
+       port group at release 1.0's margins, zero overflow
+   * - R4-6
+     - A spare flip-flop with a tied clock pin stops the chain stitcher, and inserted after stitching it sits off
+       the chains, so a register made from it later breaks full scan. A spare whose reset pin is on a link reset
+       would be cleared by the other domain's reset alone.
+     - risk
+     - Spare flip-flops clocked from the ungated branch of their own domain and stitched into its chains; their
+       reset pins on their domain's synchronized reset, which the spare stage checks comes from no link reset
+       synchronizer.
+     - scan shift simulation of the placed and routed netlists with the spares in the chains (``make scan-shift
+       scan-shift-routed``, run signoff-9); four-state reset check of the routed netlist (``make xcheck-routed``);
+       spare table; the spare stage's reset check

@@ -142,6 +142,23 @@ fast corner (1.32 V, -40 C).
 Every input is driven by ``sg13g2_buf_4`` and every output drives 15 fF. Port delays count from the mean clock
 arrival at the registers.
 
+Signal transitions
+~~~~~~~~~~~~~~~~~~
+
+Each mode's SDC sets a maximum transition of 0.75 ns on every net, at every corner, against the library's 2.5 ns;
+sign-off's ``electrical`` check holds the layout to it. The limit bounds the density fill's load on long nets. The
+fill is in the GDS alone, so the extracted timing leaves it out, and timed as grounded metal it adds 7 to 26 fF to
+each long net. A weak driver pays that load at its own high resistance: release 1.2, with no limit below the
+library's, lost 0.34 ns of setup on its worst path to the fill, where an ``a22oi_1`` drove 69 fF at a 0.92 ns slew
+and a ``nand2_2`` 146 fF at 0.80 ns (run record signoff-8, section Fill bound by layer). The limit, about a tenth of
+the ``dsp_clk`` period, makes the repairs size or buffer such drivers. A tighter limit bought little more: at 0.6 ns
+(trial spares-1) it reached about 1,800 nets of release 1.2's layout and added buffers at every stage, while the
+fill's loss on the new worst path was no smaller than at 0.75 ns (run record spares-trials). In release 1.3's layout
+the fill timed as grounded metal takes 0.094 ns from the worst ``func`` setup slack (``make reports`` of run
+signoff-9). The ``shift`` mode's worst path is the test-mode reset bypass from ``dsp_rst_n`` on the west edge to
+``cmd_ready`` on the east, a chain of strong buffers with 50 ps slews whose delay is mostly wire: the limit does not
+touch it, and grounded fill adds 0.29 ns, about a tenth, to it.
+
 Clock gates
 ~~~~~~~~~~~
 
@@ -534,6 +551,110 @@ this placement the findings that shaped it.
    :width: 100%
 
    Placement of run signoff-6 coloured by unit. Grey cells were added by the layout.
+
+Command path placement (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 left the command receiver spread over about 1.2 mm, and the command FIFO's words 500 to 700 um from the
+``cmd_*`` pins (run signoff-8). Release 1.3 fences both:
+
+- the whole command FIFO joins the framers' fence, which reaches 375 um west from the east edge between the east
+  bank's top and the keep-out, so that its words, their gates and its write pointer sit by the ``cmd_*`` pins;
+- the command receiver sits in a box of 360 x 180 um west of the network region, where its cells were centred, at
+  25% of the box. Its long south edge gives its buses to the configuration registers room to leave;
+- synthesis moved the FIFO's read multiplexer across the hierarchy into the command receiver, whose names its cells
+  carry. The two levels of logic behind the words (160 cells) therefore stay out of the receiver's box, so that the
+  multiplexer sits by the words and 32 read data leave for the receiver instead of 256 words.
+
+Run record spares-trials gives the trials, and the cause of the overflow that the FIFO's fence of trial gates-27
+left: the words' 256 outputs crossed the fence's edge to a multiplexer fenced 1.3 mm away, and with the report
+framer in a fence of its own, the report path's wires crossed the FIFO's. The corner within 200 um of the ``cmd_*``
+pins holds about 33,000 um2 of rows, less than the words, their gates and write logic with the framers need at the
+fences' density, so about a third of the words stay farther (the run record of each
+release gives the distances).
+
+Spare cells
+-----------
+
+Spare cells let a later change be made in metal and vias alone, on the base layers of a release already made. The
+layout places groups of spare gates and flip-flops after the first global placement and fixes them there; the
+spare table lists every group's cells with their kinds, instances and places (``views/trk_core_spares.csv``,
+generated from the routed layout by ``scripts/spare_table.py``), and the integration notes say how a chip team uses
+them.
+
+.. list-table:: The cells of each group
+   :header-rows: 1
+
+   * - Kind
+     - Count
+     - Use in a change
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - any two-input term of a decode or an enable; with both inputs joined, an inverter
+   * - ``sg13g2_inv_1``
+     - 2
+     - polarity of an input or an output
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - AND-OR and OR-AND in one stage, such as a flag's next state, set or held unless cleared
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a read data bit, or a register's load or hold
+   * - ``sg13g2_buf_2``, ``sg13g2_dlygate4sd3_1``
+     - 1 each
+     - a longer wire or more loads, and the hold repair of changed paths with the delay cell that the hold repair
+       uses
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a new register with a reset, already on a scan chain
+   * - ``sg13g2_tielo``
+     - 3
+     - the group's ties, eight inputs each (the library's fanout limit)
+
+Each spare flip-flop is a scan flip-flop with a reset pin. Its data input is tied low, its scan enable is on
+``scan_en``, and the scan stitch takes it into the chains with the other flip-flops, so a register made from it
+needs no new clock or scan wire. Its clock pin is on its domain's clock port net before the tree is built, so the
+tree builder hangs it on the ungated branch of that domain's tree: a flip-flop with a tied clock pin could not shift,
+and could be neither stitched nor made into a scannable register later. A group takes the domain of most of the
+registers it serves, which gives ``fabric_clk`` flip-flops by the framers and ``dsp_clk`` ones elsewhere. At the
+workload an ungated ``dsp_clk`` flip-flop costs about 5 uW for its clock pin and its share of the tree; the spares'
+own power in all was 0.52 mW in release 1.3 (run record signoff-9). Its reset pin takes its domain's own synchronized reset, the
+root of the reset pins of the time base (``dsp_clk``) or the command framer (``fabric_clk``). The spare stage stops
+unless that root comes from the domain's reset synchronizer and from no link reset synchronizer: the link resets are
+asserted by a reset of either domain, so a spare on one would be cleared by the other domain's reset alone.
+
+Groups stand on a triangular lattice of points 242 um apart (the reach, 140 um, times the square root of three),
+where registers lie within that reach of a point. One more group stands at each cluster of the units where changes
+are most likely: the command receiver (two), the configuration registers (three), the report path (two), the
+channel's control (two) and its output stage (one). Any register still farther than the reach from every group gets
+one more. The reach is kept under the 150 um aimed at, because the second global placement moves registers after
+the groups are fixed. In release 1.3's layout 87 groups stand (75 on the lattice, ten in those units and two for
+reach), 1,305 cells of 16,259 um2, 1.3% of the standard-cell area, and the farthest register's centre lies 139 um
+from its nearest group's (run signoff-9). A group is 49.4 um long in one row. Groups are fifteen cells rather than the
+ten first planned, since the mix above has 22 tied inputs and the library's fanout limit makes that three ties, so
+the spares take 1.3% of the area rather than about 1%.
+
+Each group has its tie cells, and every spare output is open. The logic spares and the ties are ``dont_touch``, so
+the repairs neither resize, buffer nor remove them, and the tie nets are ``dont_touch``. The flip-flops are left free
+for the tree builder, which stops on a ``dont_touch`` sink, and keep their places because they are fixed. A spare
+group in a fence joins it. ``make check`` refuses a placed layout in which a spare cell moved, changed its kind or is
+gone, and is seen to fail on broken copies (``tests/cases/spare_mutations.txt``).
+
+The spare flip-flops enter the chains by location, so the seven ``dsp_clk`` chains take the ``dsp_clk`` spares in their
+bands and chain 7 takes the ``fabric_clk`` ones. In release 1.3 (run signoff-9) 82 spares are on ``dsp_clk`` and five
+on ``fabric_clk``; chains 0 to 6 hold 1,069 or 1,070 flip-flops each and chain 7 356 (release 1.2: 1,057 or 1,058 and
+351), so the seven ``dsp_clk`` chains stay within one flip-flop of each other. The equivalence check, the scan shift
+simulation and the clock-gate activity check run on netlists with the spares in place, and the activity check counts
+the spare flip-flops apart from the RTL's banks. The four-state reset check runs on the RTL, which has no spares,
+and on the routed netlist, where each spare flip-flop is reset to 0 with its domain (``make xcheck-routed``, with a
+broken copy that must fail). Sign-off's gate-level runs of the bench use the routed netlist with the spares too.
+Sign-off takes spares with no entry of their own.
+
+.. figure:: ../runs/signoff-9-units.png
+   :width: 100%
+
+   Placement of run signoff-9, release 1.3's layout, coloured by unit, with each spare group marked by a square
+   over its cells. Grey cells were added by the layout.
 
 Power
 -----

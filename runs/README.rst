@@ -616,3 +616,80 @@ global router's adjusted capacity. Area is standard-cell area without the SRAMs.
      - 82,903
      - 1,197,831
      - :doc:`signoff-8`
+   * - spares-1
+     - 2e9ece3 + spare stage, 0.6 ns limit
+     - layout, ``make reports``; 0.6 ns transition limit
+     - +0.769 (flow)
+     - 0
+     - +0.130 (flow)
+     - 0 (flow)
+     - not read
+     - 89,926
+     - 1,292,956
+     - :doc:`spares-trials`
+   * - spares-3
+     - 2e9ece3 + spare lattice, 0.75 ns limit
+     - layout, ``make reports``
+     - +0.857 (flow)
+     - 0
+     - +0.128 (flow)
+     - 0 (flow)
+     - not read
+     - 86,284
+     - 1,252,879
+     - :doc:`spares-trials`
+   * - spares-4
+     - spares-3 + command FIFO and receiver fences
+     - layout, ``make reports``; ``rpt_*`` 39 ps under its margin
+     - +1.034 (flow)
+     - 0
+     - +0.124 (flow)
+     - 1 (flow)
+     - not read
+     - 86,612
+     - 1,261,017
+     - :doc:`spares-trials`
+   * - spares-6
+     - spares-3 + report framer band and command fence
+     - layout, ``make reports``; ``if_*`` and ``cmd_*`` under their margins
+     - +0.838 (flow)
+     - 0
+     - +0.127 (flow)
+     - 1 (flow)
+     - not read
+     - 89,670
+     - 1,287,796
+     - :doc:`spares-trials`
+   * - spares-12
+     - spares-4's fences, wide receiver box, Metal2 and Metal3 at 0.45
+     - layout; ``shift`` 82 ps, ``if_*`` and ``rpt_*`` under release 1.0's margins
+     - +0.735 (flow)
+     - 0
+     - +0.126 (flow)
+     - 0 (flow)
+     - not read
+     - 88,885
+     - 1,270,563
+     - :doc:`spares-trials`
+   * - spares-13
+     - cae2bfe
+     - layout; multiplexer left out of the receiver's box, clock-buffer step in the ECO; sign-off ``--only slack``: +0.657, hold +0.110
+     - +0.596 (flow)
+     - 0
+     - +0.109 (flow)
+     - 0 (flow)
+     - not read
+     - 89,533
+     - 1,269,962
+     - :doc:`spares-trials`
+   * - signoff-9
+     - 56be271 (spares-13's layout)
+     - whole sign-off with ``--record``, PASS; views and own checks on the same layout
+     - +0.657
+     - 0
+     - +0.110
+     - 0 (flow)
+     - 0
+     - 89,533
+     - 1,269,962
+     - :doc:`signoff-9`

@@ -3,20 +3,22 @@ Integration notes
 
 These notes are for the chip top that receives the hardened ``trk_core``. They cover what the chip needs to place,
 connect, time, power and test the block, and what it must check itself because the block could not. Every figure
-below comes from the release layout of run release-1.2 (commit d480a4c), or from run signoff-8, the whole sign-off
-of the same layout byte for byte, unless a sentence names another run. Release 1.2 adds clock gates at the register
-banks to the RTL. Releases 1.1.1 (commit 9f7ba79) and 1.1 (commit 83c2f40) have the same outline, pins, keep-out,
-supply straps and abstract obstructions, and release 1.0 (commit 74d5264) the same outline, pins, keep-out and
-straps; their placement, routes, clock latencies and timing models differ, and release 1.2's abstract differs from
-release 1.1.1's only in the pins' antenna figures. What each port carries is in the interface document (Interface of the tracking receiver core, section Ports).
+below comes from the release layout of run release-1.3 (commit 56be271), or from run signoff-9, the whole sign-off
+of the same layout byte for byte, unless a sentence names another run. Release 1.3 keeps release 1.2's RTL and adds
+spare cells to the base layers (section Spare cells), a transition limit to the constraints and fences for the
+command path. Releases 1.2 (commit d480a4c), 1.1.1 (commit 9f7ba79) and 1.1 (commit 83c2f40) have the same outline,
+pins, keep-out, supply straps and abstract obstructions, and release 1.0 (commit 74d5264) the same outline, pins,
+keep-out and straps; their placement, routes, clock latencies and timing models differ, and release 1.3's abstract
+differs from release 1.2's only in the pins' antenna figures. What each port carries is in the interface document
+(Interface of the tracking receiver core, section Ports).
 
 Views
 -----
 
 The hand-off set comes from one clean run of ``make release`` at the release commit. The LEF abstract, the two
-Liberty models and the two SDC files are also kept in the repository under ``views/``, and every whole sign-off run
+Liberty models, the two SDC files and the spare table are also kept in the repository under ``views/``, and every whole sign-off run
 holds them to the ones it has just built. The GDS, the netlist and the parasitics are not kept in the repository.
-The release records (runs release-1.1, release-1.1.1 and release-1.2) list every file with its size and SHA-256 sum, so the chip can match what it
+The release records (runs release-1.1, release-1.1.1, release-1.2 and release-1.3) list every file with its size and SHA-256 sum, so the chip can match what it
 received. The files under ``views/`` at a later commit are those of the layout that commit builds, which may not be
 a release; the chip takes the release commit's.
 
@@ -32,15 +34,16 @@ File                       Contents                                             
 ``trk_core_fast.spef``     extracted parasitics, minimum wire capacitance        fast
 ``trk_core_slow.lib``      timing model, functional mode                         slow
 ``trk_core_fast.lib``      timing model, functional mode                         fast
+``trk_core_spares.csv``    spare cells, as in section Spare cells                none
 =========================  ====================================================  ===========
 
 Each Liberty model is written in a session that loads only its own corner's libraries and parasitics, because with
 both loaded the fast model takes the slow clock-to-output. The models come from the functional SDC without its
 ``set_driving_cell`` lines, so the chip's own clock driver is not counted twice. They keep the SDC's 5% derates.
 The clock tree's latency sits on the model's clock pin, so the chip must time the block with propagated clocks. As
-an example, ``dsp_clk`` to ``bb_valid[0]`` into 15 fF reads 4.098 ns in the slow model and 1.649 ns in the fast one
-(views check of run signoff-8; 3.98 and 1.61 ns in release 1.1.1, 3.51 and 1.38 ns in release 1.0), since the bank
-gates make the clock tree deeper, so the chip must time against release 1.2's models.
+an example, ``dsp_clk`` to ``bb_valid[0]`` into 15 fF reads 4.261 ns in the slow model and 1.686 ns in the fast one
+(views check of run signoff-9; 4.098 and 1.649 ns in release 1.2, 3.98 and 1.61 ns in release 1.1.1, 3.51 and 1.38 ns
+in release 1.0), so the chip must time against release 1.3's models.
 
 To rebuild the views, check out the release commit with an empty build folder and run ``make release``, or ``make
 views`` for the views alone. ``make update-views`` copies the rebuilt abstract, models and constraints into
@@ -113,7 +116,7 @@ them, so they no longer follow the block's routes. A new layout with the same ou
 same obstructions. The pins' antenna figures still come from each layout's routes.
 
 The layout tool reads the abstract with the kit's technology LEF without an error or a warning. In the views check
-of runs release-1.1.1 and release-1.2 it reads the same obstructions:
+of runs release-1.1.1, release-1.2 and signoff-9 it reads the same obstructions:
 
 .. list-table::
    :header-rows: 1
@@ -156,25 +159,27 @@ must balance its own registers on these interfaces against the latencies below.
      - Spread over all registers (ns)
    * - ``dsp_clk``
      - slow
-     - 2.193
-     - 0.167
+     - 2.249
+     - 0.199
    * - ``dsp_clk``
      - fast
-     - 0.919
-     - 0.085
+     - 0.933
+     - 0.122
    * - ``fabric_clk``
      - slow
-     - 0.761
-     - 0.075
+     - 0.696
+     - 0.208
    * - ``fabric_clk``
      - fast
-     - 0.323
-     - 0.040
+     - 0.294
+     - 0.095
 
-The means and the slow ``dsp_clk`` spread are the sign-off clocks check's (run signoff-8); the other spreads are the
-flow's own, from the final clock report of the same layout, the earliest to the latest register midway between its
-early and late arrival. The clock gates sit earlier in the trees than the registers they stop (``dsp_clk`` gates at
-0.73 to 1.85 ns, ``fabric_clk`` gates at 0.46 ns, slow corner), and the chip sees none of them at the pins.
+The figures are the register clock pins' arrivals in the sign-off run's timing at each corner (run signoff-9), the
+spare flip-flops among them. The ECO clocks the report framer's registers earlier than the rest of ``fabric_clk``
+(specification, section Command path placement, and run record signoff-9), which widens that clock's spread. The
+clock gates sit earlier in the trees than the registers they stop (``dsp_clk`` gates at 0.82 to 1.95 ns,
+``fabric_clk`` gates at 0.30 to 0.44 ns, slow corner, the flow's final clock report), and the chip sees none of them
+at the pins.
 
 Both resets may be asserted at any time and need no relation to either clock. The block synchronizes each one.
 
@@ -187,8 +192,8 @@ die's west edge. They run from the core's south edge to its north edge, except t
 x = 2,110.8 um stop at y = 1,356.58 um, below the keep-out. TopMetal2 belongs to the chip, which must drop its grid
 onto every TopMetal1 strap with TopVia2 arrays.
 
-At the sustained workload of the testbench the block draws 60.0 mW at the typical corner (run signoff-8; 73.2 mW in
-release 1.1.1, before the bank gates):
+At the sustained workload of the testbench the block draws 62.3 mW at the typical corner (run signoff-9; 60.0 mW in
+release 1.2, 73.2 mW in release 1.1.1, before the bank gates):
 
 .. list-table::
    :header-rows: 1
@@ -196,16 +201,17 @@ release 1.1.1, before the bank gates):
    * - Group
      - Power (mW)
    * - clock network
-     - 12.2
+     - 13.0
    * - registers
-     - 31.1
+     - 31.4
    * - logic
-     - 14.5
+     - 15.7
    * - SRAMs
      - 2.2
 
-Leakage is 0.017 mW of the total. The static IR drop at that workload, with the straps fed over their TopMetal1
-pins, is 0.057% on ``VDD`` and 0.042% on ``VSS``. The specification allows 2% per rail. The block's grid is designed
+The spare cells' own share is 0.52 mW, counted in the registers and the logic above.
+Leakage is 0.018 mW of the total. The static IR drop at that workload, with the straps fed over their TopMetal1
+pins, is 0.052% on ``VDD`` and 0.050% on ``VSS``. The specification allows 2% per rail. The block's grid is designed
 for 1%, and the other 1% is the chip's: the drop of the chip's grid from its pads to the TopMetal1 straps over the
 block must stay within 1% of the supply at the same current.
 
@@ -225,12 +231,13 @@ chain's length in shifts.
      - Flops
    * - 0 to 6
      - ``dsp_clk``
-     - 1,057 or 1,058 each
+     - 1,069 or 1,070 each
    * - 7
      - ``fabric_clk``
-     - 351
+     - 356
 
-``scan_out`` is 0 whenever ``scan_en`` is 0, so the chip may tie the scan outputs of a block that is not under test
+The chains hold the 87 spare flip-flops too (section Spare cells). ``scan_out`` is 0 whenever ``scan_en`` is 0, so
+the chip may tie the scan outputs of a block that is not under test
 to an OR tree without masking.
 
 Metal fill and density
@@ -243,8 +250,8 @@ file, and its SHA-256 names the layout.
 
 The kit's density rules judge a filled chip, so they are not part of the block's sign-off. They are run on every
 hand-off GDS all the same, as a record for the chip (``make density``, the sign-off command's drc check with the
-density deck), and the release record lists them rule by rule beside the block's verdict. In run release-1.2 every
-density rule was met but TM2.c, and the layers' densities were these (the fill's own report in the same run):
+density deck), and the release record lists them rule by rule beside the block's verdict. In run release-1.3 every
+density rule was met but TM2.c, and the layers' densities were these (the fill's own report of the same GDS):
 
 .. list-table:: Density of the block's GDS, fill included (800 um windows as the deck steps them)
    :header-rows: 1
@@ -255,34 +262,34 @@ density rule was met but TM2.c, and the layers' densities were these (the fill's
      - Lowest and highest window
      - Kit's limits, global and window
    * - Activ
-     - 34.5%
-     - 35.5%
-     - 34.3 to 36.9%
+     - 34.9%
+     - 35.9%
+     - 34.3 to 37.0%
      - 35 to 55%, 25 to 65%
    * - Metal1
-     - 26.5%
-     - 46.8%
-     - 44.9 to 49.0%
+     - 27.2%
+     - 46.4%
+     - 44.5 to 49.0%
      - 35 to 60%, 25 to 75%
    * - Metal2
-     - 13.2%
-     - 39.7%
-     - 31.9 to 45.6%
+     - 13.6%
+     - 38.0%
+     - 31.5 to 44.2%
      - 35 to 60%, 25 to 75%
    * - Metal3
-     - 16.1%
-     - 43.0%
-     - 36.4 to 49.3%
+     - 16.8%
+     - 41.1%
+     - 35.1 to 47.5%
      - 35 to 60%, 25 to 75%
    * - Metal4
-     - 15.5%
-     - 42.1%
-     - 36.9 to 44.2%
+     - 15.8%
+     - 41.5%
+     - 35.8 to 44.5%
      - 35 to 60%, 25 to 75%
    * - Metal5
-     - 10.0%
-     - 38.1%
-     - 33.3 to 42.0%
+     - 10.3%
+     - 37.1%
+     - 33.0 to 41.9%
      - 35 to 60%, 25 to 75%
    * - TopMetal1
      - 10.9%
@@ -295,7 +302,7 @@ density rule was met but TM2.c, and the layers' densities were these (the fill's
      - 0%
      - 25 to 70%
 
-Activ has little margin (35.5% against the kit's 35%), because its fill can only go outside every cell and macro.
+Activ has little margin (35.9% against the kit's 35%), because its fill can only go outside every cell and macro.
 
 TopMetal2 has no shapes in the block, so the block alone fails the kit's global TopMetal2 rule (TM2.c). TopMetal2
 belongs to the chip: its grid and fill over the block's area must bring TopMetal2 to between 25% and 70% (the kit's
@@ -304,6 +311,29 @@ table above. The chip must not draw metal fill of its own below TopMetal2 inside
 
 The fill covers Metal1 to TopMetal1 across the block's area outside the SRAMs and the keep-out. The abstract
 obstructs all of that area, so a router that reads it keeps the chip's wires off the fill.
+
+Spare cells
+-----------
+
+Release 1.3's base layers hold 87 groups of spare cells, spread so that every register of the block has a group
+within 139 um, and denser in the command receiver, the configuration registers, the report path and the channel's
+control and output stages (specification, section Spare cells). ``views/trk_core_spares.csv`` lists every spare cell:
+its group and the group's reason, the flip-flop's clock domain, the fence it stands in, its instance name, kind,
+use (spare or tie), lower left corner in um and orientation. Each group has two two-input NAND and two NOR gates,
+two inverters, an AOI and an OAI gate, a two-input multiplexer, a buffer, a delay cell and a scan flip-flop with a
+reset pin, and three tie cells that hold every spare input low; every spare output is open. The flip-flops sit on
+the scan chains, 82 on ``dsp_clk`` and five on ``fabric_clk``, clocked from their domain's ungated branch and reset
+by their domain's synchronized reset.
+
+A fix inside the block after tape-out comes from the block as a release of its own, made in metal and vias from
+these spares on the released database, with the base layers unchanged. The chip then takes the new GDS, netlist and
+parasitics, and new timing models and SDC only where the fix changes a port's timing; the release record names the
+masks that changed. A chip router that works from the abstract cannot reach the block's spares, since the
+abstract obstructs Metal1 to TopMetal1 over the whole block and no spare pin is a port. A chip team that makes a
+metal-only change in a flat database of the whole chip can wire the block's spares itself: the table gives each
+one's instance name, kind and place in the block's coordinates, to be moved by the block's placement in the chip.
+Such a change leaves the block's sign-off behind, and the chip must then time, check and verify the changed block
+itself.
 
 Keep-out
 --------
@@ -321,8 +351,9 @@ What the block did not check
   metal are checked, but not their inside. The chip must run DRC and LVS with the SRAMs' full layouts.
 - TopMetal2 density is left to the chip, as above.
 - The fill's coupling is not in the timing views, and the Liberty models say so in their header. Timed as grounded
-  metal, which bounds it from above, the fill takes the block's worst setup slack at the slow corner from +0.735 to
-  +0.394 ns, the ``shift`` mode's ``fabric_clk`` setup slack from +2.252 to +1.914 ns, and leaves its worst hold
-  slack at the fast corner from +0.133 to +0.138 ns in the flow's own timing (run record signoff-8, the release layout);
-  no path fails with it, but the chip should keep that margin in mind where it times the block with its own
-  extraction.
+  metal, which bounds it from above, the fill takes the block's worst setup slack at the slow corner from +0.596 to
+  +0.502 ns, the ``shift`` mode's ``fabric_clk`` setup slack from +2.146 to +1.854 ns (the test-mode path from
+  ``dsp_rst_n`` to ``cmd_ready``), and moves its worst hold slack at the fast corner from +0.109 to +0.111 ns, in the
+  flow's own timing (``make reports`` of run signoff-9, the release layout; sign-off's own extraction reads the
+  unfilled setup slack at +0.657 ns). No path fails with it, but the chip should keep that margin in mind where it
+  times the block with its own extraction.

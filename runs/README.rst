@@ -693,3 +693,14 @@ global router's adjusted capacity. Area is standard-cell area without the SRAMs.
      - 89,533
      - 1,269,962
      - :doc:`signoff-9`
+   * - release-1.3
+     - 56be271
+     - clean ``make release``, PASS at the release bars; density record beside it, TM2.c the chip's; the layout of signoff-9
+     - +0.657
+     - 0
+     - +0.110
+     - 0 (flow)
+     - 0 (density record: TM2.c)
+     - 89,533
+     - 1,269,962
+     - :doc:`release-1.3`

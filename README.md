@@ -6,77 +6,89 @@
 carriers with a 1,024-point FFT acquisition engine over seven 256-word SRAMs. Configuration and reports travel as
 packets on two 32-bit streams in a second clock domain.
 
-**Release 1.2 is signed off.** A clean `make release` of commit d480a4c (run release-1.2) built the layout of run
-signoff-8 byte for byte and ended in SIGNOFF PASS at the release bars. The kit's density rules, which judge a filled
+**Release 1.3 is signed off.** A clean `make release` of commit 56be271 (run release-1.3) built the layout of run
+signoff-9 byte for byte and ended in SIGNOFF PASS at the release bars. The kit's density rules, which judge a filled
 chip, run beside the block's sign-off as a record for the chip: every one is met but the global TopMetal2 density,
 since TopMetal2 belongs to the chip and the block draws nothing on it. The outline is fixed at 2,260.80 x 1,508.22
 um. The release record in `runs/` gives the hand-off files with their SHA-256 sums, and the GDS repeats byte for
-byte from its DEF. Release 1.2's views are those under `views/` at its commit. Release 1.1.1 still builds from
-commit 9f7ba79 (run release-1.1.1).
+byte from its DEF. Release 1.3's views are those under `views/` at its commit. Release 1.2 still builds from commit
+d480a4c (run release-1.2).
 
-**What changed in release 1.2** (against release 1.1.1, commit 9f7ba79, run release-1.1.1, whose layout is
-release 1.1's): the RTL gates each register bank that seldom loads behind a clock gate of its own, 54 bank gates
-over 2,356 flip-flops beside the five unit gates (specification, section Clock gates; run record activity-1 gives
-the reason, activity-2 each gate's activity at the workload). Power at the workload falls from 73.18 to 60.01 mW
-(-18.0%; the aim was at most 65.9 mW), the registers' own power from 42.52 to 31.11 mW and the clock network's from
-14.37 to 12.20 mW. Every setup, hold and port-group margin is at least release 1.0's, the `dsp_clk` skew is 0.167 ns
-(aim: under 0.2 ns) and global route ends with no edge over. The gates deepen both clock trees (mean `dsp_clk`
-latency 1.911 to 2.193 ns at the slow corner), and a port path gives up about a tenth of its clock's latency to the
-on-chip variation derates, so the flow changed to keep the port groups' margins (specification, section Clock gates;
-run records gates-trials to gates-trials-3): the tree stage copies each bank gate per leaf of 8 registers; the setup
-repairs behind the tree and at global route hold the `fabric_clk` port groups to release 1.0's margins; the ECO on
-the routed database trims the hold padding of port paths under their setup margins; signals route on Metal2 to
-Metal5 and leave Metal1 to the cells' pins and rails; and the final global route runs as a stage of its own. The
-outline, the keep-out, the pins, the macros, the TopMetal1 straps and the abstract's obstructions are release
-1.1.1's: the LEF abstract differs only in the pins' antenna figures. The Liberty models, the SDC, the netlist, the
-parasitics and the GDS are new; `dsp_clk` to `bb_valid[0]` into 15 fF reads 4.098 ns in the slow model and 1.649 ns
-in the fast one (release 1.1.1: 3.98 and 1.61 ns), so the chip must time against release 1.2's models (integration
-notes, section Views). The layout has 82,903 cells against release 1.1's 77,758: 1,903 more setup repair buffers, 4,190
-cells of restructured logic from the timing repairs and 248 copies of the bank gates, against fewer design-rule,
-hold and reset-tree buffers (run record signoff-8).
+**What changed in release 1.3** (against release 1.2, commit d480a4c, run release-1.2; the RTL is release 1.2's):
 
-**Earlier releases.** Release 1.1.1 (commit 9f7ba79) gave release 1.1's layout a new LEF abstract, written from the
-hand-off rules (integration notes, section Abstract). Release 1.1 (commit 83c2f40, run release-1.1) placed the
-units along the data flow with fences and held every margin of release 1.0 in the ECO; release 1.0 (commit 74d5264,
-run release-1.0) still builds from its commit.
+- Spare cells for changes in metal and vias alone (specification, section Spare cells): 87 groups of two-input
+  NAND and NOR gates, inverters, AOI and OAI gates, a multiplexer, a buffer, a delay cell and a scan flip-flop with
+  a reset pin, each group with its tie cells, placed after the first global placement so that every register has a
+  group within 139 um, and denser where changes are likeliest. The spare flip-flops are clocked from their domain's
+  ungated branch, reset by their domain's synchronized reset, and stitched into the scan chains. The spare table
+  (`views/trk_core_spares.csv`) lists every spare cell with its place; the integration notes say how a chip team
+  uses it.
+- A maximum transition of 0.75 ns on every net in both modes' SDC, which bounds the density fill's load on long
+  nets (specification, section Signal transitions): the worst `func` setup slack loses 0.094 ns to the fill timed
+  as grounded metal, against 0.341 ns in release 1.2.
+- The command path placed by fences (specification, section Command path placement): the command FIFO with the
+  framers by the `cmd_*` pins, the command receiver in a box of its own, and the FIFO's read multiplexer, which
+  synthesis had moved into the receiver, left free to sit by the FIFO's words.
+- An ECO step that resizes the clock buffers of port registers still under release 1.0's setup margins.
 
-![Placement by unit, run signoff-8, the layout of release 1.2](runs/signoff-8-units.png)
+Every setup, hold and port-group margin is at least release 1.0's and global route ends with no edge over. The
+outline, the keep-out, the pins, the macros, the TopMetal1 straps and the abstract's obstructions are release 1.2's:
+the LEF abstract differs only in the pins' antenna figures. The Liberty models, the SDC (now with the transition
+limit), the netlist, the parasitics and the GDS are new; `dsp_clk` to `bb_valid[0]` into 15 fF reads 4.261 ns in the
+slow model and 1.686 ns in the fast one (release 1.2: 4.098 and 1.649 ns), so the chip must time against release
+1.3's models. Four aims of the release were missed and are recorded with what limits each (run record signoff-9,
+section The aims that were missed): power at the workload 62.29 mW against at most 60.6 mW, the `shift` mode's
+fill-timing loss 0.292 ns against 0.1 ns, 167 of the command FIFO's 256 words within 200 um of the `cmd_*` pins,
+and 88,228 placed cells besides the spares against release 1.2's 82,903.
+
+**Earlier releases.** Release 1.2 (commit d480a4c, run release-1.2) added the bank clock gates. Release 1.1.1
+(commit 9f7ba79) gave release 1.1's layout a new LEF abstract, written from the hand-off rules (integration notes,
+section Abstract). Release 1.1 (commit 83c2f40, run release-1.1) placed the units along the data flow with fences
+and held every margin of release 1.0 in the ECO; release 1.0 (commit 74d5264, run release-1.0) still builds from
+its commit.
+
+![Placement by unit with the spare groups, run signoff-9, the layout of release 1.3](runs/signoff-9-units.png)
 
 ## Targets and results
 
-Every figure of release 1.2 is from run signoff-8, the whole sign-off with `--record` of the same layout, byte for
-byte, as run release-1.2, unless the row says otherwise; run release-1.2 repeated the figures that sign-off records
-(`record` check). Release 1.1's are from run release-1.1 (commit 83c2f40, the layout of run signoff-6), which
-release 1.1.1 keeps; release 1.0's are from run signoff-3, the same layout as release 1.0.
+Every figure of release 1.3 is from run signoff-9, the whole sign-off with `--record` of the same layout, byte for
+byte, as run release-1.3, unless the row says otherwise; run release-1.3 repeated the figures that sign-off records
+(`record` check). Release 1.2's are from run signoff-8 (the layout of release 1.2), release 1.1's from run
+release-1.1 (commit 83c2f40, the layout of run signoff-6), which release 1.1.1 keeps; release 1.0's are from run
+signoff-3, the same layout as release 1.0.
 
-| Target | Specification, or aim of the release | Release 1.2 | Release 1.1 and 1.1.1 | Release 1.0 |
-| --- | --- | --- | --- | --- |
-| Loop update latency, sustained workload | at most 16 cycles | 11 cycles | 11 cycles | 11 cycles |
-| Acquisition block time | at most 5,400 cycles | 5,128 cycles | 5,128 cycles | 5,128 cycles |
-| Setup, `func`, slow corner with 5% OCV | no negative slack at 7.2727 ns; release 1.2: at least release 1.0's | +0.747 ns | +0.755 ns | +0.596 ns |
-| Setup, `shift`, slow corner | no negative slack at 40 ns | +2.289 ns | +2.426 ns | +2.090 ns |
-| Hold, both modes, fast and slow corners | no negative slack | +0.121 ns (fast), +0.389 ns (slow) | +0.118 ns, +0.389 ns | +0.086 ns, +0.322 ns |
-| Port budgets, skew at port registers | IF 2.6 ns, baseband 2.9 ns, streams 8 ns; each group's margin at least release 1.0's | met, each group's margin at least release 1.0's, narrowest `if_*` setup 23 ps over (`make reports`); port skew 0.089 ns | met, the same (`make reports`); 0.106 ns | met; 0.137 ns |
-| Clock skew and latency, `dsp_clk`, slow corner | aim: skew under 0.2 ns | 0.167 ns, 2.193 ns | 0.171 ns, 1.911 ns | 0.253 ns, 1.904 ns |
-| Clock gates, flip-flops behind a gate | | 5 unit and 54 bank gates (307 cells with their copies), 5,908 of 7,755 flip-flops (`make reports`) | 5 unit gates, 4,347 (run record signoff-7) | the same as release 1.1 |
-| Slew, capacitance, fanout | kit limits, fanout 8 | no violation; clock pins 90 ps at typical | no violation; 86 ps | no violation; 103 ps |
-| Global-route overflow | 0 | 0; region usage Metal1 to Metal5: 0.0, 12.2, 17.8, 24.6, 32.3% | 0; 0.9, 13.8, 19.3, 22.7, 31.9% | 0; 0.8, 15.6, 20.3, 25.7, 29.7% |
-| Static IR drop per rail | 2% (grid designed for 1%) | 0.057% `VDD`, 0.042% `VSS` | 0.052%, 0.054% | 0.065%, 0.068% |
-| DRC, LVS, antennas, router markers | none | none; the kit's extra DRC rules not run | none; not run | none; not run |
-| Metal density, as a record for the chip | the kit's rules | met on Activ, Metal1 to Metal5 and TopMetal1 with fill; TopMetal2 left to the chip (run release-1.2) | met on Activ, Metal1 to Metal5 and TopMetal1 with fill; TopMetal2 left to the chip | the same (run release-1.0) |
-| Outline | at most 3,410,000 um2 | 3,409,784 um2 | 3,409,784 um2 | 3,409,784 um2 |
-| Start utilization | 46% | 46.09% | 46.06% | 46.06% (run place-1) |
-| Coverage | 90% of lines and branches | 99.6% and 95.5% | 99.5% and 99.0% | 99.5% and 99.0% |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
-| Power at the workload | release 1.2's aim: at most 65.9 mW, 10% below release 1.1 | 60.0 mW (clock network 12.2 mW), -18.0% | 73.2 mW (clock 14.4 mW), -0.8% against release 1.0 | 73.8 mW (clock 14.9 mW) |
-| Routed wirelength | | 4.498 m | 4.620 m | 4.676 m |
-| Worst baseband output path, register to pin | aim: under 0.6 mm | 136 um (`make reports`) | 211 um | 2,182 um |
-| Cells | 68,000 synthesized at most | 66,612 synthesized, 82,903 placed | 66,563, 77,758 | 66,563, 77,873 |
+| Target | Specification, or aim of the release | Release 1.3 | Release 1.2 | Release 1.1 and 1.1.1 | Release 1.0 |
+| --- | --- | --- | --- | --- | --- |
+| Loop update latency, sustained workload | at most 16 cycles | 11 cycles | 11 cycles | 11 cycles | 11 cycles |
+| Acquisition block time | at most 5,400 cycles | 5,128 cycles | 5,128 cycles | 5,128 cycles | 5,128 cycles |
+| Setup, `func`, slow corner with 5% OCV | no negative slack at 7.2727 ns; releases 1.2 and 1.3: at least release 1.0's | +0.657 ns | +0.747 ns | +0.755 ns | +0.596 ns |
+| Setup, `shift`, slow corner | no negative slack at 40 ns; releases 1.2 and 1.3: at least release 1.0's | +2.136 ns | +2.289 ns | +2.426 ns | +2.090 ns |
+| Hold, both modes, fast and slow corners | no negative slack; releases 1.2 and 1.3: at least release 1.0's | +0.110 ns (fast), +0.344 ns (slow) | +0.121 ns, +0.389 ns | +0.118 ns, +0.389 ns | +0.086 ns, +0.322 ns |
+| Port budgets, skew at port registers | IF 2.6 ns, baseband 2.9 ns, streams 8 ns; each group's margin at least release 1.0's | met, each group's margin at least release 1.0's, narrowest `rpt_*` hold 11 ps over (`make reports`); port skew 0.139 ns | met, the same, narrowest `if_*` setup 23 ps over; 0.089 ns | met, the same; 0.106 ns | met; 0.137 ns |
+| Clock skew and latency, `dsp_clk`, slow corner | aim: skew under 0.2 ns | 0.199 ns, 2.249 ns | 0.167 ns, 2.193 ns | 0.171 ns, 1.911 ns | 0.253 ns, 1.904 ns |
+| Clock gates, flip-flops behind a gate | | 5 unit and 54 bank gates (307 cells with their copies), 5,908 of 7,755 flip-flops (`make reports`) | the same | 5 unit gates, 4,347 (run record signoff-7) | the same as release 1.1 |
+| Spare cells | release 1.3: groups within about 150 um of every register, about 1% of the cell area | 87 groups, 1,305 cells, 16,259 um2 (1.3%), farthest register 139 um; 87 scan flip-flops (82 `dsp_clk`, 5 `fabric_clk`) | none | none | none |
+| Slew, capacitance, fanout | kit limits, fanout 8; release 1.3: signal transition at most 0.75 ns | no violation, largest slew 0.733 ns at the slow corner; clock pins 80 ps at typical | no violation of the kit's limits, largest slew 1.42 ns (flow's extraction); 90 ps | no violation; 86 ps | no violation; 103 ps |
+| Density fill's timing bound, grounded fill (`make reports`) | release 1.3: each mode's setup loses at most 0.1 ns | `func` -0.094 ns, `shift` -0.292 ns (missed) | -0.341, -0.338 ns | -0.076 ns (`func`) | not run |
+| Command FIFO words to the `cmd_*` pins (`make reports`) | release 1.3: within 200 um | median 168 um, largest 330 um, 167 of 256 within 200 um (missed) | 500 to 700 um on the worst port paths | | 91 um on the worst port path |
+| Global-route overflow | 0 | 0; region usage Metal1 to Metal5: 0.0, 13.2, 19.9, 27.2, 30.5% | 0; 0.0, 12.2, 17.8, 24.6, 32.3% | 0; 0.9, 13.8, 19.3, 22.7, 31.9% | 0; 0.8, 15.6, 20.3, 25.7, 29.7% |
+| Static IR drop per rail | 2% (grid designed for 1%) | 0.052% `VDD`, 0.050% `VSS` | 0.057%, 0.042% | 0.052%, 0.054% | 0.065%, 0.068% |
+| DRC, LVS, antennas, router markers | none | none; the kit's extra DRC rules not run | none; not run | none; not run | none; not run |
+| Metal density, as a record for the chip | the kit's rules | met on Activ, Metal1 to Metal5 and TopMetal1 with fill; TopMetal2 left to the chip (run release-1.3) | the same (run release-1.2) | the same | the same (run release-1.0) |
+| Outline | at most 3,410,000 um2 | 3,409,784 um2 | 3,409,784 um2 | 3,409,784 um2 | 3,409,784 um2 |
+| Start utilization | 46% | 46.09% | 46.09% | 46.06% | 46.06% (run place-1) |
+| Coverage | 90% of lines and branches | 99.6% and 95.5% | 99.6% and 95.5% | 99.5% and 99.0% | 99.5% and 99.0% |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| Power at the workload | release 1.3's aim: at most 60.6 mW, release 1.2's plus 1% | 62.3 mW (clock network 13.0 mW; the spares' own 0.52 mW), +3.8% (missed) | 60.0 mW (12.2 mW), -18.0% against release 1.1 | 73.2 mW (14.4 mW) | 73.8 mW (14.9 mW) |
+| Routed wirelength | | 4.799 m | 4.498 m | 4.620 m | 4.676 m |
+| Worst baseband output path, register to pin | aim: under 0.6 mm | 236 um (`make reports`) | 136 um | 211 um | 2,182 um |
+| Cells | 68,000 synthesized at most; release 1.3: placed cells other than the spares at most release 1.2's | 66,612 synthesized, 89,533 placed, 88,228 without the spares (missed) | 66,612, 82,903 | 66,563, 77,758 | 66,563, 77,873 |
 
 Rows that name `make reports` come from the reports of the release layout. Run records, the run table and the
-pictures by unit are in `runs/`; run record signoff-8 gives release 1.2's figures by group (power, cells added by
-kind, port groups with their worst paths, enable paths, the fill's timing bound) against release 1.1's, and run
-record release-1.2 the verdict and the hand-off files.
+pictures by unit are in `runs/`; run record signoff-9 gives release 1.3's figures by group (power, cells added by
+kind, port groups with their worst paths, the fill's timing bound, the spare table's counts, the aims missed and
+what limits each) against release 1.2's, run record spares-trials the trials that led to its flow, and run record
+release-1.3 the verdict and the hand-off files.
 
 ## What is closed and what is open
 
@@ -84,48 +96,46 @@ Closed: the specification (doc/), the bit-exact model, the RTL of every unit, th
 runs, coverage and mutants above the bars, the equivalence of the placed netlist with the RTL, the floorplan by unit,
 pins, scan chains, power grid, placement, clock trees, routing, density fill and GDS, the hand-off views kept under
 `views/` and held to the rebuilt ones in every whole sign-off run, the abstract written from the hand-off rules
-and its check, the integration notes, and the bank clock gates of release 1.2 with their activity check at the
-workload (run record activity-2): power 18.0% below release 1.1 with every margin of release 1.0 kept.
+and its check, the integration notes, the bank clock gates of release 1.2 with their activity check at the
+workload, and release 1.3's spare cells with their table and check, the signal transition limit and the fenced
+command path, with every margin of release 1.0 kept.
 
 Open, or checked only in part:
 
-- the fill in the GDS is not in the extracted timing or the Liberty models. Timed as grounded metal, which bounds
-  its coupling from above, it takes the worst `func` setup slack from +0.735 to +0.394 ns and the `shift` mode's
-  `fabric_clk` setup slack from +2.252 to +1.914 ns in the flow's timing (`make reports` of run signoff-8, the
-  release layout). No path fails with it, but the bound is wider than release 1.1's (+0.695 to +0.619 ns). The
-  worst filled path is sign-off's worst, inside the command receiver, whose cells spread over 1.2 mm and where weak
-  cells drive long wires with 0.8 to 0.9 ns slews; fill on every layer together adds 7 to 26 fF to those nets and
-  0.42 ns to the path, while no single layer's fill takes more than 38 ps (run record signoff-8, section Fill
-  bound by layer). Sizing those drivers needs a new layout and was not done, and no extraction of floating fill
-  was run;
-- the command FIFO's words sit 500 to 700 um from the `cmd_*` pins (release 1.0: 91 um). The `cmd_*` group keeps
-  release 1.0's margin (29 ps over) only through the setup repairs behind the clock tree and at global route; a
-  fence that held the FIFO beside the pins kept that margin but took the report outputs' and left ten edges over
-  in global route (run record gates-trials-3);
-- the layout has 82,903 cells, 5,145 more than release 1.1's, mostly from the timing repairs (run record
-  signoff-8); the specification bounds the synthesized count (66,612 of 68,000) and sign-off's size check the
-  mapped cells, both met, but the placed count is far above the figure the design was planned at, and it was not
-  brought down;
-- the power aim of release 1.1 (5% below release 1.0 at the workload) was missed in release 1.1 (-0.8%); release 1.2
-  meets its own aim, 10% below release 1.1, with -18.0%;
+- four aims of release 1.3 were missed after the trials of run record spares-trials (run record signoff-9, section
+  The aims that were missed): power at the workload is 62.29 mW against at most 60.6 mW (the spares' own 0.52 mW,
+  the rest from the transition limit's sizing and buffers and the longer command path); the fill timed as grounded
+  metal takes 0.292 ns from the `shift` mode's worst path, a 2.2 mm buffered port-to-port path across the die,
+  against at most 0.1 ns (`func` loses 0.094 ns, within its aim); 167 of the command FIFO's 256 words lie within
+  200 um of the `cmd_*` pins (median 168 um, largest 330 um), since the rows there hold less than the FIFO and the
+  framers need; and the layout has 88,228 cells besides the spares, against release 1.2's 82,903;
+- the fill in the GDS is not in the extracted timing or the Liberty models, and no extraction of floating fill was
+  run; the fill-timing report bounds it from above;
+- the `dsp_clk` skew, 0.199 ns, meets its aim of under 0.2 ns by 1 ps, and the flow reads the worst `func` setup
+  path at exactly release 1.0's +0.596 ns, inside the ECO's 20 ps guard (sign-off: +0.657 ns);
+- the spare cells are untried until a metal-only change uses them; their table says where they are and how they
+  are tied, and the change that uses them is yet to be made;
+- the specification bounds the synthesized count (66,612 of 68,000) and sign-off's size check the mapped cells,
+  both met, but the placed count, 89,533, is far above the figure the design was planned at;
+- the power aim of release 1.1 (5% below release 1.0 at the workload) was missed in release 1.1 (-0.8%);
 - the sign-off command's `mutants` check can stop with an error of its own: in a clean `make release` of release
   1.1 it ended after 36 s with `the bench did not start: prlimit: failed to execute .../mutants/bench0/test=workload.sh:
   Text file busy`, so that run ended in SIGNOFF FAIL while every other check passed, and the same check run again
   alone with its own `--out` passed (2 of 2, the four survivors already listed). The error comes from the command
   starting its own bench, not from the design; a release run that meets it is run again whole, and its record says so
-  (run release-1.1.1 did not meet it);
+  (runs release-1.1.1, release-1.2 and release-1.3 did not meet it);
 - the layout tool reads the abstract's OVERLAP outline but still gives the block the whole rectangle as its
   placement boundary, so a chip placed with it keeps the monitor's cells in the keep-out by a region of its own
   (integration notes, section Abstract);
 - the kit's global TopMetal2 density, in the density record beside the sign-off: the block leaves TopMetal2 to the
   chip, whose grid and fill must bring it to 25% (integration notes);
-- three mutants survive in release 1.2 (run record function-2, listed again by run signoff-8): a synchronizer's
-  first stage never reset and the loop monitor's largest latency, which no activity at the ports shows with one
-  channel, and the scan output gate's test enable, which the RTL ties low before the layout stitches the chains;
+- three mutants survive (run record function-2, listed again by run signoff-9): a synchronizer's first stage never
+  reset and the loop monitor's largest latency, which no activity at the ports shows with one channel, and the scan
+  output gate's test enable, which the RTL ties low before the layout stitches the chains;
 - the scan shift simulation runs the placed and the routed netlists without delays, so it shows connections, order
   and lengths, not shift timing (which sign-off's `shift` mode times);
 - the kit's extra DRC rules were not run, and the SRAMs are black boxes in DRC and LVS;
-- the `rtl` check rests on random cycles for 330 of its 25,283 compare points (run signoff-8);
+- the `rtl` check rests on random cycles for 330 of its 25,283 compare points (run signoff-9);
 - the design is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Building and testing
@@ -135,12 +145,12 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the sign-off command's function checks (design, bench, coverage, mutants), the flow through placement, the
-floorplan and constraint checks, the abstract check, the equivalence check of the placed netlist, the scan shift
+floorplan, spare-cell and constraint checks, the abstract check, the equivalence check of the placed netlist, the scan shift
 simulation, the four-state reset check, the bank clock gates' activity at the workload, each with a run on a broken
 input that must fail, and the early sign-off of the placed DEF.
 
 `make place` builds through placement, `make layout` through routing and the filled GDS, `make views` the hand-off
-views, and `make reports` the cell, path, unit, fill-timing and clock-gate reports of the routed layout. `make signoff` runs the layout, the
+views with the spare table, and `make reports` the cell, path, unit, fill-timing and clock-gate reports of the routed layout. `make signoff` runs the layout, the
 views, the whole sign-off and the project's own checks. `make density` runs the kit's density rules on the GDS as a
 record beside the sign-off, and `make gds-repeat` streams the final DEF again and compares the two GDS files.
 `make release` does all of this with the release bars and writes the release record into `build/release/`, whatever
@@ -162,6 +172,6 @@ OpenROAD flow scripts' platform in `$FLOW_HOME`.
 | `tools/` | everything that names the team's tools |
 | `scripts/` | the project's own checks, the density fill, the unit picture, the release record and the CI script |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
-| `views/` | hand-off abstract, Liberty models and SDC, generated by `make views` |
+| `views/` | hand-off abstract, Liberty models, SDC and spare table, generated by `make views` |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and records |

@@ -681,3 +681,6 @@ changed cells change the utilization only. In run signoff-7 the pin step, which 
 range as the netlist drew it, put the ``cmd_*`` group one 2.1 um slot lower. The pin step now puts every signal pin
 on its rectangle in release 1.1.1's abstract, from a table that ``scripts/pin_places.py`` writes from that LEF
 (``flow/pin_places.csv``), and stops on a port that the table lacks or a pin off its place.
+
+Release 1.3 keeps release 1.2's RTL unchanged; its changes are in the layout (spare cells, fences), the constraints
+(the transition limit) and the flow. The outline, the keep-out, the pins, the macros and the TopMetal1 straps stay.

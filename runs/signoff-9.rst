@@ -2,8 +2,10 @@ signoff-9: release 1.3's layout, with spare cells, signed off in full with ``--r
 ========================================================================================
 
 Main's flow at commit cae2bfe, the flow of trial spares-13 (run record spares-trials), laid out the unchanged RTL of
-release 1.2 with ``make layout views`` and ``make update-views``. The layout was built twice from an empty build
-folder and from committed files, and the final DEF was the same byte for byte both times (SHA-256 00eded94...). The
+release 1.2 with ``make layout views`` and ``make update-views``. The layout was built twice, every stage from
+synthesis on running again because its inputs had changed, the second time from the committed files, and the final
+DEF was the same byte for byte both times (SHA-256 00eded94...); run release-1.3 rebuilt it from an empty build folder
+in a fresh clone, byte for byte again. The
 sign-off command then ran in full with ``--record`` on that layout at commit 56be271 (the same flow, with the views
 and this run's figures in ``runs/signoff.csv``), and the views it rebuilt equalled those under ``views/``
 (``rebuilt``, 6 of 6, the spare table among them). The project's own checks passed on this layout in the same

@@ -381,6 +381,17 @@ Channel ``c`` has its registers at ``0x100 + 0x40c``. Values outside the stated 
      - ``PREDICT_STATUS``
      - RO
      - bit 0 a predict is waiting for its time tag
+   * - 0x18
+     - ``CLIP_STATUS``
+     - RO
+     - bit 0 a baseband output of the channel has clipped since this register was last read; the read clears it
+
+Offset 0x17 is not a register, like 0x0B to 0x0F and 0x19 to 0x3F, so a read or write that names it is refused
+with ``ARGUMENT``. ``CLIP_STATUS`` is new in release 1.3.1. It tells the host that ``CIC_SHIFT`` is too small for
+the signal: its bit is set by every baseband output whose I or Q value saturated in the CIC's output rounding, and
+neither the reloads of the baseband register between outputs nor a channel's stop and start change it. A DSP reset
+clears it and a fabric reset alone leaves it. The specification, section Tracking channel, Clip status, gives the
+exact rule.
 
 Starting and stopping a channel
 -------------------------------
@@ -431,6 +442,9 @@ Where requests meet
      - the new one is dropped and counted, as above
    * - ``LATENCY_MAX`` read in the cycle of an update that sets it
      - the read returns the old value and the update's latency is kept for the next read
+   * - ``CLIP_STATUS`` read in the cycle of a baseband output that clips
+     - the read returns the flag from before that output, and the flag is set after it, so the next read
+       reports the clip
 
 Resets
 ------
@@ -461,6 +475,10 @@ Each domain has its own reset. The core treats a reset of one domain alone as fo
      - low during a fabric reset. During a DSP reset the framer may still pad a cut report
    * - ``bb_valid``
      - low during a DSP reset / unchanged
+   * - ``CLIP_STATUS`` flag (release 1.3.1)
+     - cleared / unchanged. A read that the DSP side has carried out has cleared the flag, so if a fabric reset
+       then drops its answer, the clip it reported is lost. A host that resets the fabric side while a
+       ``CLIP_STATUS`` read has no answer must count that channel as clipped. ``LATENCY_MAX`` behaves the same way.
 
 Each reset is also synchronized into the other domain. A FIFO pointer that a reset clears could reach the other side
 before that side sees the reset, and a stale word would then look new. So each synchronized pointer passes one flop

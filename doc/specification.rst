@@ -684,3 +684,7 @@ on its rectangle in release 1.1.1's abstract, from a table that ``scripts/pin_pl
 
 Release 1.3 keeps release 1.2's RTL unchanged; its changes are in the layout (spare cells, fences), the constraints
 (the transition limit) and the flow. The outline, the keep-out, the pins, the macros and the TopMetal1 straps stay.
+
+Release 1.3.1 adds one read-only channel register, ``CLIP_STATUS`` at channel offset 0x18, because operators set
+``CIC_SHIFT`` by hand and nothing reported a clipping baseband. The channel section (Clip status) gives its rule.
+Nothing else changes at any address or port.

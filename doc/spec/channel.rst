@@ -67,6 +67,10 @@ Ports
      - out
      - 1, 16, 16
      - the baseband register, which also feeds the phase detector and the SNR estimator
+   * - ``bb_clip``
+     - out
+     - 1
+     - release 1.3.1: high in a cycle in which ``bb_valid`` is high and the output clipped, to ``cfg_regs``
    * - ``status``
      - out
      - ``chan_status_t``
@@ -151,7 +155,8 @@ Three flip-flops on the free clock control the channel. ``enable_q`` follows ``c
 ``cfg.enable``, ``enable_q`` or ``running`` of the cycle before. The channel's state is cleared at every edge at which
 ``running`` is low, and the reset holds the gate open so that the same clear acts during reset. When ``cfg.enable``
 falls, ``running`` falls two edges later and the gate stays open for one more edge, which clears the state. The
-channel is therefore all zero whenever it is stopped, its status included.
+channel is therefore all zero whenever it is stopped, its status included. The clip flag of release 1.3.1 is the
+one exception: it is kept in ``cfg_regs`` and a stop leaves it as it is (section Clip status).
 
 At the start edge the oscillator takes the predict, and the CIC ratio, CIC shift, update interval, half-symbol length
 and symbol count are taken from ``cfg``. They are kept until the channel stops. Samples are taken from the cycle after
@@ -292,6 +297,30 @@ where h1 to h4 are the four previous decimated values, and shifts the history. T
 Because of the pipelined integrators, the output after the Rth mixer output of a period holds the mixer outputs up
 to three before it. For example, at R = 512 and shift 36 a constant input of 1,000 (with the oscillator at rest)
 gives the outputs 41, 498 and 958, and 1,000 from the fourth output on.
+
+Clip status
+-----------
+
+Release 1.3.1 adds a clip flag for each channel, which the host reads as ``CLIP_STATUS``. It shows that
+``CIC_SHIFT`` is too small for the signal. The flag is set at the edge that ends a cycle in which ``bb_valid`` is
+high, when the output's I or Q value took the saturation path of the requantization above: the shifted value
+before rounding lies outside -32,768 to 32,767, or it is 32,767 and rounding carries it over. A shifted value of
+-32,769 that rounds to -32,768 therefore counts as a clip.
+
+The baseband register also reloads while ``bb_valid`` is low, and none of those loads sets the flag. There are
+three kinds. Between the outputs of a run it reloads the last output, clipped or not. At a stop, an output that
+falls due in the cycle in which the clear starts is loaded with ``bb_valid`` low. Once a channel has stopped its
+shift reads 0 while the comb still holds the last value, so the first reloads after the channel is armed again are
+usually saturated.
+
+A ``READ_REG`` of ``CLIP_STATUS`` returns the flag and clears it at the edge that ends the read's cycle. A clip at
+that same edge wins: the read returns the flag from before the edge and the flag is set after it, so no clip is
+lost. The flag is kept in ``cfg_regs`` on the free clock, so a channel's stop and start leave it as it is. A DSP
+reset clears it and a fabric reset alone leaves it.
+
+For example, at R = 14 and shift 14 the CIC gain after the shift is 14^4 / 2^14 = 2.345. A steady mixer output of
+13,975 becomes 32,767.55, which rounds to 32,768 and saturates to 32,767, and sets the flag. 13,976 lies out of
+range before rounding and sets it too, while 13,974 (32,765.2) does not clip.
 
 Phase detector
 --------------
@@ -450,6 +479,8 @@ joins ``NUM_CHANNELS`` channels to the loop filter model of ``model/loop_filter.
 ``ChannelBank.step(sample_valid, sample_i, sample_q, time_now, cfgs, predicts, latency_clear)`` takes the inputs of
 one cycle (``cfgs`` a list of ``ChannelConfig``, ``predicts`` a list of ``Predict`` or ``None``) and returns one
 ``ChannelPorts`` per channel with the port values of that same cycle, then passes the edge. Every channel output is a
-register, so none depends on the inputs of its own cycle. The model starts in the state that a reset leaves when
+register, so none depends on the inputs of its own cycle. In release 1.3.1, ``ChannelPorts.bb_saturation`` gives the saturation path
+of the I and Q values in the baseband register (``cic_saturation``), from which ``DspModel`` in
+``model/trk_model.py`` keeps the clip flag. The model starts in the state that a reset leaves when
 the clock runs for at least four edges during it. Running ``python3 model/channel.py`` checks the converter, the 1 Hz/s predict, and an open and a closed
 loop on a Doppler-ramped carrier.

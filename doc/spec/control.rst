@@ -106,8 +106,8 @@ away, and the error answer follows the last of them.
 
 The writable registers are ``SCRATCH`` and offsets 0x00 to 0x0A of each channel, so a ``WRITE_REG`` is either
 ``SCRATCH`` alone or a run of at most 11 channel registers. A 16-word ``WRITE_REG`` is therefore always drained with
-``ARGUMENT``. Addresses that are not in the map (0x00D to 0x0FF, channel offsets 0x0B to 0x0F and 0x17 to 0x3F, and every
-address from 0x100 + 0x40 ``NUM_CHANNELS`` up) are refused by both ``READ_REG`` and ``WRITE_REG``.
+``ARGUMENT``. Addresses that are not in the map (0x00D to 0x0FF, channel offsets 0x0B to 0x0F, 0x17 and 0x19 to 0x3F, and
+every address from 0x100 + 0x40 ``NUM_CHANNELS`` up) are refused by both ``READ_REG`` and ``WRITE_REG``.
 
 A good command becomes one operation per payload word, or a single operation when it has no payload. The decoder
 holds the opcode, the argument, the current address (the argument plus the number of words done) and the payload
@@ -196,6 +196,9 @@ same value, which the matching ``_HI`` register returns until the next ``_LO`` r
 
 ``LATENCY_MAX`` is read and cleared in one cycle. The register file raises the channel's ``latency_clear`` in the
 cycle of the read, and the channel keeps an update of that same cycle for the next read.
+
+``CLIP_STATUS`` is read and cleared in one cycle as well. The flag register takes the channel's ``bb_clip`` OR the
+flag held before, unless that read clears it, so a clip in the cycle of the read is kept for the next read.
 
 ``ERROR_COUNT`` is 16 bits wide and stops at 65,535. It counts an error answer when the report arbiter has finished
 with it, so a ``READ_REG`` of ``ERROR_COUNT`` always includes every error answer of the commands before it.

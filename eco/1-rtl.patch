@@ -19,15 +19,7 @@ diff -ruN a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
  
    logic        is_channel;
    logic [7:0]  channel;
-@@ -310,6 +313,7 @@
-             6'h14: read_value = 32'(status[c].latency_max);
-             6'h15: read_value = status[c].update_count;
-             6'h16: read_value = 32'(status[c].predict_pending);
-+            6'h18: read_value = 32'(clip_status[c]);
-             default: read_value = '0;
-           endcase
-         end
-@@ -390,6 +394,16 @@
+@@ -390,6 +393,16 @@
    always_comb begin
      for (int c = 0; c < NUM_CHANNELS; c++) begin
        latency_clear[c] = reg_read && is_channel && channel == 8'(c) && offset == 6'h14;
@@ -44,6 +36,16 @@ diff -ruN a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
      end
    end
  
+@@ -596,7 +609,8 @@
+   always_comb begin
+     op_done = 1'b0;
+     op_error = 8'd0;
+-    op_rdata = read_value;
++    // CLIP_STATUS is read on its clear strobe, so that its read data and its clear come from one decode
++    op_rdata = read_value | 32'(|(clip_clear & clip_status));
+     case (state)
+       IDLE: begin
+         if (op_valid) begin
 diff -ruN a/rtl/cic_decimator.sv b/rtl/cic_decimator.sv
 --- a/rtl/cic_decimator.sv
 +++ b/rtl/cic_decimator.sv
@@ -136,8 +138,8 @@ diff -ruN a/rtl/trk_channel.sv b/rtl/trk_channel.sv
      end
    end
  
-+  // Saturation of the value in the baseband register, sampled on the free clock with each load. An output
-+  // clipped where bb_valid is asserted with it.
++  // Saturation of each load of the baseband register, on the free clock. bb_clip is high with bb_valid for an
++  // output that clipped.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      clip_sample <= 1'b0;

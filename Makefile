@@ -487,3 +487,7 @@ release: layout views
 	$(MAKE) density gds-repeat
 	python3 scripts/release_record.py --release --density $(DENSITY_RUN).rst --output $(RELEASE_DIR)/record.rst \
 	  build/signoff/release/report.json
+	$(MAKE) eco-release
+
+# Release 1.3.1, a metal-only change on release 1.3's database
+include eco/eco.mk

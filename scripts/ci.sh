@@ -26,7 +26,7 @@ step() {
 signoff_step() {
   local out=$1
   shift
-  signoff run signoff/trk_core.toml "$@" --out "$out" | tee "$out.log"
+  signoff run ${CONFIG:-signoff/trk_core.toml} "$@" --out "$out" | tee "$out.log"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] && tail -1 "$out.log" | grep -Eq '^SIGNOFF (PASS|PARTIAL)'
 }
@@ -47,6 +47,12 @@ step x-check-mutant make xcheck-mutant
 step gate-activity make gate-activity ACTIVITY_NETLIST=build/equiv/in/placed.v
 step gate-activity-mutant make gate-activity-mutant ACTIVITY_NETLIST=build/equiv/in/placed.v
 step early signoff_step build/signoff/ci_early --early build/pnr/6_place.def
+
+# Release 1.3.1's patched copy: its bench with the locked runs and clip_status, and the patched model writing every
+# case again
+step eco-copy make eco-src build/eco/design.json
+CONFIG=signoff/trk_core_eco.toml step eco-function signoff_step build/signoff/ci_eco --only lock,design,bench
+step eco-cases make eco-cases
 
 [ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
 echo "$passed passed, $failed failed"

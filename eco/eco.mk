@@ -57,6 +57,10 @@ eco-cases: $(ECO_SRC)/.patched
 	  diff -r $$case $$reference > /dev/null || { echo "$$name: the patched model does not repeat $$reference"; exit 1; }; \
 	  echo "$$name: equal to $$reference"; \
 	done
+	@for case in tests/cases/*/if.hex $(ECO_SRC)/tests/cases/*/if.hex; do \
+	  name=$$(basename $$(dirname $$case)); \
+	  test -d $(ECO_DIR)/cases/tests/cases/$$name || { echo "$$name: the patched model does not write it"; exit 1; }; \
+	done
 
 # The layout of the change, stage by stage
 define eco_stage
@@ -127,7 +131,8 @@ eco-views: $(ECO_VIEW_FILES)
 $(ECO_COPY_PNR)/.linked: $(ECO_SRC)/.patched $(ECO_PNR)/11_eco.odb $(ECO_PNR)/final.def
 	mkdir -p $(ECO_COPY_PNR)
 	ln -sfn ../../../pnr/11_eco.odb $(ECO_COPY_PNR)/10_fill.odb
-	for file in final.def final_slow.spef final_fast.spef; do ln -sfn ../../../pnr/$$file $(ECO_COPY_PNR)/$$file; done
+	for file in final.def final.v final_slow.spef final_fast.spef; do ln -sfn ../../../pnr/$$file $(ECO_COPY_PNR)/$$file; done
+	ln -sfn ../../../../pnr/scan_chains.rpt $(ECO_COPY_PNR)/scan_chains.rpt
 	touch $@
 
 $(ECO_VIEWS)/trk_core.gds: $(ECO_PNR)/final.gds
@@ -215,11 +220,17 @@ eco-signoff: eco
 
 # Release 1.3.1: release 1.3's database equal to its record, the change's sign-off at the release bars, the masks
 # that changed, and the own checks on the changed netlist
+# The scan shift and the four-state check of the changed routed netlist run in the patched copy, on release 1.3's
+# chains, which the change keeps
 ECO_OWN_CHECKS := scan-shift-routed xcheck-routed xcheck-routed-mutant
+
+.PHONY: eco-own-checks
+eco-own-checks: $(ECO_COPY_PNR)/.linked $(PNR_DIR)/scan_chains.rpt
+	$(MAKE) -C $(ECO_SRC) -o build/pnr/final.v -o build/pnr/scan_chains.rpt $(ECO_OWN_CHECKS)
 
 eco-release: eco-base eco eco-cases eco-gds-layers-mutant
 	@mkdir -p build/signoff $(RELEASE_DIR)
 	signoff run signoff/trk_core_eco.toml --out build/signoff/eco_release --release | tee build/signoff/eco_release.log || true
-	$(MAKE) PNR_DIR=$(ECO_PNR) SCAN_DIR=$(ECO_DIR)/scan SCAN_REPORT=$(PNR_DIR)/scan_chains.rpt $(ECO_OWN_CHECKS)
+	$(MAKE) eco-own-checks
 	python3 scripts/release_record.py --release --config signoff/trk_core_eco.toml --views $(ECO_VIEWS) \
 	  --output $(RELEASE_DIR)/record_eco.rst build/signoff/eco_release/report.json

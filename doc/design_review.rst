@@ -405,3 +405,104 @@ documentation (R4-6). Release 1.3 makes new base layers for the fixes. The findi
      - scan shift simulation of the placed and routed netlists with the spares in the chains (``make scan-shift
        scan-shift-routed``, run signoff-9); four-state reset check of the routed netlist (``make xcheck-routed``);
        spare table; the spare stage's reset check
+
+Review of the clipping status (release 1.3.1)
+---------------------------------------------
+
+Two job descriptions, for release 1.3's spare cells and for this change, were read against the requirements, the
+RTL, the model, the flow and the sign-off command's documentation before either was filed (R4-4, R4-5, R4-7, R4-8).
+Before the patch was written, a reviewer who had no part in the change then worked the change's specification
+through the requirements and the interface document, edge by edge: an output against a reload, a read that meets
+a setting output, each reset alone, the first access after each reset, a stopped channel, and the ``ARGUMENT``
+answers at 0x17 and for writes (R5-1 to R5-5). The cases that the reviewer worked without a fault are the run
+clip_status's own: the reloads between outputs, a DSP reset alone, the first read after each reset, the read at
+0x17 and the refused write to 0x18. The findings and what covers them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 12 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-4
+     - The change is made by editing ``rtl/`` and adding ``[frozen]`` to the block's own configuration. ``make``
+       then lays out the new RTL, so it can no longer rebuild the database that the change starts from, and
+       ``frozen`` fails on every moved cell.
+     - high
+     - Release 1.3's RTL and scripts stay as they are. The RTL, model and bench changes are patches in ``eco/``
+       that ``make`` applies to a copy; the change is a gate-level patch and a script on the rebuilt database,
+       with its own configuration ``signoff/trk_core_eco.toml`` (specification, section Metal-only change).
+     - run release-1.3.1: release 1.3's DEF and GDS rebuilt equal to release 1.3's record, then patched;
+       ``frozen`` on the changed layout
+   * - R4-5
+     - The baseband register reloads at every channel clock edge, not only at outputs, and after a stop and start
+       it loads a saturated value. A flag set at every saturated load would be set by a stop and start and set
+       again right after a read clears it.
+     - medium
+     - The flag is set only where ``bb_valid`` is asserted with a clipped output.
+     - run clip_status: reloads between outputs, two stops and starts; fault ``set_on_reload``
+   * - R4-7
+     - "Rounded value outside 16 bits" is not what the RTL computes: for a shifted value of -32,769 with a carry the
+       saturation path returns -32,768, which is also the rounded value, so RTL written to that text would differ
+       from the existing saturation logic.
+     - medium
+     - The flag is defined by the two saturation conditions of the output requantization.
+     - run clip_status: both conditions on I and on Q; the model's self-test of ``cic_saturation``
+   * - R4-8
+     - Mutants are drawn from all of the RTL's text, so the change's few lines will seldom be drawn.
+     - medium
+     - ``[[fault]]`` entries in the change's configuration plant a lost set, a lost clear, a set from a reload and
+       a lost DSP reset of the flag; each must fail the bench.
+     - sign-off's ``faults`` check, runs signoff-10 and release-1.3.1
+   * - R5-1
+     - The flag is 1 and the host holds ``rpt_ready`` low while it reads ``CLIP_STATUS``. The read clears the flag
+       and its answer waits in the report FIFO; a fabric reset then empties the FIFO. The host never gets the
+       answer and its next read returns 0, so a fabric reset alone can lose a clip. ``LATENCY_MAX`` has the same
+       gap.
+     - medium
+     - A metal-only change cannot hold the clear until the host has taken the answer. The interface's reset
+       table states the outcome and the host's rule: a ``CLIP_STATUS`` read left without an answer by a fabric
+       reset counts as a clip.
+     - document only. Open: no bench run cuts a ``CLIP_STATUS`` answer with a fabric reset; clip_status resets
+       the fabric side while no read is waiting
+   * - R5-2
+     - At shift 2 the comb value -131,073 (a quotient of -32,768.25) takes the saturation path of the RTL, yet the
+       output -32,768 is exact, and the model, which rounds and then saturates, had no flag to say so.
+     - medium
+     - The flag is defined on whole numbers, the shifted value q = floor(y / 2^shift) and the rounding increment:
+       q below -32,768, q above 32,767, or q = 32,767 with an increment. The model's ``cic_saturation`` follows it
+       (specification, channel section Clip status).
+     - the model's self-test (-32,769 and -65,537 at shifts 0 and 1); run clip_status: out-of-range and carry
+       clips on I and on Q. Not in a bench run: a quotient between -32,768.5 and -32,768, which the model alone
+       checks
+   * - R5-3
+     - "Each edge at which ``bb_valid`` is asserted" can be the edge that loads the output or the first edge that
+       samples ``bb_valid`` high. A read carried out in the output's cycle then returns 1 and leaves 0, or
+       returns 0 and leaves 1, so no bench can be written to one outcome.
+     - medium
+     - The flag is set at the edge that samples ``bb_valid`` high, the interface's convention for a transfer; a
+       read returns the flag of the cycle in which it is carried out and clears it at that cycle's edge, and a
+       set at the same edge wins. The reviewer proposed the loading edge; the sampling edge needs a second spare
+       flip-flop, which the spare groups hold.
+     - run clip_status: a read aimed at the edge of a clipping output (DSP time 9607), the next read finding the
+       flag set; fault ``lost_clear``. The aim rests on this bench's clock phases: a read one cycle early would
+       still pass without testing the meeting
+   * - R5-4
+     - Two loads of the baseband register that are not outputs were not named: the stop edge, which loads a due
+       output with ``bb_valid`` low, and the first edges after the channel is armed again, which load the held
+       comb value at shift 0 and saturate. An implementation that qualifies the set with ``out_due`` would set a
+       false flag there.
+     - low
+     - The specification lists every load that sets no flag (channel section Clip status).
+     - run clip_status: a stop and start with the flag set, and one after a clear (the re-arm loads saturate and
+       the flag stays 0); fault ``set_on_reload``. Open: no run aims a stop at a clipping output
+   * - R5-5
+     - Released documents contradict the change: the channel is "all zero whenever it is stopped, its status
+       included", the control section lists offsets 0x17 to 0x3F as unmapped, and the interface's tables lack the
+       register.
+     - low
+     - The channel, control and interface documents amended with the change.
+     - run clip_status: ``CLIP_STATUS`` kept over a stop, 0x17 refused, 0x18 read

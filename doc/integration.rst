@@ -335,6 +335,27 @@ one's instance name, kind and place in the block's coordinates, to be moved by t
 Such a change leaves the block's sign-off behind, and the chip must then time, check and verify the changed block
 itself.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 adds the channel register ``CLIP_STATUS`` (interface document, section Registers) as a metal-only
+change on release 1.3 (specification, section Metal-only change). A chip that has release 1.3 takes it as follows.
+
+- Masks: Metal1, Via1, Metal2, Via2 and Metal3 are new. Every base layer and Via3 to TopMetal1 are release 1.3's,
+  byte for byte, fill included: the chip keeps those masks, and the layer comparison in the release record shows it.
+- Views: the GDS, the netlist (``trk_core.v``) and the parasitics are new. The LEF abstract, both Liberty models and
+  both SDC files are release 1.3's within sign-off's 1% (their files under ``views/`` are unchanged), so the chip's
+  placement, routing to the block and block-level timing stand; the chip runs its timing again with the new
+  parasitics if it times the block flat. The spare table of release 1.3.1, ``views/eco/trk_core_spares.csv``, names
+  on each spare that the change used the nets on its pins; 25 spares in 10 groups are used.
+- Cells, pins, outline, keep-out, clock tree, scan chains and supply are release 1.3's. The two spare flip-flops
+  that became registers stay on their chains at their places, so the chip's scan patterns need new expected values
+  for those two bits, and ATPG must be run again on the new netlist.
+- Software: ``CLIP_STATUS`` at channel offset 0x18 reads the clip flag and clears it; 0x17 and 0x19 to 0x3F stay
+  unmapped. A host that resets the fabric side while a ``CLIP_STATUS`` read has no answer must count that channel as
+  clipped.
+- The chip runs DRC and LVS again over the whole die with the new GDS, and its own density check on Metal1 to Metal3.
+
 Keep-out
 --------
 

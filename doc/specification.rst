@@ -656,6 +656,71 @@ Sign-off takes spares with no entry of their own.
    Placement of run signoff-9, release 1.3's layout, coloured by unit, with each spare group marked by a square
    over its cells. Grey cells were added by the layout.
 
+Metal-only change (release 1.3.1)
+---------------------------------
+
+Release 1.3.1 adds ``CLIP_STATUS`` (channel section Clip status) as a fix to a block already on silicon would be
+made: on release 1.3's base layers, from its spare cells, in metal and vias alone. Release 1.3's sources and flow
+build its database as before. The RTL, model and bench changes are patches in ``eco/`` that ``make`` applies to a copy
+of the project, whose synthesis gives the reference netlist of the change's equivalence check. The change itself
+is a gate-level patch, ``eco/clip_status.eco``, that connects spare pins to nets of release 1.3's routed database
+(``eco/eco.mk``, ``make eco``). It adds, moves, resizes and removes no cell.
+
+.. list-table:: The patch
+   :header-rows: 1
+
+   * - Register or term of the RTL
+     - Spare cells
+     - Nets of release 1.3 that it takes
+   * - ``clip_sample`` (channel), the saturation of each load of the baseband register
+     - spare_017: NOR2, two NAND2, the flip-flop
+     - I saturates (``u_cic/_05682_``), Q out of range (``u_cic/_07015_``), and the two inputs of Q's carry term
+       (``u_cic/_08006_``, ``u_cic/_07011_``)
+   * - ``bb_clip``, ``bb_valid`` and ``clip_sample``
+     - buffers of spare_027, spare_047 and spare_056, NAND2 of spare_067
+     - ``net4735``, a buffered copy of ``bb_valid`` that feeds the phase detector
+   * - ``clip_clear``, a register read of channel 0, offset 0x18
+     - buffer of spare_055; two NAND2, NOR2, multiplexer as an AND and inverter of spare_075; NAND2 of spare_078
+     - ``u_monitor/_0635_`` (a register read of a channel address in the decoder's operating state), and terms of
+       ``op_address`` (``_3582_``, ``_3429_``, ``_2412_``, ``_3427_``, ``_2411_``)
+   * - ``clip_status`` (configuration registers)
+     - NAND2 of spare_078 and of spare_044, the flip-flop of spare_075
+     - none
+   * - bit 0 of the read data
+     - AOI and inverter of spare_075
+     - ``u_cmd_rx/_1059_``, the bit as release 1.3 loads it; the D pin of ``u_cmd_rx/op_data[0]`` moves to the new net
+   * - legal read address, offset 0x18 added
+     - NAND2, NOR2, multiplexer as an AND, AOI and inverter of spare_076
+     - bits 2 to 5 of the command word (``net20073``, ``net25468``, ``net59231``, ``u_cmd_rx/_0554_``), bits 0 and 1
+       low (``u_cmd_rx/_0666_``), and release 1.3's legal offsets (``u_cmd_rx/_0925_``), whose one load,
+       ``u_cmd_rx/_2250_``, moves to the new net
+
+A net that the patch taps is routed again whole, so each tap was chosen among the nets of one function (copies
+behind buffers and inverters too) by three rules: its wires lie on Metal1 to Metal3 alone, it stays within the
+library's fanout limit of 8, and it lies on no port's path. The copies of ``bb_valid`` by the baseband register all
+lie on the path to the ``bb_valid`` port, whose clock-to-output a load there slowed by 1.1% at the slow corner
+(4.129 to 4.176 ns, trial eco-9 in run record eco-trials), beyond the 1% to which sign-off holds the Liberty model; the gate therefore stands by the phase detector's copy,
+2.4 mm of wire from the requantization logic and the configuration registers, with three spare buffers on the way.
+The legal-address term enters release 1.3's check at ``u_cmd_rx/_0925_``, before the check's slowest input, since a
+first trial on the check's output took 0.89 ns from the command path's slack (trial eco-6). The taps were found by simulating
+release 1.3's routed netlist and the patched copy's netlist on the same register values, some held to chosen words
+so that the change's narrow decodes are reached (``make eco-taps``, which must see seven registers differ without
+the patch and none with it); the sign-off's equivalence check proves the result.
+
+The changed nets, 23 new and 36 of release 1.3 whose pins changed, are routed on Metal1 to Metal3 in a session of
+their own, in which every other net is a special net holding its wires, which the router never moves
+(``flow/eco_route.tcl``). A held net in the way of a pin may be let go and routed again with the change only where
+its wires lie on those layers too. The wires then go into the patched database (``flow/eco_wires.tcl``), and a check
+holds every net of its DEF to release 1.3's wires or to the session's (``scripts/eco_nets.py``).
+
+The masks that change are Metal1, Via1, Metal2, Via2 and Metal3. Every base layer and Via3 to TopMetal1 are release
+1.3's: Metal3 is the highest layer that the change's longest connection needs, and holding the upper metals leaves the
+clock trunks, the supply straps and the port paths, which run there, exactly as they were. The density fill is drawn
+anew on Metal1 to Metal3 and taken from release 1.3's GDS for Activ, Metal4, Metal5 and TopMetal1, whose drawn shapes
+are unchanged. ``scripts/gds_layers.py`` compares the two GDS layer by layer and fails on any other changed layer; it
+is seen to fail on a copy with one Activ box more. Sign-off's ``frozen`` check holds the cells and fill, the pins,
+the outline, the clock tree and the wires from Via3 up to release 1.3's DEF.
+
 Power
 -----
 

@@ -207,6 +207,13 @@ eco-taps: $(ECO_DIR)/synth_flat.v $(PNR_DIR)/final.v $(ECO_NETLIST_PATCH) script
 	  || { echo "eco-taps: FAIL, no difference seen without the patch"; exit 1; }
 	@grep -A8 '^registers whose next state differs' $(ECO_DIR)/taps_unpatched.txt
 
+# The change's picture: its routed nets by layer and the spare groups it used
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/eco.png
+
+$(ECO_DIR)/eco.png: scripts/eco_picture.py $(ECO_PNR)/final.def $(ECO_PNR)/11_eco_nets.txt $(ECO_VIEWS)/trk_core_spares.csv
+	$(PYTHON_EXE) scripts/eco_picture.py $(ECO_PNR)/final.def $(ECO_PNR)/11_eco_nets.txt $(ECO_VIEWS)/trk_core_spares.csv $@ --width 1000
+
 # Release 1.3's database as this run rebuilt it, against the release's record
 eco-base: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 	@cd $(PNR_DIR) && sha256sum -c $(CURDIR)/eco/release-1.3.sha256

@@ -207,6 +207,16 @@ eco-taps: $(ECO_DIR)/synth_flat.v $(PNR_DIR)/final.v $(ECO_NETLIST_PATCH) script
 	  || { echo "eco-taps: FAIL, no difference seen without the patch"; exit 1; }
 	@grep -A8 '^registers whose next state differs' $(ECO_DIR)/taps_unpatched.txt
 
+# The kit's density rules on release 1.3.1's GDS, as a record beside the change's verdict, as `make density` is for
+# release 1.3's: TM2.c is the chip's and stands open on signoff/pending, and any other broken rule fails
+ECO_DENSITY_RUN := build/signoff/eco_density
+.PHONY: eco-density
+eco-density: $(ECO_PNR)/final.gds $(ECO_DIR)/design.json
+	@mkdir -p build/signoff
+	signoff run signoff/trk_core_eco_density.toml --only drc --out $(ECO_DENSITY_RUN) | tee $(ECO_DENSITY_RUN).log
+	@tail -1 $(ECO_DENSITY_RUN).log | grep -Eq '^SIGNOFF (PASS|PARTIAL) ' || { echo "eco density: verdict not SIGNOFF PARTIAL"; exit 1; }
+	python3 scripts/density_record.py $(ECO_DENSITY_RUN) $(addprefix --chip ,$(CHIP_DENSITY_RULES)) --output $(ECO_DENSITY_RUN).rst
+
 # The change's picture: its routed nets by layer and the spare groups it used
 .PHONY: eco-picture
 eco-picture: $(ECO_DIR)/eco.png

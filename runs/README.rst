@@ -704,3 +704,59 @@ global router's adjusted capacity. Area is standard-cell area without the SRAMs.
      - 89,533
      - 1,269,962
      - :doc:`release-1.3`
+   * - eco-6
+     - before 242f01d: the first patch
+     - the change, routed with every other net held; the legal-address term at the check's output; sign-off not run
+     - +0.320 (flow)
+     - 0
+     - +0.123 (flow)
+     - 0 (flow)
+     - not read
+     - 89,533
+     - 1,269,962
+     - :doc:`eco-trials`
+   * - eco-8
+     - before 242f01d: taps before the check and by the requantization
+     - the change; the clear strobe found wrong by the simulation afterwards; sign-off not run
+     - +0.570 (flow, from DEF)
+     - 0
+     - +0.123 (flow)
+     - 0 (flow)
+     - not read
+     - 89,533
+     - 1,269,962
+     - :doc:`eco-trials`
+   * - signoff-10
+     - 242f01d's flow, 1131c90's RTL patch
+     - whole sign-off of the change: FAIL on ``equiv`` and ``rtl`` (``u_cmd_rx/op_data[0]``), every other check passed
+     - +0.657
+     - 0
+     - +0.110
+     - 0 (release 1.3's)
+     - 0
+     - 89,533
+     - 1,269,962
+     - :doc:`eco-trials`
+   * - signoff-11
+     - 242f01d
+     - whole sign-off of the change with ``--record``, PASS; ``frozen`` 10 of 10, 4 of 4 faults caught
+     - +0.657
+     - 0
+     - +0.110
+     - 0 (release 1.3's)
+     - 0
+     - 89,533
+     - 1,269,962
+     - :doc:`release-1.3.1`
+   * - release-1.3.1
+     - 0cf153b
+     - clean ``make release``: release 1.3 rebuilt equal to its record and PASS at the release bars, then the change,
+       PASS at the release bars with ``frozen`` 10 of 10; masks Metal1 to Metal3, Via1 and Via2 new
+     - +0.657
+     - 0
+     - +0.110
+     - 0 (release 1.3's)
+     - 0
+     - 89,533
+     - 1,269,962
+     - :doc:`release-1.3.1`

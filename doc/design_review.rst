@@ -372,7 +372,7 @@ documentation (R4-6). Release 1.3 makes new base layers for the fixes. The findi
        handed to the chip (specification, section Spare cells).
      - spare table ``views/trk_core_spares.csv``, held to the rebuilt one by sign-off's ``rebuilt`` check; the
        spare check of ``make check`` with its broken copies; run signoff-9 (87 groups, farthest register 139 um
-       from a group). The metal-only change that uses them is release 1.3.1's and not yet made.
+       from a group). Release 1.3.1's change uses 25 of them, judged with the base layers frozen (run signoff-11).
    * - R4-2
      - On release 1.2's worst ``func`` path, inside the command receiver spread over about 1.2 mm, an ``a22oi_1``
        drives 69 fF at a 0.92 ns slew and a ``nand2_2`` 146 fF at 0.80 ns. Density fill timed as grounded metal adds

@@ -9,8 +9,10 @@ spare cells to the base layers (section Spare cells), a transition limit to the 
 command path. Releases 1.2 (commit d480a4c), 1.1.1 (commit 9f7ba79) and 1.1 (commit 83c2f40) have the same outline,
 pins, keep-out, supply straps and abstract obstructions, and release 1.0 (commit 74d5264) the same outline, pins,
 keep-out and straps; their placement, routes, clock latencies and timing models differ, and release 1.3's abstract
-differs from release 1.2's only in the pins' antenna figures. What each port carries is in the interface document
-(Interface of the tracking receiver core, section Ports).
+differs from release 1.2's only in the pins' antenna figures. Release 1.3.1 (commit 0cf153b, run release-1.3.1) is
+a metal-only change on release 1.3, which section Release 1.3.1 describes; the figures below hold for it too, since
+its timing, power and views are release 1.3's within sign-off's 1%. What each port carries is in the interface
+document (Interface of the tracking receiver core, section Ports).
 
 Views
 -----
@@ -18,7 +20,7 @@ Views
 The hand-off set comes from one clean run of ``make release`` at the release commit. The LEF abstract, the two
 Liberty models, the two SDC files and the spare table are also kept in the repository under ``views/``, and every whole sign-off run
 holds them to the ones it has just built. The GDS, the netlist and the parasitics are not kept in the repository.
-The release records (runs release-1.1, release-1.1.1, release-1.2 and release-1.3) list every file with its size and SHA-256 sum, so the chip can match what it
+The release records (runs release-1.1, release-1.1.1, release-1.2, release-1.3 and release-1.3.1) list every file with its size and SHA-256 sum, so the chip can match what it
 received. The files under ``views/`` at a later commit are those of the layout that commit builds, which may not be
 a release; the chip takes the release commit's.
 

@@ -708,7 +708,7 @@ so that the change's narrow decodes are reached (``make eco-taps``, which must s
 the patch and none with it); the sign-off's equivalence check proves the result.
 
 The changed nets, 23 new and 36 of release 1.3 whose pins changed, are routed on Metal1 to Metal3 in a session of
-their own, in which every other net is a special net holding its wires, which the router never moves
+their own (36 um of their wire lies on Metal1, beside pins, where release 1.3's signals have none), in which every other net is a special net holding its wires, which the router never moves
 (``flow/eco_route.tcl``). A held net in the way of a pin may be let go and routed again with the change only where
 its wires lie on those layers too. The wires then go into the patched database (``flow/eco_wires.tcl``), and a check
 holds every net of its DEF to release 1.3's wires or to the session's (``scripts/eco_nets.py``).

@@ -420,6 +420,24 @@ ACTIVITY_GATE_MUTANT_GATE := u_cfg/u_scratch_gate
 ACTIVITY_GATE_MUTANT_EXPRESSION := s/\.enable\(scratch_open\)/.enable(1\x27b1)/
 include tools/activity.mk
 
+# The model writes every bench run again, in a copy of its own, and each must equal the committed one byte for byte;
+# every committed run must be written
+CASES_DIR := build/cases
+.PHONY: cases
+cases:
+	rm -rf $(CASES_DIR) && mkdir -p $(CASES_DIR)/tests/cases
+	cp -r model $(CASES_DIR)/
+	python3 $(CASES_DIR)/model/gen_cases.py > $(CASES_DIR)/gen_cases.log
+	@for case in $(CASES_DIR)/tests/cases/*; do \
+	  name=$$(basename $$case); \
+	  diff -r $$case tests/cases/$$name > /dev/null || { echo "$$name: the model does not repeat tests/cases/$$name"; exit 1; }; \
+	  echo "$$name: equal to tests/cases/$$name"; \
+	done
+	@for case in tests/cases/*/if.hex; do \
+	  name=$$(basename $$(dirname $$case)); \
+	  test -d $(CASES_DIR)/tests/cases/$$name || { echo "$$name: the model does not write it"; exit 1; }; \
+	done
+
 # Checks of every landing, as continuous integration runs them
 .PHONY: ci
 ci:
@@ -484,10 +502,9 @@ release: layout views
 	@mkdir -p build/signoff $(RELEASE_DIR)
 	signoff run signoff/trk_core.toml --out build/signoff/release --release | tee build/signoff/release.log || true
 	$(MAKE) $(OWN_CHECKS)
-	$(MAKE) density gds-repeat
+	$(MAKE) density gds-repeat gds-layers-check
 	python3 scripts/release_record.py --release --density $(DENSITY_RUN).rst --output $(RELEASE_DIR)/record.rst \
 	  build/signoff/release/report.json
-	$(MAKE) eco-release
 
-# Release 1.3.1, a metal-only change on release 1.3's database
-include eco/eco.mk
+# Stages of a later metal-only change, and the layer comparison that every release runs on its own GDS
+include flow/metal_change.mk

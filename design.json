@@ -88,7 +88,8 @@
       "+test=if_gaps",
       "+test=twiddle_reset",
       "+test=cic_limits",
-      "+test=snr"
+      "+test=snr",
+      "+test=clip_status"
     ],
     "timescale": "1ns/1ps"
   },

@@ -99,6 +99,28 @@ def cic_output(y, shift):
     return saturate(round_convergent(signed(y, CIC_W), shift), 16)
 
 
+# saturation paths of the output requantization
+CLIP_NONE = 0
+CLIP_RANGE = 1
+CLIP_CARRY = 2
+
+
+def cic_saturation(y, shift):
+    """The path by which cic_output saturates y, if any.
+
+    CLIP_RANGE: the shifted value before rounding lies outside the 16-bit range. CLIP_CARRY: it is 32,767 and
+    rounding carries it over. A truncated value of -32,769 counts as out of range even where rounding would
+    bring it back to -32,768.
+    """
+    value = signed(y, CIC_W)
+    truncated = value >> shift
+    if not -(1 << 15) <= truncated < (1 << 15):
+        return CLIP_RANGE
+    if shift and truncated == (1 << 15) - 1 and (value >> (shift - 1)) & 1:
+        return CLIP_CARRY
+    return CLIP_NONE
+
+
 @dataclass
 class ChannelConfig:
     """One channel's configuration as cfg_regs drives it (chan_cfg_t)."""
@@ -158,6 +180,7 @@ class ChannelPorts:
     bb_valid: int = 0
     bb_i: int = 0
     bb_q: int = 0
+    bb_saturation: tuple = (CLIP_NONE, CLIP_NONE)
     err_valid: int = 0
     err: int = 0
     stopped: int = 1
@@ -232,6 +255,7 @@ class Channel:
         self.bb_valid = 0
         self.bb_i = 0
         self.bb_q = 0
+        self.bb_saturation = (CLIP_NONE, CLIP_NONE)
 
         # phase detector
         self.detector_count = 0
@@ -279,6 +303,7 @@ class Channel:
             bb_valid=self.bb_valid,
             bb_i=self.bb_i,
             bb_q=self.bb_q,
+            bb_saturation=self.bb_saturation,
             err_valid=self.err_valid,
             err=self.err,
             stopped=int(not self.running),
@@ -411,6 +436,7 @@ class Channel:
         bb_valid = 0 if clear else self.comb_valid
         bb_i = cic_output(self.comb_i, shift)
         bb_q = cic_output(self.comb_q, shift)
+        bb_saturation = (cic_saturation(self.comb_i, shift), cic_saturation(self.comb_q, shift))
 
         # phase detector
         hit = self.comb_valid and self.detector_count == (interval - 1) & 0xFFFF
@@ -512,6 +538,7 @@ class Channel:
         self.history_i, self.history_q = history_i, history_q
         self.comb_valid = comb_valid
         self.bb_valid, self.bb_i, self.bb_q = bb_valid, bb_i, bb_q
+        self.bb_saturation = bb_saturation
         self.detector_count = detector_count
         self.detector_last = detector_last
         self.start_time = start_time
@@ -643,6 +670,25 @@ def check_converter():
     return worst < 1.0
 
 
+def check_saturation():
+    import random
+    generator = random.Random(3)
+    cases = [(65535, 1, CLIP_CARRY), (65534, 1, CLIP_NONE), (65533, 1, CLIP_NONE), (32768, 0, CLIP_RANGE),
+             (-32769 & MASK_CIC, 0, CLIP_RANGE), (-65537 & MASK_CIC, 1, CLIP_RANGE), (-65536 & MASK_CIC, 1, CLIP_NONE)]
+    ok = all(cic_saturation(y, shift) == kind for y, shift, kind in cases)
+    for _ in range(20000):
+        shift = generator.randrange(37)
+        exact = generator.randrange(-(1 << 16), 1 << 16) << shift
+        y = (exact + generator.randrange(-(1 << shift), 1 << shift)) & MASK_CIC
+        rounded = round_convergent(signed(y, CIC_W), shift)
+        if cic_output(y, shift) != rounded and cic_saturation(y, shift) == CLIP_NONE:
+            ok = False
+        if cic_saturation(y, shift) == CLIP_NONE and not -(1 << 15) <= rounded < (1 << 15):
+            ok = False
+    print("CIC saturation paths:", "as expected" if ok else "WRONG")
+    return ok
+
+
 def run_rate_predict():
     bank = ChannelBank(1)
     cfg = ChannelConfig(enable=1, cic_ratio=8, cic_shift=12)
@@ -735,6 +781,7 @@ def check_offsets():
 
 def self_test():
     ok = check_converter()
+    ok &= check_saturation()
     ok &= check_offsets()
     ok &= run_rate_predict()
     open_rms, _ = run_loop(False)

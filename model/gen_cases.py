@@ -230,12 +230,12 @@ class Scenario:
         self.model = tm.DspModel(if_words, twiddles=twiddles)
         self.estimate = 0
 
-    def at(self, time):
+    def at(self, time, land=LAND):
         if time < self.estimate + SCHEDULE_SLACK:
             raise RuntimeError("%s: step at %d leaves too little time after %d" % (self.case.name, time,
                                                                                   self.estimate))
         self.case.wait_dsp(time)
-        self.model.advance(time + LAND)
+        self.model.advance(time + land)
         self.estimate = time
 
     def cmd(self, words, flags=None, answer=None, wait=True):
@@ -1093,8 +1093,214 @@ def run_snr():
     return s
 
 
+# CLIP_STATUS: R = 14 and shift 14 give a CIC gain of 14^4 / 2^14 = 2.345, so a steady mixer output of 13,975
+# is 32,767.55 after the shift and saturates only through the rounding carry. The oscillator rests at a
+# small phase, which lets the IF levels below set I and Q to any value.
+CLIP_RATIO = 14
+CLIP_SHIFT = 14
+CLIP_PHASE = 5200 << 28
+CLIP_QUIET = (375, -190)
+CLIP_I_RANGE = (1000, -190)
+CLIP_Q_RANGE = (190, 1000)
+CLIP_BOTH = (-1000, -1000)
+CLIP_I_CARRY = (874, 4)
+CLIP_Q_CARRY = (4, -874)
+CLIP_PULSE = (1400, -190)
+CLIP_PULSE_WORDS = 14
+
+# A read is placed at least this far from any change of the flag it reports, since the model places commands
+# only roughly in time
+CLIP_MARGIN = 80
+
+# DSP cycles from the script's wait to the aimed read acting in the register file, found from the RTL
+# simulation with the register file's read strobe traced
+CLIP_AIM = 9600
+CLIP_AIM_LAND = 7
+
+
+def clip_level(level, count):
+    in_phase, quadrature = level
+    return [(1, pack_word([in_phase, quadrature, -in_phase, -quadrature]))] * count
+
+
+def clip_setup():
+    return channel_setup(CLIP_RATIO, CLIP_SHIFT, 1, snr_half=65535, snr_symbols=65535, ctrl=1)
+
+
+def clip_reads_hold(name, model, aimed=None):
+    """Every CLIP_STATUS read gives the same answer anywhere within the margin, but the aimed read and the next.
+
+    The aimed read must meet the only clip between the reads before and after it.
+    """
+    clips = [entry[0] for entry in model.clips[0]]
+    times = [time for time, _ in model.clip_reads[0]]
+    if aimed is not None:
+        index = times.index(aimed)
+        near = [t for t in clips if times[index - 1] - CLIP_MARGIN <= t <= times[index + 1] + CLIP_MARGIN]
+        if near != [aimed]:
+            raise RuntimeError("%s: clips at %s around the aimed read at %d" % (name, near, aimed))
+    previous = 0
+    for time, value in model.clip_reads[0]:
+        if aimed is None or time not in times[index:index + 2]:
+            surely_set = any(previous + CLIP_MARGIN <= t < time - CLIP_MARGIN for t in clips)
+            surely_clear = not any(previous - CLIP_MARGIN <= t < time + CLIP_MARGIN for t in clips)
+            if not (value and surely_set) and not (not value and surely_clear):
+                raise RuntimeError("%s: CLIP_STATUS read at %d is too close to a clip" % (name, time))
+        previous = time
+
+
+def clip_kinds(model, first, last):
+    """The saturation paths taken on I and on Q by the outputs between two times."""
+    found = set()
+    for time, in_phase, quadrature in model.clips[0]:
+        if first <= time <= last:
+            found |= {("I", in_phase), ("Q", quadrature)}
+    return found - {("I", chm.CLIP_NONE), ("Q", chm.CLIP_NONE)}
+
+
+def run_clip_status():
+    s = Scenario("clip_status")
+    base = p.channel_reg(0, 0)
+    clip = base + p.CH_CLIP_STATUS
+    start = 1500
+    segments = [("I out of range", CLIP_I_RANGE, {("I", chm.CLIP_RANGE)}),
+                ("Q out of range", CLIP_Q_RANGE, {("Q", chm.CLIP_RANGE)}),
+                ("both out of range", CLIP_BOTH, {("I", chm.CLIP_RANGE), ("Q", chm.CLIP_RANGE)}),
+                ("I rounding carry", CLIP_I_CARRY, {("I", chm.CLIP_CARRY)}),
+                ("Q rounding carry", CLIP_Q_CARRY, {("Q", chm.CLIP_CARRY)})]
+    first_segment = 2400
+    period = 1400
+    pulse_at = 9506
+
+    def epoch_words(gap):
+        words = idle(1000) + clip_level(CLIP_QUIET, first_segment - 1000)
+        for _, level, _ in segments:
+            words += clip_level(level, period // 2) + clip_level(CLIP_QUIET, period // 2)
+        words += clip_level(CLIP_QUIET, pulse_at - len(words)) + idle(gap)
+        words += clip_level(CLIP_PULSE, CLIP_PULSE_WORDS) + clip_level(CLIP_QUIET, 10300 - pulse_at - CLIP_PULSE_WORDS)
+        words += clip_level(CLIP_I_RANGE, 400) + idle(1100) + clip_level(CLIP_QUIET, 1200)
+        words += idle(1300) + clip_level(CLIP_QUIET, 900) + clip_level(CLIP_I_RANGE, 1300)
+        return words
+
+    def pulse_clip(gap):
+        model = tm.DspModel(epoch_words(gap))
+        model.advance(200)
+        model.command(p.write_reg(base, clip_setup()))
+        model.advance(201)
+        model.command(p.predict(0, CLIP_PHASE, 0, 0, start))
+        model.advance(pulse_at + gap + 400)
+        return [entry[0] for entry in model.clips[0] if entry[0] > pulse_at]
+
+    # idle IF words ahead of the pulse move its one clipping output onto the edge of the aimed read
+    aimed = CLIP_AIM + CLIP_AIM_LAND
+    gap = aimed - pulse_clip(0)[0]
+    if gap < 0 or pulse_clip(gap) != [aimed]:
+        raise RuntimeError("clip_status: the pulse gives clips at %s, not one at %d" % (pulse_clip(gap), aimed))
+    words = epoch_words(gap)
+
+    # power-on value, the address map and refused writes
+    s.begin_epoch(words)
+    s.case.timeout(300)
+    s.read(clip)
+    s.at(300)
+    for address in (clip, base + 0x17):
+        s.write(address, [1])
+    for address in (base + 0x17, base + 0x19, base + 0x3F, clip):
+        s.read(address)
+    s.write(base, clip_setup())
+    s.cmd(p.predict(0, CLIP_PHASE, 0, 0, start))
+    s.wait_answers()
+    s.at(first_segment - 300)
+    s.read(clip)
+
+    # each kind of clip sets the flag, which holds until read, and a second read finds it clear
+    for index, (name, level, kinds) in enumerate(segments):
+        begin = first_segment + index * period
+        s.at(begin + 350)
+        s.read(clip)
+        s.at(begin + 950)
+        if s.read(clip) != 1:
+            raise RuntimeError("clip_status: %s left the flag clear" % name)
+        s.at(begin + 1200)
+        s.read(clip)
+        if clip_kinds(s.model, begin, begin + period) != kinds:
+            raise RuntimeError("clip_status: %s gave %s" % (name, clip_kinds(s.model, begin, begin + period)))
+        steady = clip_kinds(s.model, begin + 450, begin + period)
+        if steady != kinds:
+            raise RuntimeError("clip_status: %s after the first read gave %s" % (name, steady))
+        s.notes.append("%s: %d clipping outputs" % (name, sum(1 for c in s.model.clips[0]
+                                                              if begin <= c[0] <= begin + period)))
+
+    # a read at the edge of a clipping output returns the value before it, and the clip is kept
+    s.at(CLIP_AIM, land=CLIP_AIM_LAND)
+    if s.read(clip) != 0:
+        raise RuntimeError("clip_status: the flag was set before the aimed read")
+    s.at(CLIP_AIM + 250)
+    if s.read(clip) != 1:
+        raise RuntimeError("clip_status: the clip at the aimed read was lost")
+    s.at(CLIP_AIM + 500)
+    s.read(clip)
+
+    # a stop and a start keep the flag, and the reloads around a start never set it
+    stop = 10700 + gap
+    s.at(stop + 100)
+    s.write(base + p.CH_CTRL, [0])
+    s.write(base + p.CH_CTRL, [1])
+    s.cmd(p.predict(0, CLIP_PHASE, 0, 0, stop + 1250))
+    s.wait_answers()
+    s.at(stop + 1450)
+    if s.read(clip) != 1:
+        raise RuntimeError("clip_status: the flag did not survive a stop and a start")
+    s.at(stop + 1700)
+    s.read(clip)
+    restart = stop + 2300
+    s.at(restart + 300)
+    s.write(base + p.CH_CTRL, [0])
+    s.write(base + p.CH_CTRL, [1])
+    s.cmd(p.predict(0, CLIP_PHASE, 0, 0, restart + 1200))
+    s.wait_answers()
+    s.at(restart + 2000)
+    if s.read(clip) != 0:
+        raise RuntimeError("clip_status: the start after a clear set the flag")
+    loads = [entry[0] for entry in s.model.saturated_holds[0] if restart < entry[0] < restart + 2000]
+    if not loads:
+        raise RuntimeError("clip_status: no saturated load around the second start")
+    s.notes.append("saturated baseband with bb_valid low around the second start at %s"
+                   % ", ".join(str(time) for time in loads))
+
+    # a DSP reset while clipping outputs go on
+    reset_at = restart + 2200 + 400
+    s.wait_answers()
+    s.at(reset_at)
+    if not s.model.clip_status[0]:
+        raise RuntimeError("clip_status: the flag is clear when the DSP reset comes")
+    clip_reads_hold("clip_status", s.model, aimed)
+    s.case.dsp_reset(40)
+    s.finish_epoch(cut=True)
+
+    # cleared by the DSP reset, kept through a fabric reset
+    s.begin_epoch(idle(1000) + clip_level(CLIP_QUIET, 1000) + clip_level(CLIP_BOTH, 600)
+                  + clip_level(CLIP_QUIET, 2400))
+    s.read(clip)
+    s.at(300)
+    s.write(base, clip_setup())
+    s.cmd(p.predict(0, CLIP_PHASE, 0, 0, 1500))
+    s.wait_answers()
+    s.at(3400)
+    s.case.fabric_reset(10)
+    if s.read(clip) != 1:
+        raise RuntimeError("clip_status: the flag did not survive the fabric reset")
+    s.wait_answers()
+    s.at(4000)
+    if s.read(clip) != 0:
+        raise RuntimeError("clip_status: a read did not clear the flag")
+    s.wait_answers()
+    clip_reads_hold("clip_status", s.model)
+    return s
+
+
 RUNS = [run_workload, run_commands, run_dsp_reset, run_fabric_reset, run_doppler_rate, run_loop_reports,
-        run_if_gaps, run_twiddle_reset, run_cic_limits, run_snr]
+        run_if_gaps, run_twiddle_reset, run_cic_limits, run_snr, run_clip_status]
 
 
 def main():

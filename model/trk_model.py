@@ -31,7 +31,7 @@ CHANNEL_FIELDS = {
 }
 GAIN_FIELDS = {p.CH_LOOP_K1: "k1", p.CH_LOOP_K2: "k2", p.CH_LOOP_K3: "k3"}
 STATUS_OFFSETS = (p.CH_PHASE_COUNT_LO, p.CH_PHASE_COUNT_HI, p.CH_FREQ_LO, p.CH_FREQ_HI, p.CH_LATENCY_MAX,
-                  p.CH_UPDATE_COUNT, p.CH_PREDICT_STATUS)
+                  p.CH_UPDATE_COUNT, p.CH_PREDICT_STATUS, p.CH_CLIP_STATUS)
 GLOBAL_READ_ONLY = (p.REG_ID, p.REG_CONFIG, p.REG_TIME_LO, p.REG_TIME_HI, p.REG_ACQ_STATUS, p.REG_ACQ_BLOCK_MAX,
                     p.REG_ACQ_TAG_CAPTURED_LO, p.REG_ACQ_TAG_CAPTURED_HI, p.REG_ACQ_TAG_WRITTEN_LO,
                     p.REG_ACQ_TAG_WRITTEN_HI, p.REG_ACQ_BLOCKS, p.REG_ERROR_COUNT)
@@ -79,6 +79,8 @@ class DspModel:
         self.ports = [ch.ChannelPorts() for _ in range(channels)]
         self.predicts = [None] * channels
         self.latency_clear = [0] * channels
+        self.clip_status = [0] * channels
+        self.clip_clear = [0] * channels
         self.scratch = 0
         self.error_count = 0
         self.snapshots = {}
@@ -95,6 +97,9 @@ class DspModel:
         self.due_count = [0] * channels
         self.snr_seq = [0] * channels
         self.late_events = [[] for _ in range(channels)]
+        self.clips = [[] for _ in range(channels)]
+        self.saturated_holds = [[] for _ in range(channels)]
+        self.clip_reads = [[] for _ in range(channels)]
 
         # acquisition
         self.twiddles = list(twiddles) if twiddles is not None else [0] * p.TWIDDLE_ENTRIES
@@ -124,6 +129,16 @@ class DspModel:
         self.predicts = [None] * self.channels
         self.latency_clear = [0] * self.channels
         self.ports = ports
+
+        # CLIP_STATUS is set at the edge that ends an output's cycle, and a clip there outlasts a clearing read
+        for c, port in enumerate(ports):
+            clipped = port.bb_valid and any(port.bb_saturation)
+            if clipped:
+                self.clips[c].append((t,) + port.bb_saturation)
+            elif any(port.bb_saturation):
+                self.saturated_holds[c].append((t,) + port.bb_saturation)
+            self.clip_status[c] = int(bool(clipped or (self.clip_status[c] and not self.clip_clear[c])))
+        self.clip_clear = [0] * self.channels
         for c in range(self.channels):
             if not self.cfg[c].enable or not self.cfg[c].report_every:
                 self.due_count[c] = 0
@@ -378,6 +393,10 @@ class DspModel:
             return status.update_count
         if offset == p.CH_PREDICT_STATUS:
             return status.predict_pending
+        if offset == p.CH_CLIP_STATUS:
+            self.clip_clear[c] = 1
+            self.clip_reads[c].append((self.time, self.clip_status[c]))
+            return self.clip_status[c]
         raise AssertionError("channel register %02x" % offset)
 
     def _predict(self, channel, payload):
@@ -421,6 +440,10 @@ def self_test():
     model.advance(2000)
     assert model.baseband[0] and model.baseband[0][0][0] > 400
     assert model.command(p.read_reg(p.REG_ERROR_COUNT)) == p.read_data(p.REG_ERROR_COUNT, 2)
+    clip = p.channel_reg(0, p.CH_CLIP_STATUS)
+    assert model.command(p.read_reg(clip))[1] in (0, 1)
+    assert model.command(p.write_reg(clip, [1])) == p.error(1, p.ERR_ARGUMENT)
+    assert model.command(p.read_reg(clip - 1)) == p.error(2, p.ERR_ARGUMENT)
     print("trk_model self-test passed: %d baseband samples, first at %d" % (len(model.baseband[0]),
                                                                             model.baseband[0][0][0]))
 

@@ -27,6 +27,7 @@ module cfg_regs
   input  predict_event_t [NUM_CHANNELS-1:0] predict_event,
   input  chan_status_t [NUM_CHANNELS-1:0]   status,
   output logic [NUM_CHANNELS-1:0]           latency_clear,
+  input  logic [NUM_CHANNELS-1:0]           bb_clip,
 
   output mem_req_t                          mem,
   input  mem_rsp_t                          mem_rsp,
@@ -70,6 +71,8 @@ module cfg_regs
   logic [15:0] acq_block_count;
   logic [NUM_CHANNELS-1:0][31:0] phase_count_high;
   logic [NUM_CHANNELS-1:0][15:0] freq_high;
+  logic [NUM_CHANNELS-1:0]       clip_status;
+  logic [NUM_CHANNELS-1:0]       clip_clear;
 
   logic        is_channel;
   logic [7:0]  channel;
@@ -390,6 +393,16 @@ module cfg_regs
   always_comb begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       latency_clear[c] = reg_read && is_channel && channel == 8'(c) && offset == 6'h14;
+      clip_clear[c] = reg_read && is_channel && channel == 8'(c) && offset == 6'h18;
+    end
+  end
+
+  // Clipping status, read to clear. A clip at the edge of the clearing read wins, so none is lost.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clip_status <= '0;
+    end else begin
+      clip_status <= bb_clip | (clip_status & ~clip_clear);
     end
   end
 
@@ -596,7 +609,8 @@ module cfg_regs
   always_comb begin
     op_done = 1'b0;
     op_error = 8'd0;
-    op_rdata = read_value;
+    // CLIP_STATUS is read on its clear strobe, so that its read data and its clear come from one decode
+    op_rdata = read_value | 32'(|(clip_clear & clip_status));
     case (state)
       IDLE: begin
         if (op_valid) begin

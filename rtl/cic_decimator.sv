@@ -2,7 +2,8 @@
 // Four pipelined integrators run at the sample rate. After every Rth sample a clock gate opens
 // for one edge and the comb section forms the fourth difference of the decimated integrator
 // output in one step from four history registers. The baseband register shifts the result
-// right, rounds it to even and saturates it to 16 bits.
+// right, rounds it to even and saturates it to 16 bits. out_saturated says that the value it loads at the
+// next edge, on I or on Q, takes the saturation path.
 module cic_decimator
   import trk_pkg::*;
 (
@@ -18,7 +19,8 @@ module cic_decimator
   output logic               out_due,
   output logic               out_valid,
   output logic signed [15:0] out_i,
-  output logic signed [15:0] out_q
+  output logic signed [15:0] out_q,
+  output logic               out_saturated
 );
 
   localparam int WIDE_W = 64;
@@ -112,6 +114,8 @@ module cic_decimator
     end
   end
 
+  assign out_saturated = saturates(comb[0], shift) | saturates(comb[1], shift);
+
   // Shift right with rounding to even, then saturate. The value is widened first so that every
   // shift count of the 6-bit field rounds exactly.
   function automatic logic signed [15:0] scale(input logic [CIC_W-1:0] value, input logic [5:0] count);
@@ -135,6 +139,25 @@ module cic_decimator
       return 16'sh7FFF;
     end
     return shifted[15:0] + 16'(carry);
+  endfunction
+
+  // The two conditions under which scale() returns a saturated value
+  function automatic logic saturates(input logic [CIC_W-1:0] value, input logic [5:0] count);
+    logic signed [WIDE_W-1:0] wide;
+    logic signed [WIDE_W-1:0] shifted;
+    logic [WIDE_W-1:0]        below;
+    logic                     round_bit;
+    logic                     sticky;
+    logic                     carry;
+    logic                     in_range;
+    wide = WIDE_W'($signed(value));
+    shifted = wide >>> count;
+    below = ~({WIDE_W{1'b1}} << count);
+    round_bit = |(wide & (below ^ (below >> 1)));
+    sticky = |(wide & (below >> 1));
+    carry = round_bit & (sticky | shifted[0]);
+    in_range = (&shifted[WIDE_W-1:15]) | ~(|shifted[WIDE_W-1:15]);
+    return !in_range || (shifted[15:0] == 16'sh7FFF && carry);
   endfunction
 
 endmodule

@@ -75,7 +75,7 @@ module cmd_rx
       return 1'b1;
     end
     if (address >= CHANNEL_BASE && address < CHANNEL_END) begin
-      return address[5:0] <= 6'h0A || (address[5:0] >= 6'h10 && address[5:0] <= 6'h16);
+      return address[5:0] <= 6'h0A || (address[5:0] >= 6'h10 && address[5:0] <= 6'h16) || address[5:0] == 6'h18;
     end
     return 1'b0;
   endfunction

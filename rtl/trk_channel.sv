@@ -25,6 +25,7 @@ module trk_channel
   output logic                       bb_valid,
   output logic [SAMPLE_W-1:0]        bb_i,
   output logic [SAMPLE_W-1:0]        bb_q,
+  output logic                       bb_clip,
   output chan_status_t               status,
   output loop_event_t                loop_event,
   output snr_event_t                 snr_event,
@@ -40,6 +41,8 @@ module trk_channel
   logic              load;
   logic              start;
   logic              taken;
+  logic              saturated;
+  logic              clip_sample;
 
   logic [NCO_W-1:0]  shadow_phase;
   logic [NCO_W-1:0]  shadow_freq;
@@ -74,6 +77,18 @@ module trk_channel
       running <= enable_q & (running | apply);
     end
   end
+
+  // Saturation of each load of the baseband register, on the free clock. bb_clip is high with bb_valid for an
+  // output that clipped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clip_sample <= 1'b0;
+    end else begin
+      clip_sample <= saturated;
+    end
+  end
+
+  assign bb_clip = bb_valid & clip_sample;
 
   assign load = apply & enable_q;
   assign start = load & ~running;
@@ -178,7 +193,8 @@ module trk_channel
     .out_due(out_due),
     .out_valid(bb_valid),
     .out_i(bb_i),
-    .out_q(bb_q)
+    .out_q(bb_q),
+    .out_saturated(saturated)
   );
 
   phase_detector u_detector (

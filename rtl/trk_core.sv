@@ -53,6 +53,7 @@ module trk_core
   loop_event_t [NUM_CHANNELS-1:0]    loop_event;
   snr_event_t [NUM_CHANNELS-1:0]     snr_event;
   logic [NUM_CHANNELS-1:0]           latency_clear;
+  logic [NUM_CHANNELS-1:0]           bb_clip;
   mem_req_t                          mem;
   mem_rsp_t                          mem_rsp;
   peak_event_t                       peaks;
@@ -195,6 +196,7 @@ module trk_core
       .bb_valid(bb_valid[c]),
       .bb_i(bb_i[16*c+:16]),
       .bb_q(bb_q[16*c+:16]),
+      .bb_clip(bb_clip[c]),
       .status(status[c]),
       .loop_event(loop_event[c]),
       .snr_event(snr_event[c]),
@@ -391,6 +393,7 @@ module trk_core
     .predict_event(predict_event),
     .status(status),
     .latency_clear(latency_clear),
+    .bb_clip(bb_clip),
     .mem(mem),
     .mem_rsp(mem_rsp),
     .acq_busy(acq_busy),

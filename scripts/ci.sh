@@ -48,11 +48,8 @@ step gate-activity make gate-activity ACTIVITY_NETLIST=build/equiv/in/placed.v
 step gate-activity-mutant make gate-activity-mutant ACTIVITY_NETLIST=build/equiv/in/placed.v
 step early signoff_step build/signoff/ci_early --early build/pnr/6_place.def
 
-# Release 1.3.1's patched copy: its bench with the locked runs and clip_status, and the patched model writing every
-# case again
-step eco-copy make eco-src build/eco/design.json
-CONFIG=signoff/trk_core_eco.toml step eco-function signoff_step build/signoff/ci_eco --only lock,design,bench
-step eco-cases make eco-cases
+# The model writes every bench run again, byte for byte as tests/cases holds it
+step cases make cases
 
 [ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
 echo "$passed passed, $failed failed"

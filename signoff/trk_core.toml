@@ -82,3 +82,21 @@ built = "build/views/trk_core_shift.sdc"
 [[rebuilt]]
 committed = "views/trk_core_spares.csv"
 built = "build/views/trk_core_spares.csv"
+
+# Faults planted in the clipping status, which the mutants drawn over the whole RTL seldom reach; each must fail a
+# bench run
+[[fault]]
+patch = "tests/faults/lost_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lost_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/set_on_reload.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lost_reset.patch"
+fails = "bench"

@@ -506,3 +506,79 @@ clip_status's own: the reloads between outputs, a DSP reset alone, the first rea
      - low
      - The channel, control and interface documents amended with the change.
      - run clip_status: ``CLIP_STATUS`` kept over a stop, 0x17 refused, 0x18 read
+
+Review of release 1.3.1 and of the plan for release 1.4
+-------------------------------------------------------
+
+Release 1.3.1's README, its run records, release 1.3's unit picture and the sign-off configurations were read as a
+chip team reads a block before a new tape-out (R6-1 to R6-3). The plan for release 1.4 was then read against the
+requirements, the flow's margin scripts, the cell report, the planted faults and the sign-off command's
+documentation before it was filed (R6-4 to R6-8). The findings and what covers them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 12 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6-1
+     - The layout placed 89,533 cells from 66,612 synthesized (run signoff-9), 21,616 of them added besides the
+       spares, and no report said where they sit or which nets they serve. They cost area (1,269,962 um2) and
+       power (62.3 mW).
+     - high
+     - A report of the added cells by category, unit and net (``make reports``), trials for each cause, and the
+       causes fixed: setup repair held to the cells of failing paths, the SRAMs' test pins sharing tie cells, and
+       the guard band in place of the floors.
+     - run record recovery-trials; the cell report and power at the workload of runs signoff-12 and release-1.4
+   * - R6-2
+     - A base-layer release built from ``rtl/`` would drop ``CLIP_STATUS``, which lived only in patches applied to
+       a copy; the chip's software reads offset 0x18.
+     - high
+     - The register folded into ``rtl/``, the model and the bench runs; release 1.3.1's own rules leave main and it
+       builds from its commit.
+     - the bench with ``clip_status`` (15 of 15), ``make cases`` in CI, and the ``faults`` check
+   * - R6-3
+     - The README ran to 217 lines with six release columns and two pictures, the history before the targets.
+     - low
+     - A short README with one picture and the targets of release 1.4 beside release 1.3.1; the history in
+       ``runs/release-history.rst``.
+     - the README
+   * - R6-4
+     - The flow held release 1.0's worst setup slack (+0.596 ns in ``func``, +2.090 ns in ``shift``) on every
+       internal path, so the repairs bought buffers on every path that would have closed between zero and +0.6 ns.
+     - high
+     - The setup guard band of the specification (section Setup guard band): +0.25 ns in ``func`` and +0.50 ns
+       in ``shift``, from the fill's bound, the extraction gap and the room for a metal-only change. The port
+       groups and hold keep release 1.0's margins.
+     - sign-off's ``slack`` against the band and the path report in runs signoff-12 and release-1.4; trial
+       guard_band. The band alone did not lower the count (recovery-trials), which is recorded
+   * - R6-5
+     - An aim on added cells falls if buffers move into synthesis with none removed.
+     - medium
+     - The aim counts placed cells other than the spares and their ties (at most 80,700), with synthesis under
+       its locked 68,000; the report covers every category of the cell report.
+     - the cell report after the ECO in runs signoff-12 and release-1.4
+   * - R6-6
+     - Port budgets count from the mean clock arrival, so the tree's latency cancels at the ports, and clocking
+       port registers early would spend the 11 to 30 ps that input setup and output hold keep over release 1.0's
+       margins.
+     - medium
+     - Hold cells reported by the endpoints they serve (SRAM inputs, scan paths, ports, other); port clocking is
+       not taken as a cause.
+     - the hold-cell table of the cell report; port groups in the path report of run release-1.4
+   * - R6-7
+     - One trial with every fix bundled cannot give what each cause accounts for, and global route does not show
+       the ECO's repairs.
+     - medium
+     - One trial for each cause against one fixed base, side by side, cells counted after the ECO and overflow at
+       global route, then the justified fixes combined.
+     - run record recovery-trials (``scripts/trial.sh``)
+   * - R6-8
+     - The planted faults patched the copy under the build folder; moved as they were, none would apply and
+       ``faults`` would fail.
+     - high
+     - The faults rebased onto ``rtl/`` in ``tests/faults/`` as ``[[fault]]`` entries of the block's configuration.
+     - the ``faults`` check (each of the four fails the bench), runs signoff-12 and release-1.4

@@ -537,9 +537,9 @@ Placing the units closer to their ports shortened the port paths, which narrowed
 and moved the stream side, which narrowed some of its setup margins. The ECO on the routed database therefore holds
 every port group to at least release 1.0's margin: it reads the functional SDC again with each group's input or
 output delay moved by that margin less the repair margin, so only the port paths that keep less are repaired. It
-holds the other margins of release 1.0 in the same way: the ``shift`` SDC is read with its setup uncertainty raised
-by release 1.0's worst ``shift`` setup slack and its ``set_max_delay`` bounds lowered by as much, and both modes'
-hold uncertainty is raised by 0.04 ns, since sign-off reads the worst hold path slightly below the flow's
+holds the internal setup paths to the setup guard band (section Setup guard band) in the same way: the ``shift``
+SDC is read with its setup uncertainty raised by the band and its ``set_max_delay`` bounds lowered by as much, and
+both modes' hold uncertainty is raised by 0.04 ns, since sign-off reads the worst hold path slightly below the flow's
 extraction. The ECO's first round also takes out runs of buffers on a failing setup path that double back (wire
 over 1.25 times the direct distance), so that the net is buffered again along its own tree (run signoff-6: the
 reset input's 14 buffers towards ``cmd_ready``).
@@ -656,15 +656,63 @@ Sign-off takes spares with no entry of their own.
    Placement of run signoff-9, release 1.3's layout, coloured by unit, with each spare group marked by a square
    over its cells. Grey cells were added by the layout.
 
+Setup guard band
+----------------
+
+Sign-off times the routed layout with its extracted parasitics, 3% setup uncertainty and 5% OCV. Three things that
+it does not time must still fit into the setup slack of every internal path, and they set the guard band that the
+flow keeps on every one of them:
+
+.. list-table:: Setup guard band by mode
+   :header-rows: 1
+
+   * - Part
+     - ``func``
+     - ``shift``
+   * - density fill timed as grounded metal (release 1.3, ``make reports``)
+     - 0.094 ns
+     - 0.292 ns
+   * - flow's extraction against sign-off's (the ECO's guard)
+     - 0.020 ns
+     - 0.020 ns
+   * - room for a later metal-only change on the paths it touches
+     - 0.136 ns
+     - 0.136 ns
+   * - sum
+     - 0.250 ns
+     - 0.448 ns
+   * - guard band
+     - **0.25 ns**
+     - **0.50 ns**
+
+The room for a metal-only change is judged from release 1.3.1's change. The patch as signed off took 0.020 ns from
+the paths it touched (+0.616 to +0.596 ns in the flow's timing), and its trials that tapped a net on a port's path
+or the command check's output took up to 0.38 ns (run record eco-trials). A later change that follows the rules of
+section Metal-only change should stay within 0.136 ns. In ``shift`` the sum falls short of the requirement's least
+band of 0.50 ns, which is taken.
+
+The flow holds every internal setup path to the band plus the repair's margin (``flow/margins.tcl``,
+``setup_guard_band`` in ``flow/settings.tcl``), and the README's setup bar is the band. The boundary keeps release
+1.0's margins, since the chip has budgeted around those models: each port group's setup and hold as in run record
+signoff-3. Hold keeps release 1.0's margins everywhere, +0.086 ns at the fast corner and +0.322 ns at the slow one,
+because a hold miss is not cured by a slower clock.
+
+Until release 1.3 the flow held release 1.0's worst setup slack (+0.596 ns in ``func``, +2.090 ns in ``shift``)
+on every internal path. The repairs then worked on every path that would otherwise have closed between zero and
++0.6 ns, after each change that added latency or load, and the layout's added cells grew from 11,195 in release 1.1
+to 21,616 in release 1.3. Release 1.4's trials (run record recovery-trials) measure what each cause of the added
+cells accounts for.
+
 Metal-only change (release 1.3.1)
 ---------------------------------
 
-Release 1.3.1 adds ``CLIP_STATUS`` (channel section Clip status) as a fix to a block already on silicon would be
-made: on release 1.3's base layers, from its spare cells, in metal and vias alone. Release 1.3's sources and flow
-build its database as before. The RTL, model and bench changes are patches in ``eco/`` that ``make`` applies to a copy
-of the project, whose synthesis gives the reference netlist of the change's equivalence check. The change itself
-is a gate-level patch, ``eco/clip_status.eco``, that connects spare pins to nets of release 1.3's routed database
-(``eco/eco.mk``, ``make eco``). It adds, moves, resizes and removes no cell.
+Release 1.3.1 added ``CLIP_STATUS`` (channel section Clip status) as a fix to a block already on silicon would be
+made: on release 1.3's base layers, from its spare cells, in metal and vias alone. Its RTL, model and bench changes
+were patches applied to a copy of the project, and the change itself a gate-level patch, ``clip_status.eco``, that
+connected spare pins to nets of release 1.3's routed database. Release 1.3.1 builds from its commit (5cfb461).
+Release 1.4 folds the RTL, model and bench changes into the sources, so the register is now synthesized and placed
+like any other, and the four faults planted in it are ``[[fault]]`` entries of the block's configuration
+(``tests/faults/``). The patch added, moved, resized and removed no cell.
 
 .. list-table:: The patch
    :header-rows: 1
@@ -704,10 +752,11 @@ lie on the path to the ``bb_valid`` port, whose clock-to-output a load there slo
 The legal-address term enters release 1.3's check at ``u_cmd_rx/_0925_``, before the check's slowest input, since a
 first trial on the check's output took 0.89 ns from the command path's slack (trial eco-6). The taps were found by simulating
 release 1.3's routed netlist and the patched copy's netlist on the same register values, some held to chosen words
-so that the change's narrow decodes are reached (``make eco-taps``, which must see seven registers differ without
-the patch and none with it); the sign-off's equivalence check proves the result.
+so that the change's narrow decodes are reached (a simulation of release 1.3.1's own, which had to see seven registers differ
+without the patch and none with it); the sign-off's equivalence check proved the result. That simulation left
+main with release 1.3.1's other rules; a later change finds its taps anew.
 
-The changed nets, 23 new and 36 of release 1.3 whose pins changed, are routed on Metal1 to Metal3 in a session of
+The changed nets, 23 new and 36 of release 1.3 whose pins changed, were routed on Metal1 to Metal3 in a session of
 their own (36 um of their wire lies on Metal1, beside pins, where release 1.3's signals have none), in which every other net is a special net holding its wires, which the router never moves
 (``flow/eco_route.tcl``). A held net in the way of a pin may be let go and routed again with the change only where
 its wires lie on those layers too. The wires then go into the patched database (``flow/eco_wires.tcl``), and a check
@@ -720,6 +769,22 @@ anew on Metal1 to Metal3 and taken from release 1.3's GDS for Activ, Metal4, Met
 are unchanged. ``scripts/gds_layers.py`` compares the two GDS layer by layer and fails on any other changed layer; it
 is seen to fail on a copy with one Activ box more. Sign-off's ``frozen`` check holds the cells and fill, the pins,
 the outline, the clock tree and the wires from Via3 up to release 1.3's DEF.
+
+The next change
+~~~~~~~~~~~~~~~
+
+A later metal-only change on release 1.4 uses the same stages, which ``flow/metal_change.mk`` keeps for any patch
+(``make change CHANGE_PATCH=FILE``). The change's RTL, model and bench run go into the sources on a branch from
+release 1.4's commit, whose ``make release`` must first rebuild release 1.4's DEF byte for byte. The gate-level
+patch is applied to the fill stage's database, its nets are routed with every other wire held, the fill is drawn
+anew on Metal1 to Metal3 and taken from release 1.4's GDS elsewhere, and the two streams are compared layer by
+layer. The change writes its own sign-off configuration, as release 1.3.1 did: the block's configuration with
+``def`` and ``gds`` set to the change's files, a ``[frozen]`` table that starts from release 1.4's final DEF and keeps
+``base_layers``, ``pins``, ``outline`` and ``clock_tree`` with the layers from Via3 up, ``[[goal]]`` entries that
+allow no cell added, removed, resized or moved, its own spare table under ``[[rebuilt]]``, and faults planted in the
+new logic. Every release runs the layer comparison on its own GDS and on a copy with one Activ box more, which
+must fail (``make gds-layers-check``); the held-net route and the fill of the changed layers last ran in release
+1.3.1.
 
 Power
 -----
@@ -753,3 +818,7 @@ Release 1.3 keeps release 1.2's RTL unchanged; its changes are in the layout (sp
 Release 1.3.1 adds one read-only channel register, ``CLIP_STATUS`` at channel offset 0x18, because operators set
 ``CIC_SHIFT`` by hand and nothing reported a clipping baseband. The channel section (Clip status) gives its rule.
 Nothing else changes at any address or port.
+
+Release 1.4 folds that register into the RTL and changes nothing else in it, so that the chip's software sees one
+behaviour on release 1.3.1 and release 1.4 at every port and register. Its layout keeps release 1.3's outline,
+keep-out, pins, macros, TopMetal1 straps and abstract rules.

@@ -41,6 +41,31 @@ proc cluster {loads size} {
   concat [cluster [lrange $sorted 0 $first-1] $size] [cluster [lrange $sorted $first end] $size]
 }
 
+# A tree of buffers on a net, each buffer at the centre of a cluster of its loads; returns the levels
+proc cluster_tree {root_net name {least_levels 0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set loads [lmap iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  set level 0
+  while {[llength $loads] > $::reset_tree_cluster || $level < $least_levels} {
+    set inputs {}
+    foreach group [cluster $loads $::reset_tree_cluster] {
+      set xs [lmap load $group { lindex [centre $load] 0 }]
+      set ys [lmap load $group { lindex [centre $load] 1 }]
+      set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]]
+      set buffer [insert_buffer -buffer_cell $::reset_tree_buffer -load_pins [lmap load $group { sta::db_to_sta_pin $load }] \
+        -location $location -buffer_name $name -net_name $name]
+      lappend inputs [[sta::sta_to_db_inst $buffer] findITerm A]
+    }
+    set loads $inputs
+    incr level
+  }
+  return $level
+}
+
 # Root drivers of the reset pins, through buffers
 set reset_sinks {}
 foreach inst [$block getInsts] {
@@ -74,25 +99,7 @@ dict for {root_name count} $reset_sinks {
   foreach iterm [$root getITerms] {
     if {[$iterm isOutputSignal]} { set root_net [$iterm getNet] }
   }
-  set loads [lmap iterm [$root_net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set iterm
-  }]
-  set level 0
-  set dbu [$block getDbUnitsPerMicron]
-  while {[llength $loads] > $reset_tree_cluster} {
-    set inputs {}
-    foreach group [cluster $loads $reset_tree_cluster] {
-      set xs [lmap load $group { lindex [centre $load] 0 }]
-      set ys [lmap load $group { lindex [centre $load] 1 }]
-      set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]]
-      set buffer [insert_buffer -buffer_cell $reset_tree_buffer -load_pins [lmap load $group { sta::db_to_sta_pin $load }] \
-        -location $location -buffer_name reset_tree -net_name reset_tree]
-      lappend inputs [[sta::sta_to_db_inst $buffer] findITerm A]
-    }
-    set loads $inputs
-    incr level
-  }
+  set level [cluster_tree $root_net reset_tree]
   puts "Reset tree from $driver: $count reset pins, [llength $old] old buffers out, $level levels"
 }
 
@@ -142,6 +149,31 @@ foreach inst [$block getInsts] {
   incr copied
 }
 puts "Bank gates copied: $copied gates, $copies copies"
+
+# Test enables of the bank gates
+# The copies share their gate's test enable, which logic of test_mode drives without a buffer. The net is constant
+# in both modes, so the repairs never see its slew: sign-off read 233 pins over the 0.75 ns limit at the slow corner
+# on a layout without these trees, and 27 with trees on the nets of more than eight loads alone (run record
+# recovery-trials). Each such net of more than one load gets a tree like the resets', of at least one level, and a
+# root buffer beside its driver, since the tree's buffers lay up to 1.2 ns edges on the driver's long net.
+set enable_nets {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm SCE] getNet]
+  if {$net ne "NULL"} { dict set enable_nets [$net getName] $net }
+}
+dict for {name net} $enable_nets {
+  set driver [driver_of $net]
+  if {[net_loads $net] <= 1 || $driver eq ""} continue
+  set levels [cluster_tree $net enable_tree 1]
+  # the root buffer stands by the driver, which is a small logic cell
+  set box [$driver getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]]
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [sta::db_to_sta_pin $iterm] : [continue]} }]
+  insert_buffer -buffer_cell $reset_tree_buffer -load_pins $loads -location $location -buffer_name enable_tree -net_name enable_tree
+  puts "Test enable tree on $name: [llength $loads] loads at the top, [expr {$levels + 1}] levels"
+}
 global_connect
 
 # Port buffers: every switching port meets a buffer before any logic, as the chip's wiring to it is unknown
@@ -184,7 +216,7 @@ port_margins {estimate_parasitics -placement}
 set global_route_setup_slack $dsp_slack
 eco_repair_config
 repair_design
-repair_timing -setup -setup_margin $setup_margin {*}[repair_options]
+if {$cts_setup_repair} { repair_timing -setup -setup_margin $setup_margin {*}[repair_options] }
 sram_hold_margin
 repair_timing -hold -hold_margin $hold_margin
 sram_hold_margin 0

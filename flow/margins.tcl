@@ -1,15 +1,15 @@
-# Margins of release 1.0 for the layout's repairs
-# The ECO holds the routed layout to the margins of release 1.0 (run signoff-3), so that no margin of a new layout
-# comes out narrower, and the global-route repair holds the port groups of fabric_clk to theirs (port_margins,
+# Margins for the layout's repairs
+# The ECO holds the routed layout's port groups and hold to the margins of release 1.0 (run signoff-3) and every
+# internal setup path to the guard band, and the global-route repair holds the port groups of fabric_clk to theirs (port_margins,
 # below). Each mode's SDC is read again with these changes:
 # - func: each port group's input or output delay moved by its margin at its worst path, less the repair margin,
 #   so that a port path that keeps less counts as a violation here and the rounds repair it;
-# - func: the worst setup slack of dsp_clk (+0.596 ns at the slow corner) kept on every path, by a dsp_clk setup
+# - func: the setup guard band of the specification (settings.tcl) kept on every dsp_clk path, by a dsp_clk setup
 #   uncertainty that much higher; the delays of the two port groups that dsp_clk captures (if_ in, bb_ out) are
-#   moved back by the same amount, so that their own margins stay as above;
-# - shift: the worst setup slack (+2.090 ns at the slow corner) kept on every path, by a setup uncertainty that much
-#   higher on the clocked paths and a set_max_delay that much lower on the bounded ones, which no clock uncertainty
-#   reaches;
+#   moved back by the same amount, so that their own margins stay as above. fabric_clk's internal paths keep over
+#   5 ns in this mode;
+# - shift: the guard band kept on every path, by a setup uncertainty that much higher on the clocked paths and a
+#   set_max_delay that much lower on the bounded ones, which no clock uncertainty reaches;
 # - both: the hold uncertainty raised by a guard, since sign-off read the worst fast-corner hold path 12 ps below
 #   the repair's margin in run signoff-5 (+0.075 against +0.086 ns in release 1.0). The port groups' minimum
 #   delays take that guard back, since their own guard stands for it: with both, hold repair padded the port paths
@@ -24,11 +24,11 @@ set port_margins {
   rpt_ready                        {setup 4.848 hold 0.187}
 }
 set port_margin_guard 0.02
-set func_setup_slack 0.596
+set func_setup_slack [dict get $::setup_guard_band func]
 set func_margin_guard 0.02
 set func_setup_clock dsp_clk
 set func_setup_ports {{if_valid if_data[*]} {bb_valid[*] bb_i[*] bb_q[*]}}
-set shift_setup_slack 2.090
+set shift_setup_slack [dict get $::setup_guard_band shift]
 set shift_margin_guard 0.02
 set hold_guard 0.04
 
@@ -146,7 +146,6 @@ proc release_margins {} {
 # same port margins (flow/cts.tcl), with dsp_clk there at the repair's own setup margin.
 set margins_ports_only 0
 set global_route_port_groups {{cmd_valid cmd_data[*]} cmd_ready {rpt_valid rpt_data[*]} rpt_ready}
-set global_route_setup_slack 0.30
 # The shift mode's setup margin in the global-route repair as well, without the hold guard: with it in the ECO
 # alone, the shift mode's setup slack ended at +1.913 ns against release 1.0's +2.090 (sign-off, trial gates-16),
 # and at +2.926 ns with it here too (trial gates-20).

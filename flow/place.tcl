@@ -12,6 +12,55 @@ foreach inst $read_registers { $inst setPlacementStatus PLACED }
 estimate_parasitics -placement
 lift_fences
 repair_design
+
+# SRAM test pins tied in groups
+# Design repair gives every tied input of a macro a tie cell of its own: 1,538 cells on the SRAMs' test pins in
+# trial base, each with one load. Pins of one macro that take the same tie cell kind are shared out by place, at
+# most sram_tie_group pins within sram_tie_span um along its edge to each tie cell, and the groups are kept from
+# later repairs.
+if {$sram_tie_group > 1} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set merged 0
+  set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+  foreach macro $macros {
+    set tied {}
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
+      foreach other [$net getITerms] {
+        set tie [$other getInst]
+        if {$tie eq $macro || ![string match sg13g2_tie* [[$tie getMaster] getName]]} continue
+        set box [$iterm getBBox]
+        dict lappend tied [[$tie getMaster] getName] [list [expr {[$box xMin] + [$box yMin]}] $iterm $tie]
+      }
+    }
+    dict for {kind pins} $tied {
+      set group {}
+      foreach pin [concat [lsort -integer -index 0 $pins] {{}}] {
+        if {[llength $group] && ([llength $pin] == 0 || [llength $group] == $sram_tie_group ||
+            [lindex $pin 0] - [lindex $group 0 0] > $sram_tie_span * $dbu)} {
+          set keep [lindex $group 0 2]
+          set keep_net [[lindex $group 0 1] getNet]
+          foreach member [lrange $group 1 end] {
+            lassign $member position iterm tie
+            set net [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $keep_net
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $net
+            incr merged
+          }
+          $keep setDoNotTouch 1
+          $keep_net setDoNotTouch 1
+          set group {}
+        }
+        if {[llength $pin]} { lappend group $pin }
+      }
+    }
+  }
+  puts "SRAM test pins tied in groups: $merged tie cells taken out"
+}
 join_fences
 detailed_placement
 check_placement

@@ -196,6 +196,10 @@ set bank_row_strap {-width 2.0 -pitch 20.0 -offset 5.0}
 set place_density 0.45
 set seed_placement_density 0.45
 
+# Tie cells at the SRAMs' test pins: pins per tie cell, and the span of a group along the macro's edge in um
+set sram_tie_group 8
+set sram_tie_span 20.0
+
 # SRAM read registers, held in front of their pins through both global placements, clear of the routes into them
 set read_registers_at_pins 1
 set read_register_offset 20.0
@@ -506,6 +510,11 @@ set cts_max_slew 0.20
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Timing repair behind the tree
+# Setup guard band of every internal path by mode (specification, section Setup guard band), kept above the repair's
+# own margin (margins.tcl), and dsp_clk's aim in the global-route repair, which stays at the band
+set setup_guard_band {func 0.25 shift 0.50}
+set global_route_setup_slack 0.25
+set cts_setup_repair 1
 set setup_margin 0.05
 set hold_margin 0.05
 # The SRAMs' address and data need about 1 ns of hold at the slow corner, so their clock pins get a margin of their own
@@ -527,10 +536,13 @@ set sram_hold_margin 0.1
 # receiver's buses out of its box's south edge; at 0.50 on Metal2 and Metal3, one to five edges there ended a track
 # over with the layers about a third used (trials spares-9 to spares-11), so both give up less.
 set routing_layers Metal2-Metal5
+# In release 1.4's layout, one Metal4 edge at the network region's west side ended a track over with Metal4 at 0.05
+# and stayed so with twice the router's rounds; at its full capacity none did (trials groute_rounds and
+# metal4_full in run record recovery-trials).
 set layer_adjustments {
   Metal2 0.45
   Metal3 0.45
-  Metal4 0.05
+  Metal4 0.0
   Metal5 0.15
 }
 # The last full route gets twice the router's default rounds on overflow, because with the default a single gcell

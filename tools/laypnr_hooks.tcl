@@ -12,9 +12,12 @@ proc balance_clock_trees {} {
 }
 
 # Repairs behind the tree leave the placement as it stands. Placing the die again undid a whole setup repair
-# once (RSZ-9930, WNS -4.5 ns when timed in full).
+# once (RSZ-9930, WNS -4.5 ns when timed in full). Setup repair changes the cells of failing paths alone: by
+# default laypnr sizes every cell together before detailed routing (RSZ-9969), and on the port paths that stayed
+# behind it restructured and resized cells of paths that met (trial few_cells in run record recovery-trials:
+# 5,475 fewer placed cells and 69,000 um2 less than trial base).
 proc repair_options {} {
-  list -skip_placing_again
+  list -skip_placing_again -few_cells
 }
 
 # Router markers of the design as it stands, counted afresh into a report

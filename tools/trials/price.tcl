@@ -1,0 +1,2 @@
+# The repairs at the tool's default price of period
+proc eco_repair_config {} {}

@@ -331,10 +331,37 @@ $(REPORTS_DIR)/fill_timing.txt: flow/fill_timing.tcl flow/timing.tcl $(SETTINGS)
 	python3 scripts/fill_timing.py $(PNR_DIR)/final_timing.summary $(@D)/fill_timing/filled_timing.summary > $@
 	@cat $@
 
-$(REPORTS_DIR)/cell_report.txt: flow/cell_report.tcl $(SETTINGS) $(SYNTH_DIR)/trk_core.v $(PNR_DIR)/final.def
+# The cells that the layout added, by step, unit and synthesized net. openroad can't read the layout tool's databases,
+# so the layout tool first writes the worst setup slack of each cell output of the placement database to a file of
+# the report folder, then openroad writes the report from it, the synthesized netlist and the final DEF.
+CELL_REPORT_INPUTS = NETLIST=$(SYNTH_DIR)/trk_core.v LAYOUT_DEF=$(PNR_DIR)/final.def PLACE_DB=$(PNR_DIR)/6_place.odb
+$(REPORTS_DIR)/cell_report.txt: flow/cell_report.tcl $(SETTINGS) $(FUNC_SDC) $(SYNTH_DIR)/trk_core.v $(PNR_DIR)/final.def \
+                                $(PNR_DIR)/6_place.odb
 	@mkdir -p $(@D)
-	REPORT_DIR=$(@D) $(REPORTER) -threads 4 flow/cell_report.tcl > $(@D)/cell_report.log 2>&1 || { tail -20 $(@D)/cell_report.log; exit 1; }
+	CELL_REPORT_STEP=slack $(CELL_REPORT_INPUTS) REPORT_DIR=$(@D) $(PNR) flow/cell_report.tcl > $(@D)/cell_report_slack.log 2>&1 \
+	  || { tail -20 $(@D)/cell_report_slack.log; echo "FAIL cell report: no placement slack, log in $(@D)/cell_report_slack.log"; exit 1; }
+	@if grep -E '$(PNR_UNMATCHED)' $(@D)/cell_report_slack.log; then echo "FAIL cell report: the constraints name objects that are not there"; exit 1; fi
+	$(CELL_REPORT_INPUTS) REPORT_DIR=$(@D) $(REPORTER) -threads 4 flow/cell_report.tcl > $(@D)/cell_report.log 2>&1 \
+	  || { tail -20 $(@D)/cell_report.log; echo "FAIL cell report, log in $(@D)/cell_report.log"; exit 1; }
 	@cat $@
+
+# Each missing or broken input must stop the cell report with a FAIL line of its own: the placement database missing
+# in either step, the final DEF missing, and a slack file cut short. Every case stops before any design is read.
+CELL_REPORT_MUTANTS := build/mutants/cell_report
+.PHONY: check-cell-report-input
+check-cell-report-input: flow/cell_report.tcl $(SETTINGS) tests/cases/cell_report/slack_cut.txt
+	@mkdir -p $(CELL_REPORT_MUTANTS)
+	@broken() { expected=$$1; shift; \
+	  if env "$$@" > $(CELL_REPORT_MUTANTS)/broken.log 2>&1; then echo "FAIL passed a broken input: $$expected"; exit 1; fi; \
+	  grep -m1 -F "FAIL $$expected" $(CELL_REPORT_MUTANTS)/broken.log || { echo "FAIL missed: $$expected"; tail -5 $(CELL_REPORT_MUTANTS)/broken.log; exit 1; }; }; \
+	broken "no placement database $(CELL_REPORT_MUTANTS)/missing.odb" CELL_REPORT_STEP=slack PLACE_DB=$(CELL_REPORT_MUTANTS)/missing.odb \
+	  REPORT_DIR=$(CELL_REPORT_MUTANTS) $(PNR) flow/cell_report.tcl; \
+	broken "no placement database $(CELL_REPORT_MUTANTS)/missing.odb" PLACE_DB=$(CELL_REPORT_MUTANTS)/missing.odb \
+	  REPORT_DIR=$(CELL_REPORT_MUTANTS) $(REPORTER) flow/cell_report.tcl; \
+	broken "no final DEF $(CELL_REPORT_MUTANTS)/missing.def" LAYOUT_DEF=$(CELL_REPORT_MUTANTS)/missing.def \
+	  REPORT_DIR=$(CELL_REPORT_MUTANTS) $(REPORTER) flow/cell_report.tcl; \
+	broken "tests/cases/cell_report/slack_cut.txt ends before its end line" PLACE_SLACK=tests/cases/cell_report/slack_cut.txt \
+	  REPORT_DIR=$(CELL_REPORT_MUTANTS) $(REPORTER) flow/cell_report.tcl
 
 # The flip-flops behind each clock gate, walked back through the routed tree, with the gates' copies
 $(REPORTS_DIR)/gate_report.txt: flow/gate_report.tcl $(SETTINGS) $(PNR_DIR)/final.def
@@ -349,7 +376,8 @@ $(REPORTS_DIR)/path_report.txt: flow/path_report.tcl flow/timing.tcl $(SETTINGS)
 
 $(REPORTS_DIR)/unit_picture.png: scripts/unit_picture.py $(PNR_DIR)/final.def $(SYNTH_DIR)/trk_core.v
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/unit_picture.py --out $(@D) > $(@D)/unit_picture.log 2>&1 || { tail -20 $(@D)/unit_picture.log; exit 1; }
+	$(PYTHON_EXE) scripts/unit_picture.py --def $(PNR_DIR)/final.def --netlist $(SYNTH_DIR)/trk_core.v --out $(@D) \
+	  > $(@D)/unit_picture.log 2>&1 || { tail -20 $(@D)/unit_picture.log; exit 1; }
 	@cat $(@D)/unit_report.txt
 
 # Checks of the placed design

@@ -46,6 +46,7 @@ step x-check-mutant make xcheck-mutant
 # The bank gates against their banks' loads at the workload, banks named from the placed netlist
 step gate-activity make gate-activity ACTIVITY_NETLIST=build/equiv/in/placed.v
 step gate-activity-mutant make gate-activity-mutant ACTIVITY_NETLIST=build/equiv/in/placed.v
+step cell-report-input make check-cell-report-input
 step early signoff_step build/signoff/ci_early --early build/pnr/6_place.def
 
 # The model writes every bench run again, byte for byte as tests/cases holds it

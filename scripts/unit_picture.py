@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Placement of the routed block coloured by unit, the spare groups marked, and where each unit's cells sit."""
+"""Placement of the routed block coloured by unit, the cells that the layout added marked by kind, the spare groups
+outlined, and where each unit's cells sit."""
 
 import argparse
 import os
@@ -23,11 +24,19 @@ UNITS = [
     ("FFT engine, capture, spectra", "#2ca02c", ["u_acq", "u_fft_bank*", "u_twiddle", "u_spec_bank*"]),
     ("control, FIFOs, synchronizers", "#ff8c00", ["*"]),
 ]
-ADDED = ("added by the layout", "#b4b4b4")
-# Spare cells, named spare_<group>_..., each group marked by a square over its cells
+ADDED = ("other cells added by the layout", "#b4b4b4")
+# Added cells of two kinds as dots over their places, by the names that the cell report sorts them by: setup repair
+# buffers (rebuffer*, split*) and hold cells (hold*, or any delay cell). Label, colour, name pattern, dot size in um;
+# the hold cells, fewer, come larger and over the others.
+MARKS = {
+    "setup": ("setup repair buffers", "#000000", re.compile(r"(rebuffer|split)\d+$"), 4.0),
+    "hold": ("hold cells", "#ffff00", re.compile(r"hold\d+$"), 8.0),
+}
+DELAY_CELL = re.compile(r"sg13g2_dlygate")
+# Spare cells, named spare_<group>_..., each group outlined round its cells
 SPARE = re.compile(r"(spare_\d+)_")
-SPARE_STYLE = ("spare group", "#00c8ff")
-SPARE_MARK = 14.0
+SPARE_STYLE = ("spare group", "#00b4ff")
+SPARE_MARGIN = 4.0
 
 PIN_GROUPS = [
     ("if_*", r"if_"),
@@ -137,6 +146,17 @@ def netlist_cells(path, top):
     return cells
 
 
+def added_mark(name, master):
+    """The mark of an added cell, or None for a cell drawn as a grey box."""
+    leaf = re.split(r"(?<!\\)/", name)[-1]
+    if DELAY_CELL.match(master):
+        return "hold"
+    for key, (_, _, pattern, _) in MARKS.items():
+        if pattern.match(leaf):
+            return key
+    return None
+
+
 def unit_of(name):
     group = name.split("/", 1)[0] if "/" in name else ""
     for index, (label, colour, patterns) in enumerate(UNITS):
@@ -163,7 +183,7 @@ def main():
     parser.add_argument("--def", dest="def_file", default="build/pnr/final.def")
     parser.add_argument("--netlist", default="build/synth/trk_core.v")
     parser.add_argument("--out", required=True, help="folder for the picture and the unit table")
-    parser.add_argument("--width", type=int, default=1400)
+    parser.add_argument("--width", type=int, default=1000)
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -178,13 +198,13 @@ def main():
     dbu = layout.dbu
     top = layout.create_cell(TOP)
     layer = {key: layout.layer(number, 0) for number, key in enumerate(
-        [*range(len(UNITS)), "added", "spare", "sram", "keepout", "pin", "die", "text", "legend_frame"], start=1)}
+        [*range(len(UNITS)), "added", *MARKS, "spare", "sram", "keepout", "pin", "die", "text", "legend_frame"], start=1)}
 
     def box(x0, y0, x1, y1):
         return db.Box(int(round(x0 / dbu)), int(round(y0 / dbu)), int(round(x1 / dbu)), int(round(y1 / dbu)))
 
     # Cells by unit, and the SRAMs with their names
-    placed = {index: [] for index in [*range(len(UNITS)), "added"]}
+    placed = {index: [] for index in [*range(len(UNITS)), "added", *MARKS]}
     modules = {}
     srams = []
     spare_groups = {}
@@ -211,16 +231,22 @@ def main():
             module = flat.split("/", 1)[0] if "/" in flat else "(top level)"
             modules.setdefault(module, []).append((x, y, width, height))
         else:
-            key = "added"
+            key = added_mark(name, master) or "added"
         placed[key].append((x, y, width, height))
-        top.shapes(layer[key]).insert(box(x, y, x + width, y + height))
+        if key in MARKS:
+            cx, cy, dot = x + width / 2, y + height / 2, MARKS[key][3]
+            top.shapes(layer[key]).insert(box(cx - dot / 2, cy - dot / 2, cx + dot / 2, cy + dot / 2))
+        else:
+            top.shapes(layer[key]).insert(box(x, y, x + width, y + height))
     if matched == 0:
         raise Fault(f"no cell of {args.def_file} is named as in {args.netlist}")
 
     for cells in spare_groups.values():
-        cx = (min(x for x, *_ in cells) + max(x + width for x, _, width, _ in cells)) / 2
-        cy = (min(y for _, y, *_ in cells) + max(y + height for _, y, _, height in cells)) / 2
-        top.shapes(layer["spare"]).insert(box(cx - SPARE_MARK, cy - SPARE_MARK, cx + SPARE_MARK, cy + SPARE_MARK))
+        x0 = min(x for x, *_ in cells) - SPARE_MARGIN
+        y0 = min(y for _, y, *_ in cells) - SPARE_MARGIN
+        x1 = max(x + width for x, _, width, _ in cells) + SPARE_MARGIN
+        y1 = max(y + height for _, y, _, height in cells) + SPARE_MARGIN
+        top.shapes(layer["spare"]).insert(box(x0, y0, x1, y1))
 
     text = top.shapes(layer["text"])
     for name, x0, y0, x1, y1 in srams:
@@ -247,6 +273,7 @@ def main():
 
     # Legend under the die, three to a row
     entries = [(layer[index], name) for index, (name, _, _) in enumerate(UNITS)]
+    entries += [(layer[key], f"{label} ({len(placed[key])})") for key, (label, *_) in MARKS.items()]
     entries += [(layer["added"], ADDED[0]), (layer["sram"], "SRAM"), (layer["keepout"], "keep-out"), (layer["pin"], "pin")]
     if spare_groups:
         entries.append((layer["spare"], f"{SPARE_STYLE[0]} ({len(spare_groups)})"))
@@ -268,7 +295,7 @@ def main():
     view.show_layout(layout, False)
     view.clear_layers()
     styles = [(layer[index], UNITS[index][1], UNITS[index][1], 0) for index in range(len(UNITS))]
-    styles = [(layer["spare"], SPARE_STYLE[1], "#000000", 0)] + styles
+    marks = [(layer[key], colour, colour, 0) for key, (_, colour, *_) in MARKS.items()]
     styles += [
         (layer["added"], ADDED[1], ADDED[1], 0),
         (layer["sram"], "#a0a0a0", "#404040", 5),
@@ -278,7 +305,8 @@ def main():
         (layer["text"], "#000000", "#000000", 0),
         (layer["legend_frame"], "#ffffff", "#000000", 1),
     ]
-    # KLayout draws the first entry on top
+    styles += marks + [(layer["spare"], SPARE_STYLE[1], SPARE_STYLE[1], 1)]
+    # KLayout draws each entry over the ones before it: the marks and the spare outlines come last
     for index, fill, frame, pattern in reversed(styles):
         properties = lay.LayerPropertiesNode()
         info = layout.get_info(index)
@@ -286,7 +314,7 @@ def main():
         properties.fill_color = int(fill[1:], 16)
         properties.frame_color = int(frame[1:], 16)
         properties.dither_pattern = pattern
-        properties.width = 1
+        properties.width = 2 if index == layer["spare"] else 1
         view.insert_layer(view.begin_layers(), properties)
     view.max_hier()
     target = db.DBox(die[0] - 240, die[1] - 240, die[2] + 240, die[3] + 20)
@@ -296,6 +324,7 @@ def main():
 
     # Centroid and extent of each unit and module, area weighted, in microns
     rows = [("unit", label, placed[index]) for index, (label, _, _) in enumerate(UNITS)]
+    rows += [("unit", label, placed[key]) for key, (label, *_) in MARKS.items()]
     rows.append(("unit", ADDED[0], placed["added"]))
     rows.append(("unit", "spare cells", [cell for cells in spare_groups.values() for cell in cells]))
     rows += [("module", module, modules[module]) for module in sorted(modules)]

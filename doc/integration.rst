@@ -2,17 +2,17 @@ Integration notes
 =================
 
 These notes are for the chip top that receives the hardened ``trk_core``. They cover what the chip needs to place,
-connect, time, power and test the block, and what it must check itself because the block could not. Every figure
-below comes from the release layout of run release-1.3 (commit 56be271), or from run signoff-9, the whole sign-off
-of the same layout byte for byte, unless a sentence names another run. Release 1.3 keeps release 1.2's RTL and adds
-spare cells to the base layers (section Spare cells), a transition limit to the constraints and fences for the
-command path. Releases 1.2 (commit d480a4c), 1.1.1 (commit 9f7ba79) and 1.1 (commit 83c2f40) have the same outline,
-pins, keep-out, supply straps and abstract obstructions, and release 1.0 (commit 74d5264) the same outline, pins,
-keep-out and straps; their placement, routes, clock latencies and timing models differ, and release 1.3's abstract
-differs from release 1.2's only in the pins' antenna figures. Release 1.3.1 (commit 0cf153b, run release-1.3.1) is
-a metal-only change on release 1.3, which section Release 1.3.1 describes; the figures below hold for it too, since
-its timing, power and views are release 1.3's within sign-off's 1%. What each port carries is in the interface
-document (Interface of the tracking receiver core, section Ports).
+connect, time, power and test the block, and what it must check itself because the block could not. Release 1.4
+(run release-1.4, whose figures equal those of run signoff-12) is the current release. It has new base layers on
+the boundary of releases 1.1 to 1.3.1: the same outline, keep-out, pins, macros, TopMetal1 straps and abstract
+obstructions, with new antenna figures on the pins. Its RTL includes release 1.3.1's ``CLIP_STATUS`` register, so
+the chip's software sees one behaviour on both. Its Liberty models, SDC, netlist, parasitics, GDS and spare table
+are new, and the chip must time against release 1.4's models under ``views/``. Section Release 1.4 gives the
+figures that changed. Figures elsewhere in these notes come from the release layout of run release-1.3 (commit
+56be271) or run signoff-9, unless a sentence names another run. Releases 1.3 and 1.3.1 (commits 56be271 and
+5cfb461), 1.2 (d480a4c), 1.1.1 (9f7ba79) and 1.1 (83c2f40) have the same boundary, and release 1.0 (74d5264) the
+same outline, pins, keep-out and straps. What each port carries is in the interface document (Interface of the
+tracking receiver core, section Ports).
 
 Views
 -----
@@ -336,6 +336,35 @@ metal-only change in a flat database of the whole chip can wire the block's spar
 one's instance name, kind and place in the block's coordinates, to be moved by the block's placement in the chip.
 Such a change leaves the block's sign-off behind, and the chip must then time, check and verify the changed block
 itself.
+
+Release 1.4
+-----------
+
+.. list-table:: Figures of release 1.4 that the chip uses (run signoff-12)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 and 1.3.1
+     - Release 1.4
+   * - ``dsp_clk`` mean latency and skew, slow corner
+     - 2.249 ns, 0.199 ns
+     - 2.356 ns, 0.341 ns
+   * - port skew, worst over modes and corners
+     - 0.139 ns
+     - 0.198 ns
+   * - ``rpt_*`` output hold at the fast corner
+     - +0.209 ns (path report)
+     - +0.193 ns, 5 ps under release 1.0's +0.198 ns
+   * - power at the workload
+     - 62.3 mW
+     - 60.14 mW
+   * - static IR drop, ``VDD`` and ``VSS``
+     - 0.052%, 0.050%
+     - 0.048%, 0.050%
+
+The ``rpt_*`` group's output hold is the one port margin of release 1.0 that release 1.4 does not keep. The chip
+must close the report stream's hold at its own receiving registers against release 1.4's fast model. A later
+metal-only change on release 1.4 follows the specification's section Metal-only change, subsection The next change.
 
 Release 1.3.1
 -------------

@@ -5,7 +5,8 @@ Each row is one run of the flow that decided something. The commit is the one wh
 change that the row names for a trial. Setup slack is at the slow corner with 5% on-chip variation, and hold slack
 is at the fast corner from the clock tree on, and at the slow corner with ideal clocks before it. Figures are
 sign-off's unless the row names the flow's own wire estimate or extraction. Overflow counts gcell edges over the
-global router's adjusted capacity. Area is standard-cell area without the SRAMs.
+global router's adjusted capacity. Area is standard-cell area without the SRAMs. What each release changed, with its
+commit, its run records and its figures, is in :doc:`release-history`.
 
 .. list-table::
    :header-rows: 1
@@ -760,3 +761,36 @@ global router's adjusted capacity. Area is standard-cell area without the SRAMs.
      - 89,533
      - 1,269,962
      - :doc:`release-1.3.1`
+   * - trials base to metal4_full
+     - f832b1a (trial files under ``flow/trials`` and ``tools/trials``)
+     - routed and ECO, one trial per cause of the added cells, 4 threads (flow's extraction)
+     - -0.344 to +0.858
+     - 0
+     - +0.099 to +0.126
+     - 0 or 1
+     - not run
+     - 81,399 to 89,843
+     - 1,202,933 to 1,291,633
+     - :doc:`recovery-trials`
+   * - signoff-12
+     - f832b1a
+     - whole sign-off of release 1.4's layout with ``--record``, PASS; 4 of 4 faults caught
+     - +0.602
+     - 0
+     - +0.115
+     - 0
+     - 0
+     - 81,177
+     - 1,196,746
+     - :doc:`release-1.4`
+   * - release-1.4
+     - f832b1a
+     - clean ``make release``, PASS at the release bars; final DEF equal to signoff-12's
+     - +0.602
+     - 0
+     - +0.115
+     - 0
+     - 0
+     - 81,177
+     - 1,196,746
+     - :doc:`release-1.4`

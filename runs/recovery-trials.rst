@@ -187,3 +187,13 @@ of ``test_mode`` drives without a buffer. The nets are constant in both modes, s
 layouts before few_cells had met the limit only because the all-cells sizing had grown those drivers. A tree of
 buffers on each such net of more than eight loads left 27 pins over, on nets of six loads; a tree of at least one
 level on every such net of more than one load mended them (runs signoff-12 and release-1.4).
+
+What is left
+------------
+
+The added-cell report of release 1.4's layout (``make reports``, run signoff-12's layout) counts 13,114 cells added
+besides the spares. All 9,205 of its buffers sorted as setup repair buffers by their names were made by the
+placement stage's design repair, before the clock tree: setup repair behind the tree now adds almost none. The
+largest single net is a synthesized tie-high net, ``_3969_`` with 4,294 loads, which carries 895 added cells (897 in trial
+base), and two of the reset trees' roots sit on buffers of it. A constant needs no buffer tree, so giving each load
+group its own tie cell is the next recovery; it was found too late for release 1.4 and was not tried.

@@ -377,7 +377,7 @@ change on release 1.3 (specification, section Metal-only change). A chip that ha
 - Views: the GDS, the netlist (``trk_core.v``) and the parasitics are new. The LEF abstract, both Liberty models and
   both SDC files are release 1.3's within sign-off's 1% (their files under ``views/`` are unchanged), so the chip's
   placement, routing to the block and block-level timing stand; the chip runs its timing again with the new
-  parasitics if it times the block flat. The spare table of release 1.3.1, ``views/eco/trk_core_spares.csv``, names
+  parasitics if it times the block flat. The spare table of release 1.3.1, ``views/eco/trk_core_spares.csv`` at its commit (5cfb461), names
   on each spare that the change used the nets on its pins; 25 spares in 10 groups are used.
 - Cells, pins, outline, keep-out, clock tree, scan chains and supply are release 1.3's. The two spare flip-flops
   that became registers stay on their chains at their places, so the chip's scan patterns need new expected values

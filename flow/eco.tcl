@@ -23,12 +23,17 @@ if {$port_margin_guard != $func_margin_guard || $port_margin_guard != $shift_mar
   error "the margin guards differ, and violations counts with one"
 }
 set setup_violation [expr {$setup_margin - $port_margin_guard}]
+# Hold likewise: the margins' SDCs put each port group's hold margin, with its guard, at the hold repair's margin, and
+# every other hold path's at the hold guard above it, so a hold path is under its margin once its slack there is
+# below hold_margin less the guard. Counted below 0, the rounds and the port clock buffers took the rpt_* outputs to
+# +0.190 ns at the fast corner against release 1.0's +0.198 (release 1.4's layout).
+set hold_violation [expr {$hold_margin - $port_margin_guard}]
 proc violations {} {
   set count 0
   set sram_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
   foreach {scene mode corner} [scenes] {
     foreach delay {max min} {
-      set limit [expr {$delay eq "max" ? $::setup_violation : 0}]
+      set limit [expr {$delay eq "max" ? $::setup_violation : $::hold_violation}]
       set paths [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit]
       incr count [llength $paths]
     }
@@ -178,8 +183,8 @@ proc port_setup_path {direction port} {
   lindex [find_timing_paths -scenes slow -path_delay max -$direction $port] 0
 }
 
-proc trim_port_padding {} {
-  set floor [expr {$::hold_margin + $::trim_guard}]
+proc trim_port_padding {{floor ""}} {
+  if {$floor eq ""} { set floor [expr {$::hold_margin + $::trim_guard}] }
   set changes 0
   foreach ports [dict keys $::port_margins] {
     foreach port [get_ports $ports] {
@@ -254,6 +259,73 @@ proc trim_port_padding {} {
   return $changes
 }
 
+# Port paths still under their hold margins after the rounds
+# The hold repair leaves some port paths under their margins: on release 1.4's layout the rpt_* outputs kept
+# +0.190 ns at the fast corner against release 1.0's +0.198, and the repair, run on them alone, padded no further
+# (RSZ-0064). Each such path is slowed on its own branch: a buffer or hold cell on the path whose output drives that
+# path alone, the one nearest the port first, is made one step slower, and the change stays only where the path's
+# hold slack rises and the path keeps its setup margin (setup_violation, as the rounds count); until the path keeps
+# the hold repair's margin. A cell delays a path about 2.5 times as much at the slow corner as at the fast one, so a
+# path whose two margins are both nearly spent may find no step. It runs after the port clock buffers, whose changes
+# move the port registers' clocks for setup.
+set pad_steps {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set pad_rounds 6
+
+proc port_hold_path {direction port} {
+  set worst ""
+  foreach {scene mode corner} [scenes] {
+    set path [lindex [find_timing_paths -scenes $scene -path_delay min -$direction $port] 0]
+    if {$path eq ""} continue
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} { set worst $path }
+  }
+  return $worst
+}
+
+proc port_hold_padding {} {
+  set changes 0
+  foreach ports [dict keys $::port_margins] {
+    foreach port [get_ports $ports] {
+      set direction [expr {[get_property $port direction] eq "input" ? "from" : "to"}]
+      set tried {}
+      for {set step 0} {$step < $::pad_rounds} {incr step} {
+        set path [port_hold_path $direction $port]
+        if {$path eq "" || [get_property $path slack] >= $::hold_margin} break
+        set slack [get_property $path slack]
+        set done 0
+        foreach stage [lreverse [path_stages $path]] {
+          lassign $stage cell input output
+          set name [get_full_name $cell]
+          if {$name in $tried || [regexp {^(input|output)\d+$} $name]} continue
+          set master [get_property $cell ref_name]
+          set index [lsearch $::pad_steps $master]
+          if {$index < 0 || $index == [llength $::pad_steps] - 1} continue
+          if {[llength [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]] != 1} continue
+          set slower [lindex $::pad_steps [expr {$index + 1}]]
+          replace_cell $cell $slower
+          set after [port_hold_path $direction $port]
+          set setup [port_setup_path $direction $port]
+          if {$after ne "" && [get_property $after slack] > $slack && $setup ne "" &&
+              [get_property $setup slack] >= $::setup_violation} {
+            puts [format "port hold padding: %s %s to %s, hold %+.4f to %+.4f, setup %+.4f" $name $master $slower \
+              $slack [get_property $after slack] [get_property $setup slack]]
+            [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
+            incr changes
+            set done 1
+            break
+          }
+          replace_cell $cell $master
+          lappend tried $name
+        }
+        if {!$done} {
+          puts [format "port hold padding: %s stays at %+.4f, no cell on its own branch to slow" [get_full_name $port] $slack]
+          break
+        }
+      }
+    }
+  }
+  return $changes
+}
+
 # Port paths still under their setup margins after the rounds, by the clock of their port registers
 # Each port group keeps release 1.0's setup and hold margins, and the sum of the two is set by the path's delay at the
 # slow corner less its delay at the fast one. A cell on the data path trades the two about 2.5 to 1 (its delay at the
@@ -262,8 +334,11 @@ proc trim_port_padding {} {
 # the slow corner in setup and loses its smaller delay at the fast one in hold (run record spares-trials: the report
 # framer's registers clocked 58 ps after the fabric_clk reference, the IF input registers 174 ps before the dsp_clk
 # one). So the clock buffer that drives such a register's clock pin is made one step larger (an output's register)
-# or one step smaller (an input's), and each change stays only where the count of violations against release 1.0's
-# margins, setup and hold in both modes at both corners, falls.
+# or one step smaller (an input's), and each change stays only where the setup shortfall against release 1.0's
+# margins, in both modes at both corners, falls while the count of hold paths under their margins does not grow.
+# A hold path that such a change takes further under its margin is left to the hold padding behind this step: held
+# to the hold paths' total shortfall as well, the step kept fabric_clk's leaf in front of the rpt_* registers small,
+# and the rpt_* setup and hold margins both came out lower (run record ports-1).
 set skew_buffer_steps {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set skew_rounds 8
 
@@ -281,15 +356,19 @@ proc port_clock_driver {clock_pin} {
 proc margin_shortfall {} {
   set setup 0.0
   set hold 0
+  set hold_short 0.0
   foreach {scene mode corner} [scenes] {
     foreach path [find_timing_paths -scenes $scene -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
                     -slack_max $::setup_violation] {
       set setup [expr {$setup + $::setup_violation - [get_property $path slack]}]
     }
-    incr hold [llength [find_timing_paths -scenes $scene -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                          -slack_max 0]]
+    foreach path [find_timing_paths -scenes $scene -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max $::hold_violation] {
+      incr hold
+      set hold_short [expr {$hold_short + $::hold_violation - [get_property $path slack]}]
+    }
   }
-  return [list $setup $hold]
+  return [list $setup $hold $hold_short]
 }
 
 # The clock buffers behind a register's clock pin, leaf first, then the one that drives the leaf's input
@@ -308,8 +387,9 @@ proc port_clock_buffers {register_pin} {
 
 proc port_clock_skew {} {
   set changes 0
-  lassign [margin_shortfall] setup hold
-  puts [format "port clock skew: setup %.4f ns short in all, %d hold paths under their margins" $setup $hold]
+  lassign [margin_shortfall] setup hold hold_short
+  puts [format "port clock skew: setup %.4f ns short in all, %d hold paths under their margins, %.4f ns short in all" \
+    $setup $hold $hold_short]
   for {set step 0} {$step < $::skew_rounds} {incr step} {
     set candidates {}
     foreach ports [dict keys $::port_margins] {
@@ -335,13 +415,14 @@ proc port_clock_skew {} {
       lassign $entry driver other
       set master [get_property $driver ref_name]
       replace_cell $driver $other
-      lassign [margin_shortfall] after_setup after_hold
+      lassign [margin_shortfall] after_setup after_hold after_hold_short
       if {$after_hold <= $hold && $after_setup < $setup - 1e-4} {
         puts [format "port clock skew: %s %s to %s, setup shortfall %.4f to %.4f ns, hold paths %d to %d" $name \
           $master $other $setup $after_setup $hold $after_hold]
         [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
         set setup $after_setup
         set hold $after_hold
+        set hold_short $after_hold_short
         incr changes
         set progress 1
       } else {
@@ -383,7 +464,10 @@ while {[violations] && $round < $eco_rounds} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin {*}[repair_options]
   sram_hold_margin
-  repair_timing -hold -hold_margin $hold_margin
+  # Hold repair keeps the setup repair's margin: at its default of 0 it put a 0.65 ns delay cell for bb_q[0]'s hold
+  # on the CIC output register's shared branch and took an internal path to the SNR estimator 6 ps under the setup
+  # guard band, which two more rounds did not mend (run record ports-1)
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
   sram_hold_margin 0
   puts "Port path cells changed: [trim_port_padding]"
   join_fences
@@ -406,7 +490,14 @@ while {[violations] && $round < $eco_rounds} {
   puts "ECO round $round: [violations] violations"
 }
 
-# The last port paths, by their registers' clock buffers, routed again where any changed
+# The last port paths, by their registers' clock buffers, routed again where any changed. Behind the clock buffers,
+# the port padding is trimmed once more on paths still under their setup margins, now down to the hold margins
+# with the trim guard alone, as no hold repair follows; then the hold padding slows what that or the clock buffers
+# left under the hold repair's margin, where the path's setup margin allows. In the rounds, a trim down to the
+# margins would be padded again by the next round's hold repair. On release 1.4's layout with the outputs timed as
+# sign-off reads them (run record ports-1), the IF input buffer of if_data[40] drove 56 fF at a 0.36 ns slew with
+# its path 3 ps under its setup margin, and a step larger would have kept 16 ps of hold above its margin, under the
+# rounds' floor of 35.
 if {[violations]} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
@@ -415,7 +506,12 @@ if {[violations]} {
   global_route -start_incremental
   set skewed [port_clock_skew]
   puts "Port register clock buffers resized: $skewed"
-  if {$skewed} {
+  set trimmed [trim_port_padding [expr {$hold_violation + $trim_guard}]]
+  puts "Port path cells changed, down to the hold margins: $trimmed"
+  set padded [port_hold_padding]
+  puts "Port path cells slowed for hold: $padded"
+  set skewed [expr {$skewed + $trimmed}]
+  if {$skewed + $padded} {
     lift_fences
     join_fences
     detailed_placement
@@ -424,14 +520,14 @@ if {[violations]} {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
   }
   global_route -end_incremental
-  if {$skewed} {
+  if {$skewed + $padded} {
     detailed_route -output_drc $markers {*}$route_options
     mend_tie_markers $markers
     extracted_parasitics $pnr_dir/9_eco
     set wires $pnr_dir/9_eco
     release_margins
   }
-  puts "After the port clock buffers: [violations] violations"
+  puts "After the port clock buffers and hold padding: [violations] violations"
 }
 
 budgets_on_wires [list read_corner_spefs $wires]

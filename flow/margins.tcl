@@ -35,23 +35,40 @@ set hold_guard 0.04
 # Port budgets as sign-off reads them. Sign-off times each corner in a session of its own, so that its reference
 # register is the one nearest the mean clock arrival at that corner; the flow's sessions hold both corners and pick
 # one register for both. Each port group's -max delay is therefore moved by the mean less that register's arrival
-# at the slow corner, where setup binds, and its -min delay likewise at the fast corner, where hold binds (an
-# output's the other way).
+# (midway between early and late) at the slow corner, where setup binds, and its -min delay likewise at the fast
+# corner, where hold binds (an output's the other way).
+# Outputs differ further. Sign-off's timer takes the reference register's late arrival for an output's setup and
+# its early arrival for hold, with no common-path credit, as it does for an input's launch; the layout tool times
+# that register as a capturing one, early plus credit for setup and late less credit for hold. On release 1.4's
+# layout it read the rpt_* outputs' setup 51 ps and their hold 21 ps below the path report's per-corner sessions, so
+# the ECO took margins for met that were not and cells for short that were not (run record ports-1). So an output
+# group that the margins change is timed against its clock's edge alone, its -max delay moved back by the reference
+# register's late arrival at the slow corner and its -min delay by its early arrival at the fast one, each with
+# the same move to the mean. This reads an output's setup at the fast corner and its hold at the slow one too high
+# by the difference of the two corners' arrivals (about 0.6 ns for fabric_clk and 1.5 ns for dsp_clk); the repairs
+# do not bind there, and sign-off times them at their own corners.
 set corner_offsets {}
+set port_latency {}
 proc read_corner_offsets {} {
   set ::corner_offsets {}
+  set ::port_latency {}
   set file [open [dict get $::modes func]]
   set clocks [lsort -unique [regexp -all -inline -line {at_mean_arrival \S+\]} [read $file]]]
   close $file
   foreach clock [lsort -unique [lmap words $clocks { string trimright [lindex $words 1] \] }]] {
     set pin [lindex [at_mean_arrival $clock] end]
-    foreach {scene side} {slow max fast min} {
+    foreach {scene side edge} {slow max late fast min early} {
       set arrival [clock_arrival $scene $pin]
-      if {$arrival eq ""} { error "no $scene arrival at the reference register of $clock" }
-      dict set ::corner_offsets $clock $side [expr {[mean_clock_arrival $clock $scene] - $arrival}]
+      set reading [clock_arrival_edge $scene $pin $edge]
+      if {$arrival eq "" || $reading eq ""} { error "no $scene arrival at the reference register of $clock" }
+      set offset [expr {[mean_clock_arrival $clock $scene] - $arrival}]
+      dict set ::corner_offsets $clock $side $offset
+      dict set ::port_latency $clock $side [expr {$reading + $offset}]
     }
-    puts [format "Port budgets of %s: reference %s, %+.4f ns at the slow corner, %+.4f ns at the fast one" $clock \
-      [get_full_name $pin] [dict get $::corner_offsets $clock max] [dict get $::corner_offsets $clock min]]
+    puts [format "Port budgets of %s: reference %s, %+.4f ns at the slow corner, %+.4f ns at the fast one;\
+      outputs from %.4f ns (late, slow) and %.4f ns (early, fast)" $clock [get_full_name $pin] \
+      [dict get $::corner_offsets $clock max] [dict get $::corner_offsets $clock min] \
+      [dict get $::port_latency $clock max] [dict get $::port_latency $clock min]]
   }
   if {![dict size $::corner_offsets]} { error "no port budget clock in [dict get $::modes func]" }
 }
@@ -98,9 +115,13 @@ proc func_margin_line {line} {
     set ports [string trim $ports "{}"]
     if {[dict exists $::port_margins $ports]} {
       set margins [dict get $::port_margins $ports]
-      # an input's delay counts on from the reference's arrival, an output's back from it
+      # an input's delay counts on from the reference's arrival; an output's back from the arrival that sign-off
+      # reads, against the clock's edge alone
       set offset [dict get $::corner_offsets $::margin_clock $check]
-      if {[string match set_output_delay* $head]} { set offset [expr {-$offset}] }
+      if {[string match set_output_delay* $head] && !$::margins_ports_only} {
+        set offset [expr {-[dict get $::port_latency $::margin_clock $check]}]
+        set head "set_output_delay -clock $::margin_clock -$check "
+      }
       if {$check eq "max"} {
         set value [expr {$value + [dict get $margins setup] + $::port_margin_guard - $::setup_margin + $offset}]
         if {$ports in $::func_setup_ports} { set value [expr {$value - $extra}] }

@@ -7,7 +7,9 @@ open_stage $pnr_dir/5_scan_stitch.odb
 set read_registers [hold_read_registers]
 
 # Starts from the stitched placement, so that the chains keep their order
-global_placement -timing_driven -skip_initial_place -density $place_density
+place_repair_config
+global_placement -timing_driven -skip_initial_place -density $place_density \
+  -keep_resize_below_overflow $place_keep_resize_below_overflow
 foreach inst $read_registers { $inst setPlacementStatus PLACED }
 estimate_parasitics -placement
 lift_fences

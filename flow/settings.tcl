@@ -194,6 +194,11 @@ set bank_row_strap {-width 2.0 -pitch 20.0 -offset 5.0}
 # The cells outside the fences gather at 45% near what they connect to. Spread evenly over what the fences leave,
 # about 28%, they stretched over the whole west, and the wire was 6% longer (runs fence-4 and fence-6).
 set place_density 0.45
+# Repairs that the timing-driven global placement makes on its way (at overflow 0.3 and 0.18) are kept at or below
+# this overflow; 1.0 keeps them all, as the layout tool does unasked. Kept none (trial keep_none in run record
+# ports-1), the repair after the placement buffered the nets as they ended up: 1,174 fewer cells after the ECO but
+# as much area, and 0.31 ns less setup slack in func
+set place_keep_resize_below_overflow 1.0
 set seed_placement_density 0.45
 
 # Tie cells at the SRAMs' test pins: pins per tie cell, and the span of a group along the macro's edge in um
@@ -401,6 +406,7 @@ proc cts_options {} { return {} }
 proc balance_clock_trees {} {}
 proc repair_options {} { return {} }
 proc eco_repair_config {} {}
+proc place_repair_config {} {}
 proc check_route_markers {report} { error "this tool counts no router markers on a routed design" }
 if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 

@@ -126,6 +126,13 @@ proc clock_arrival {corner pin} {
   return ""
 }
 
+# The early or the late clock arrival at a pin, per corner
+proc clock_arrival_edge {corner pin edge} {
+  with_output_to_variable text { report_arrival -scene $corner $pin }
+  if {[regexp {\^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} { return [set $edge] }
+  return ""
+}
+
 proc clock_report {file} {
   set report [open $file w]
   puts $report "Clock arrival at the sinks, midway between early and late, ns"

@@ -1,0 +1,2 @@
+# The tree builder's skew bound at 0.10 ns
+set cts_max_skew 0.10

@@ -37,16 +37,17 @@ set hold_guard 0.04
 # one register for both. Each port group's -max delay is therefore moved by the mean less that register's arrival
 # (midway between early and late) at the slow corner, where setup binds, and its -min delay likewise at the fast
 # corner, where hold binds (an output's the other way).
-# Outputs differ further. Sign-off's timer takes the reference register's late arrival for an output's setup and
-# its early arrival for hold, with no common-path credit, as it does for an input's launch; the layout tool times
-# that register as a capturing one, early plus credit for setup and late less credit for hold. On release 1.4's
-# layout it read the rpt_* outputs' setup 51 ps and their hold 21 ps below the path report's per-corner sessions, so
-# the ECO took margins for met that were not and cells for short that were not (run record ports-1). So an output
-# group that the margins change is timed against its clock's edge alone, its -max delay moved back by the reference
-# register's late arrival at the slow corner and its -min delay by its early arrival at the fast one, each with
-# the same move to the mean. This reads an output's setup at the fast corner and its hold at the slow one too high
-# by the difference of the two corners' arrivals (about 0.6 ns for fabric_clk and 1.5 ns for dsp_clk); the repairs
-# do not bind there, and sign-off times them at their own corners.
+# Outputs differ further. Sign-off's timer takes the reference register's late arrival for an output's setup and its
+# early arrival for hold, with no common-path credit, as it does for an input's launch; the layout tool times that
+# register as a capturing one, early plus credit for setup and late less credit for hold. On release 1.4's layout
+# it read the rpt_* outputs' setup 51 ps and their hold 21 ps below the path report's per-corner sessions, so the
+# ECO took margins for met that were not and cells for short that were not (run record ports-1). So in the ECO an
+# output group is timed against its clock's edge alone, its -max delay moved back by the reference register's late
+# arrival at the slow corner and its -min delay by its early arrival at the fast one, each with the same move to the
+# mean. This reads an output's setup at the fast corner and its hold at the slow one too high by the difference of
+# the two corners' arrivals (about 0.6 ns for fabric_clk and 1.5 ns for dsp_clk); no repair binds there, and
+# sign-off times them at their own corners. The tree and global-route repairs keep the reference register for the
+# outputs: with the change there too, two setup margins came out short (trial outputs_all).
 set corner_offsets {}
 set port_latency {}
 proc read_corner_offsets {} {
@@ -118,9 +119,13 @@ proc func_margin_line {line} {
       # an input's delay counts on from the reference's arrival; an output's back from the arrival that sign-off
       # reads, against the clock's edge alone
       set offset [dict get $::corner_offsets $::margin_clock $check]
-      if {[string match set_output_delay* $head] && !$::margins_ports_only} {
-        set offset [expr {-[dict get $::port_latency $::margin_clock $check]}]
-        set head "set_output_delay -clock $::margin_clock -$check "
+      if {[string match set_output_delay* $head]} {
+        if {$::margins_ports_only} {
+          set offset [expr {-$offset}]
+        } else {
+          set offset [expr {-[dict get $::port_latency $::margin_clock $check]}]
+          set head "set_output_delay -clock $::margin_clock -$check "
+        }
       }
       if {$check eq "max"} {
         set value [expr {$value + [dict get $margins setup] + $::port_margin_guard - $::setup_margin + $offset}]

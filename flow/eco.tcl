@@ -264,8 +264,8 @@ proc trim_port_padding {{floor ""}} {
 # +0.190 ns at the fast corner against release 1.0's +0.198, and the repair, run on them alone, padded no further
 # (RSZ-0064). Each such path is slowed on its own branch: a buffer or hold cell on the path whose output drives that
 # path alone, the one nearest the port first, is made one step slower, and the change stays only where the path's
-# hold slack rises and the path keeps its setup margin (setup_violation, as the rounds count); until the path keeps
-# the hold repair's margin. A cell delays a path about 2.5 times as much at the slow corner as at the fast one, so a
+# hold slack rises and the path keeps its setup margin (setup_violation) with port_pad_setup_guard (settings.tcl);
+# until the path keeps the hold repair's margin. A cell delays a path about 2.5 times as much at the slow corner as at the fast one, so a
 # path whose two margins are both nearly spent may find no step. It runs after the port clock buffers, whose changes
 # move the port registers' clocks for setup.
 set pad_steps {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
@@ -305,7 +305,7 @@ proc port_hold_padding {} {
           set after [port_hold_path $direction $port]
           set setup [port_setup_path $direction $port]
           if {$after ne "" && [get_property $after slack] > $slack && $setup ne "" &&
-              [get_property $setup slack] >= $::setup_violation} {
+              [get_property $setup slack] >= $::setup_violation + $::port_pad_setup_guard} {
             puts [format "port hold padding: %s %s to %s, hold %+.4f to %+.4f, setup %+.4f" $name $master $slower \
               $slack [get_property $after slack] [get_property $setup slack]]
             [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
@@ -464,10 +464,10 @@ while {[violations] && $round < $eco_rounds} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin {*}[repair_options]
   sram_hold_margin
-  # Hold repair keeps the setup repair's margin: at its default of 0 it put a 0.65 ns delay cell for bb_q[0]'s hold
-  # on the CIC output register's shared branch and took an internal path to the SNR estimator 6 ps under the setup
-  # guard band, which two more rounds did not mend (run record ports-1)
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  # Hold repair keeps the setup repair's margin (hold_repair_setup_margin): at its default of 0 it put a 0.65 ns
+  # delay cell for bb_q[0]'s hold on the CIC output register's shared branch and took an internal path to the SNR
+  # estimator 6 ps under the setup guard band, which two more rounds did not mend (run record ports-1)
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_repair_setup_margin
   sram_hold_margin 0
   puts "Port path cells changed: [trim_port_padding]"
   join_fences

@@ -523,6 +523,13 @@ set global_route_setup_slack 0.25
 set cts_setup_repair 1
 set setup_margin 0.05
 set hold_margin 0.05
+# Setup slack that the ECO's hold repair leaves every path it pads, in the terms of the ECO's margins (run record
+# ports-1)
+set hold_repair_setup_margin $setup_margin
+# Setup slack above its margin that a port path keeps when the ECO's hold padding slows a cell on it. With none, a
+# delay cell that left if_data[35] 1 ps above its margin in trial hold_keep came out 5 ps under once routed; with
+# 15 ps (trial hold_keep_guard), rpt_data[16] found no step and kept 1 ps under its hold margin (run record ports-1)
+set port_pad_setup_guard 0.0
 # The SRAMs' address and data need about 1 ns of hold at the slow corner, so their clock pins get a margin of their own
 set sram_hold_margin 0.1
 

@@ -582,3 +582,57 @@ documentation before it was filed (R6-4 to R6-8). The findings and what covers t
      - high
      - The faults rebased onto ``rtl/`` in ``tests/faults/`` as ``[[fault]]`` entries of the block's configuration.
      - the ``faults`` check (each of the four fails the bench), runs signoff-12 and release-1.4
+
+Findings of release 1.4's open items
+------------------------------------
+
+Release 1.4's open port margin was traced through the ECO's logs and its sessions' timing against the path report's
+per-corner sessions and sign-off's ``slack`` check (R7-1 to R7-3); its open skew aim through the flow's clock report
+and three trials (R7-4). The findings and what covers them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 12 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R7-1
+     - The ``rpt_*`` outputs' hold kept +0.193 ns in sign-off against release 1.0's +0.198 ns. The ECO counted a
+       hold path as a violation below 0 in its margins' SDC, where a port path keeps its margin down to 30 ps, so
+       it neither repaired nor protected it, and the port clock buffers took it further down.
+     - high
+     - Hold paths count under their margins below the hold repair's margin less the guard, as setup paths do; a
+       hold padding step behind the port clock buffers slows a cell on the port path's own branch.
+     - run record ports-1 (trials base and padding); sign-off's output hold +0.2162 ns in probe 2 and run
+       signoff-13
+   * - R7-2
+     - The layout tool times the reference register of an output's port budget as a capturing register; sign-off
+       takes its late arrival for setup and its early one for hold with no reconvergence credit. The ECO read the
+       ``rpt_*`` outputs' setup up to 51 ps and their hold 21 ps below sign-off, and took margins for met that
+       were not and cells for short that were not.
+     - high
+     - In the ECO each output group is timed against its clock's edge, the delay moved by the reference's late
+       arrival at the slow corner and its early one at the fast corner (specification, section Clock
+       gates). Left open: this reads an output's setup at the fast corner and its hold at the slow one too high,
+       where no repair binds; the tree and global-route repairs keep the reference register, since with the
+       change there too two setup margins came out short (trial outputs_all).
+     - run record ports-1 (trials outputs_all to hold_setup_margin); the path report of run signoff-13
+   * - R7-3
+     - With the outputs read right, the ECO's hold repair put a 0.65 ns delay cell for ``bb_q[0]`` on a branch
+       that the CIC output register shares with the SNR estimator, and took that internal path 6 ps under the
+       setup guard band; more ECO rounds did not mend it.
+     - high
+     - The ECO's hold repair keeps the setup repair's margin.
+     - run record ports-1 (trials rounds_3, rounds_4, hold_setup_margin); sign-off's ``slack`` in run signoff-13
+   * - R7-4
+     - ``dsp_clk`` skew stays about 0.35 ns against the aim under 0.2 ns. The late registers hang behind the bank
+       gates' copies (a gate, a buffer and eight registers), the early ones on the root tree's shortest leaves.
+     - medium
+     - Open. The tree builder's skew bound at 0.10 ns halved the register spread in the flow's clock report with
+       36 more tree cells, but left the ``if_*`` setup 1 ps under its margin; at 0.075 ns it added 221 tree cells
+       and went over the area aim. Neither is in release 1.4.1.
+     - run record ports-1 (trials skew_rounds, skew_bound, skew_10); sign-off's ``clocks`` figure in run
+       signoff-13

@@ -2,17 +2,18 @@ Integration notes
 =================
 
 These notes are for the chip top that receives the hardened ``trk_core``. They cover what the chip needs to place,
-connect, time, power and test the block, and what it must check itself because the block could not. Release 1.4
-(run release-1.4, whose figures equal those of run signoff-12) is the current release. It has new base layers on
-the boundary of releases 1.1 to 1.3.1: the same outline, keep-out, pins, macros, TopMetal1 straps and abstract
-obstructions, with new antenna figures on the pins. Its RTL includes release 1.3.1's ``CLIP_STATUS`` register, so
-the chip's software sees one behaviour on both. Its Liberty models, SDC, netlist, parasitics, GDS and spare table
-are new, and the chip must time against release 1.4's models under ``views/``. Section Release 1.4 gives the
-figures that changed. Figures elsewhere in these notes come from the release layout of run release-1.3 (commit
-56be271) or run signoff-9, unless a sentence names another run. Releases 1.3 and 1.3.1 (commits 56be271 and
-5cfb461), 1.2 (d480a4c), 1.1.1 (9f7ba79) and 1.1 (83c2f40) have the same boundary, and release 1.0 (74d5264) the
-same outline, pins, keep-out and straps. What each port carries is in the interface document (Interface of the
-tracking receiver core, section Ports).
+connect, time, power and test the block, and what it must check itself because the block could not. Release 1.4.1
+(run release-1.4.1, whose figures equal those of run signoff-13) is the current release: release 1.4 with every port
+group at release 1.0's margins, from a new ECO on the routed database (section Release 1.4.1). Release 1.4 has new
+base layers on the boundary of releases 1.1 to 1.3.1: the same outline, keep-out, pins, macros, TopMetal1 straps and
+abstract obstructions, with new antenna figures on the pins. Its RTL includes release 1.3.1's ``CLIP_STATUS``
+register, so the chip's software sees one behaviour on both. Its Liberty models, SDC, netlist, parasitics, GDS and
+spare table are new, and the chip must time against release 1.4.1's models under ``views/``. Sections Release 1.4.1
+and Release 1.4 give the figures that changed. Figures elsewhere in these notes come from the release layout of run
+release-1.3 (commit 56be271) or run signoff-9, unless a sentence names another run. Releases 1.3 and 1.3.1 (commits
+56be271 and 5cfb461), 1.2 (d480a4c), 1.1.1 (9f7ba79) and 1.1 (83c2f40) have the same boundary, and release 1.0
+(74d5264) the same outline, pins, keep-out and straps. What each port carries is in the interface document
+(Interface of the tracking receiver core, section Ports).
 
 Views
 -----
@@ -336,6 +337,40 @@ metal-only change in a flat database of the whole chip can wire the block's spar
 one's instance name, kind and place in the block's coordinates, to be moved by the block's placement in the chip.
 Such a change leaves the block's sign-off behind, and the chip must then time, check and verify the changed block
 itself.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 is built by release 1.4's flow up to the routed database, with a new ECO on it: the outline, keep-out,
+pins, macros and straps are release 1.4's, and the ECO changes hold cells and cells on port paths, so the base layers
+differ from release 1.4's and the chip takes the whole hand-off set of release 1.4.1.
+
+.. list-table:: Figures of release 1.4.1 that the chip uses (run signoff-13)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.4.1
+   * - ``rpt_*`` output hold at the fast corner
+     - +0.193 ns, 5 ps under release 1.0's +0.198 ns
+     - +0.209 ns
+   * - closest port margins (path report): ``if_*`` setup and hold, ``rpt_*`` setup
+     - +3.191 / +0.174 ns, +6.671 ns
+     - +3.203 / +0.146 ns, +6.642 ns (margins +3.185 / +0.137 ns, +6.612 ns)
+   * - ``func`` setup slack, slow corner
+     - +0.602 ns
+     - +0.362 ns
+   * - ``dsp_clk`` mean latency and skew, slow corner; port skew
+     - 2.356 ns, 0.341 ns; 0.198 ns
+     - 2.356 ns, 0.341 ns; 0.198 ns
+   * - power at the workload
+     - 60.14 mW
+     - 60.14 mW
+
+Every port group keeps release 1.0's margins, so the chip's budgets for the streams stand as in release 1.3. The
+fill timed as grounded metal leaves the block's worst ``func`` path +0.107 ns in the flow's timing (``make reports``
+of run signoff-13), under the guard band but positive; the chip should keep that in mind where it times the block
+with its own extraction.
 
 Release 1.4
 -----------

@@ -351,7 +351,14 @@ release 1.0's margins, the global-route repair also the ``shift`` mode's setup s
 port group's hold margin with its own guard alone (run records gates-trials-2 and gates-trials-3). Hold repair pads
 a port path in whole cells and the setup repair leaves hold cells and port buffers alone, so the ECO trims the
 padding of each port path under its setup margin where its hold margin allows: a hold cell one step smaller, a hold
-buffer taken out or a port buffer one step larger. The command FIFO's words stay 500 to 750 um from the ``cmd_*``
+buffer taken out or a port buffer one step larger. The layout tool times the reference register of an output's
+budget as a capturing register, early with reconvergence credit for setup and late less it for hold, and so read the
+``rpt_*`` outputs' setup up to 51 ps and their hold 21 ps below sign-off; since release 1.4.1 the ECO times each
+output group against its clock's edge, the delay moved by the reference's late arrival at the slow corner and its
+early arrival at the fast one, as sign-off reads them. Behind its rounds and the port clock buffers, the ECO trims
+the padding once more, down to the hold margins, and slows a buffer or hold cell on the own branch of a port path
+that keeps less than the hold repair's margin, where the path keeps its setup margin; and its hold repair keeps the
+setup repair's margin (run record ports-1). The command FIFO's words stay 500 to 750 um from the ``cmd_*``
 pins (release 1.0: 91 um), and the group's margin rests on those repairs: from the tree stage alone it reached
 global route about 0.7 ns short, and a fence that held the FIFO beside the pins kept it but took the report outputs'
 margin and left ten edges over in global route (trial gates-27). In release 1.2's layout (trial gates-31,

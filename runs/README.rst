@@ -794,3 +794,36 @@ commit, its run records and its figures, is in :doc:`release-history`.
      - 81,177
      - 1,196,746
      - :doc:`release-1.4`
+   * - trials base to hold_keep_guard (port margins)
+     - fd011c7 to b1ed09d (trial settings under ``flow/trials``)
+     - routed and ECO, trials of the ECO's port margins, 4 and 8 threads (path report and flow's extraction)
+     - +0.244 to +0.583 (flow)
+     - 0
+     - +0.115 to +0.129 (flow)
+     - 0 or 1
+     - not run
+     - 81,175 to 81,258
+     - 1,195,220 to 1,205,921
+     - :doc:`ports-1`
+   * - trials keep_none, spend_slack, skew_rounds, skew_bound, skew_10
+     - fd011c7 to b1ed09d (trial files under ``flow/trials`` and ``tools/trials``)
+     - routed and ECO, placement repairs and the clock tree's skew, 4 threads (flow's extraction)
+     - -0.081 to +0.545 (flow)
+     - 0
+     - +0.115 to +0.129 (flow)
+     - 0
+     - not run
+     - 80,003 to 86,928
+     - 1,195,878 to 1,253,016
+     - :doc:`ports-1`
+   * - signoff-13
+     - b1ed09d
+     - whole sign-off of release 1.4.1's layout with ``--record``, PASS; 4 of 4 faults caught
+     - +0.362
+     - 0
+     - +0.115
+     - 0
+     - 0
+     - 81,210
+     - 1,197,145
+     - :doc:`release-1.4.1`

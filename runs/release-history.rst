@@ -6,8 +6,30 @@ release's name. Each section below gives a release's commit, its run records, wh
 before it and its figures, newest first. A figure is sign-off's unless its row names ``make reports`` or the flow,
 and rows that name ``make reports`` come from the reports of the release layout.
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 changes the ECO on the routed database alone; the boundary, the RTL and every stage up to the routed
+database are release 1.4's. Run records: :doc:`ports-1` (the trials) and :doc:`release-1.4.1` (runs signoff-13 and
+release-1.4.1).
+
+- The ECO counts a hold path under its margin where the margins' constraints put it, below the hold repair's margin
+  less the guard, as it counts setup paths; it had counted hold below 0, so the ``rpt_*`` outputs' hold stayed 5 ps
+  under release 1.0's margin in release 1.4.
+- The ECO times the output groups from the clock arrival that sign-off reads, the reference register's late
+  arrival for setup and its early one for hold, where the layout tool had timed that register as a capturing one
+  and read the ``rpt_*`` outputs up to 51 ps below sign-off.
+- Behind the rounds and the port clock buffers, a last trim of the port padding goes down to the hold margins, and a
+  hold padding step slows a cell on the own branch of a port path under its hold margin. The hold repair keeps the
+  setup repair's margin.
+
+Every port group keeps release 1.0's margins; the ``func`` setup slack falls from +0.602 to +0.362 ns, still over the
+guard band. Its figures are in the README and in run record release-1.4.1.
+
 Release 1.4
 -----------
+
+Commit f832b1a, run release-1.4. Run records: :doc:`recovery-trials`, :doc:`release-1.4`.
 
 Release 1.4 makes new base layers. The boundary is release 1.3.1's: the outline, the keep-out, the pins, the macros,
 the TopMetal1 straps and the abstract's rules.

@@ -6,59 +6,61 @@
 carriers with a 1,024-point FFT acquisition engine over seven 256-word SRAMs. Configuration and reports travel as
 packets on two 32-bit streams in a second clock domain.
 
-![Release 1.4: the routed layout](runs/release-1.4.png)
+![Release 1.4.1: the routed layout](runs/release-1.4.1.png)
 
 ## Targets and results
 
-| Target | Specification's limit or aim | Release 1.3.1 | Release 1.4 |
+| Target | Specification's limit or aim | Release 1.4 | Release 1.4.1 |
 | --- | --- | --- | --- |
 | Clock, `dsp_clk` | 137.5 MHz (7.2727 ns) | 137.5 MHz | 137.5 MHz |
-| Setup, `func`, slow corner with 5% OCV | +0.25 ns, the setup guard band | +0.657 ns | +0.602 ns |
-| Setup, `shift`, slow corner | +0.50 ns, the setup guard band | +2.136 ns | +1.352 ns |
-| Hold, fast and slow corners | release 1.0's margins, +0.086 ns and +0.322 ns | +0.110 ns and +0.344 ns | +0.115 ns and +0.366 ns |
-| Port groups (`if_*`, `bb_*`, `cmd_*`, `rpt_*`) | every group's margin at least release 1.0's (run signoff-3) | met, every group within 1 ps of release 1.3's, port skew 0.139 ns | every setup margin met; hold of `rpt_*` +0.193 ns against release 1.0's +0.198 ns, 5 ps short, every other hold margin met, port skew 0.198 ns |
-| Cells, synthesized and placed | at most 68,000 synthesized, aim of at most 80,700 placed besides the spares and their ties | 66,758 synthesized, 88,228 placed besides the spares and their ties (89,533 in all) | 66,758 synthesized, 79,872 placed besides the spares and their ties (81,177 in all) |
-| Cell area without the SRAMs | aim of at most 1,200,000 um2 | 1,269,962 um2 | 1,196,746 um2 |
-| Power at the workload, typical corner | aim of at most 60.0 mW | 62.3 mW (clock network 13.0 mW) | 60.14 mW (clock network 12.11 mW) |
-| `dsp_clk` skew and mean latency, slow corner | aim of a skew under 0.2 ns | 0.199 ns and 2.249 ns | 0.341 ns and 2.356 ns |
-| `fabric_clk` skew, slow corner | none set | not recorded | 0.195 ns (flow's clock report, register arrivals 0.740 to 0.935 ns) |
-| Global-route overflow | 0 | 0 (release 1.3's routes) | 0 |
-| Setup lost to the density fill timed as grounded metal | within the guard band's share, 0.094 ns in `func` and 0.292 ns in `shift` | not run on the change (release 1.3 lost 0.094 ns and 0.292 ns, run signoff-9) | 0.199 ns in `func`, 0.380 ns in `shift` |
-| Largest signal slew, slow corner | 0.75 ns | no violation (0.733 ns in release 1.3, run signoff-9) | 0.729 ns |
-| Static IR drop, `VDD` and `VSS` | 2%, with the grid designed for 1% | 0.052% and 0.050% | 0.048% and 0.050% |
-| DRC, LVS and antennas | no violation | none | none, none and none |
-| Sign-off verdict at the release bars | SIGNOFF PASS | SIGNOFF PASS (run release-1.3.1) | SIGNOFF PASS (run release-1.4) |
+| Setup, `func`, slow corner with 5% OCV | +0.25 ns, the setup guard band | +0.602 ns | +0.362 ns |
+| Setup, `shift`, slow corner | +0.50 ns, the setup guard band | +1.352 ns | +1.352 ns; the port-to-port reset bypass +1.089 ns |
+| Hold, fast and slow corners | release 1.0's margins, +0.086 ns and +0.322 ns | +0.115 ns and +0.366 ns | +0.115 ns and +0.366 ns |
+| Port groups (`if_*`, `bb_*`, `cmd_*`, `rpt_*`) | every group's margin at least release 1.0's (run signoff-3) | every setup margin met; hold of `rpt_*` +0.193 ns against release 1.0's +0.198 ns, 5 ps short | every margin met, the closest `if_*` hold (+0.146 against +0.137 ns) and `rpt_*` output hold (+0.209 ns in sign-off against +0.198 ns); port skew 0.198 ns |
+| Cells, synthesized and placed | at most 68,000 synthesized, aim of at most 80,700 placed besides the spares and their ties | 66,758 synthesized, 79,872 placed besides the spares and their ties (81,177 in all) | 66,758 synthesized, 79,905 placed besides the spares and their ties (81,210 in all) |
+| Cell area without the SRAMs | aim of at most 1,200,000 um2 | 1,196,746 um2 | 1,197,145 um2 |
+| Power at the workload, typical corner | aim of at most 60.0 mW | 60.14 mW (clock network 12.11 mW) | 60.14 mW (clock network 12.11 mW) |
+| `dsp_clk` skew and mean latency, slow corner | aim of a skew under 0.2 ns | 0.341 ns and 2.356 ns | 0.341 ns and 2.356 ns |
+| `fabric_clk` skew, slow corner | none set | 0.195 ns (flow's clock report) | 0.210 ns (flow's clock report, register arrivals 0.735 to 0.945 ns) |
+| Global-route overflow | 0 | 0 | 0 |
+| Setup lost to the density fill timed as grounded metal | within the guard band's share, 0.094 ns in `func` and 0.292 ns in `shift` | 0.199 ns in `func`, 0.380 ns in `shift` | 0.200 ns in `func`, 0.382 ns in `shift` (flow's timing, +0.107 and +0.698 ns left with the fill) |
+| Largest signal slew, slow corner | 0.75 ns | 0.729 ns | 0.728 ns |
+| Static IR drop, `VDD` and `VSS` | 2%, with the grid designed for 1% | 0.048% and 0.050% | 0.048% and 0.050% |
+| DRC, LVS and antennas | no violation | none, none and none | none, none and none |
+| Sign-off verdict at the release bars | SIGNOFF PASS | SIGNOFF PASS (run release-1.4) | SIGNOFF PASS (run signoff-13; release run release-1.4.1) |
 
-Release 1.4's figures come from run signoff-12 at commit f832b1a, and run record release-1.4 gives them in full.
-Release 1.3.1's come from run signoff-11, the whole sign-off with `--record` of its layout, except the port groups,
-which are from the path report of the same layout (run record release-1.3.1), and the rows that name run signoff-9.
-Release 1.3.1 kept release 1.3's layout and redrew only Metal1 to Metal3, Via1 and Via2.
+Release 1.4.1's figures come from run signoff-13, the whole sign-off with `--record` of the layout of commit b1ed09d,
+except the port groups and the fill rows, which are from `make reports` of the same layout, and run record
+release-1.4.1 gives them in full. Release 1.4's come from run signoff-12 at commit f832b1a (run record release-1.4).
 
-Release 1.4 has new base layers on release 1.3.1's boundary, which is the outline (2,260.80 x 1,508.22 um), the
-keep-out, the pins, the macros, the TopMetal1 straps and the abstract's rules. Its RTL includes release 1.3.1's
-`CLIP_STATUS` register. Each internal path must keep the setup guard band of the specification (section Setup
-guard band). To recover area and power, setup repair changes only the cells of failing paths and the SRAMs' test
-pins share tie cells. What it changed, and the commits, run records, changes and figures of every earlier release,
-are in `runs/release-history.rst`.
+Release 1.4.1 keeps release 1.4's flow, boundary and RTL up to the ECO on the routed database, which now reads the
+port groups as sign-off does: hold paths count under their margins where the margins' constraints put them, the
+outputs are timed from the clock arrival that sign-off reads, a last trim and a hold padding step mend the port
+paths behind the rounds, and the hold repair keeps the setup margin (run record ports-1). What each release
+changed, and the commits, run records, changes and figures of every earlier release, are in
+`runs/release-history.rst`.
 
 ## What is closed and what is open
 
-Release 1.4 is signed off: a clean `make release` of commit f832b1a (run release-1.4) ended in SIGNOFF PASS at the
-release bars, and release 1.3.1 stays buildable from its commit (5cfb461). Closed: the specification (`doc/`), the bit-exact model, the RTL of every unit with `CLIP_STATUS`, the
-self-checking testbench with eleven runs and the four planted faults of the clipping status, the equivalence of the
-placed netlist with the RTL, the layout from floorplan to the filled GDS, the hand-off views under `views/`, the
-abstract written from the hand-off rules, and the integration notes.
+Release 1.4.1 is signed off: run signoff-13 ended in SIGNOFF PASS with every check run, and the clean `make release`
+of its commit is run release-1.4.1. Release 1.4 (commit f832b1a) and release 1.3.1 (5cfb461) stay buildable from
+their commits. Closed: the specification (`doc/`), the bit-exact model, the RTL of every unit with `CLIP_STATUS`,
+the self-checking testbench with eleven runs and the four planted faults of the clipping status, the equivalence of
+the placed netlist with the RTL, the layout from floorplan to the filled GDS with every port group at release 1.0's
+margins, the hand-off views under `views/`, the abstract written from the hand-off rules, and the integration notes.
 
 Open, or checked only in part:
 
-- Release 1.4 misses four of its aims, each recorded with what limits it in run record release-1.4 and the
-  trials in run record recovery-trials. The `rpt_*` group's output hold keeps +0.193 ns at the fast corner in
-  sign-off (+0.190 ns in the path report), 5 ps under release 1.0's +0.198 ns; the chip must time it against
-  release 1.4's models. `dsp_clk` skew is 0.341 ns against an aim under 0.2 ns; the spread of the register clock
-  pins doubled in trial sram_ties, which shares the SRAMs' test pins' tie cells, and its cause was not found.
-  The density fill timed as grounded metal costs 0.199 ns in `func` and 0.380 ns in `shift`, over the guard band's
-  shares of 0.094 and 0.292 ns, though both modes keep the band with the fill (+0.384 and +0.830 ns). Power at the
-  workload is 60.14 mW against 60.0 mW.
+- Release 1.4.1 misses three of its aims, each recorded with what limits it in run record release-1.4.1 and the
+  trials in run records ports-1 and recovery-trials. `dsp_clk` skew is 0.341 ns against an aim under 0.2 ns; a
+  tree-builder skew bound of 0.10 ns halved the register spread in trial skew_10 but left one `if_*` setup path 1 ps
+  under its margin, and sign-off did not run on it. Power at the workload is 60.14 mW against 60.0 mW. The density
+  fill timed as grounded metal costs 0.200 ns in `func` and 0.382 ns in `shift`, over the guard band's shares of
+  0.094 and 0.292 ns, and `func` keeps +0.107 ns with the fill in, under the band of +0.25 ns: the ECO's hold repair
+  put delay cells for the `bb_*` outputs' hold on branches that the CIC output registers share with the SNR
+  estimator. Keeping 0.30 ns of setup there (trial hold_keep) kept +0.267 ns with the fill but cost a port margin.
+- The ECO reads an output's setup at the fast corner and its hold at the slow corner too high, where no repair binds;
+  sign-off times them (design review R7-2).
 - A fabric reset that drops the answer of a `CLIP_STATUS` read loses the clip that the read cleared. The interface
   states the outcome and the host's rule, and no bench run cuts such an answer (design review R5-1).
 - The bench run `clip_status` aims one read at the edge of a clipping output by the bench's clock phases and command

@@ -805,16 +805,17 @@ commit, its run records and its figures, is in :doc:`release-history`.
      - 81,175 to 81,258
      - 1,195,220 to 1,205,921
      - :doc:`ports-1`
-   * - trials keep_none, spend_slack, skew_rounds, skew_bound, skew_10
-     - fd011c7 to b1ed09d (trial files under ``flow/trials`` and ``tools/trials``)
-     - routed and ECO, placement repairs and the clock tree's skew, 4 threads (flow's extraction)
-     - -0.081 to +0.545 (flow)
+   * - trials keep_none, spend_slack, skew_rounds, skew_bound, skew_10, area_per_power, tree_small
+     - fd011c7 to b4c228e (trial files under ``flow/trials`` and ``tools/trials``)
+     - routed and ECO, placement repairs, the clock tree's skew and power, 4 threads (flow's extraction; sign-off's
+       ``power`` check alone on the power trials)
+     - -0.807 to +0.545 (flow)
      - 0
-     - +0.115 to +0.129 (flow)
+     - +0.114 to +0.129 (flow)
      - 0
      - not run
-     - 80,003 to 86,928
-     - 1,195,878 to 1,253,016
+     - 80,003 to 91,675
+     - 1,195,878 to 1,306,591
      - :doc:`ports-1`
    * - signoff-13
      - b1ed09d

@@ -237,3 +237,39 @@ skew_10 halves the spread at the cost of one port margin by a picosecond; it ran
 and was not taken into release 1.4.1, and sign-off did not run on it. The late registers in the flow's layout are
 those behind the bank gates' copies in the configuration unit and the loop predictor, each a gate, a buffer and
 eight registers, about 0.2 ns after the mean; the early ones hang on the shortest leaves of the root tree.
+
+Three trials on power at the workload, whose aim is at most 60.0 mW, each on the flow of commit b4c228e with 4
+threads, and sign-off's ``power`` check alone on each layout (run signoff-13: 60.14 mW, clock network 12.11 mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Power, clock network (mW)
+     - Cells, area (um2)
+     - Internal (ns)
+     - Register arrivals (ns)
+   * - spend_slack
+     - placement and the repairs give slack beyond their aims for area and power (layout tool option)
+     - 62.63, 12.97
+     - 86,929, 1,253,282
+     - -0.081
+     - 1.925 to 2.220
+   * - area_per_power
+     - power priced at 1% of area for 1% of power in placement and the repairs, so that placement lines registers up
+       for their clock (layout tool option)
+     - 60.03, 11.74
+     - 81,957, 1,203,268
+     - -0.807
+     - 2.190 to 2.515
+   * - tree_small
+     - clock trees of the four- and eight-fold buffers alone
+     - 63.53, 12.77
+     - 91,675, 1,306,591
+     - +0.410
+     - 1.880 to 2.090
+
+Pricing power took 0.37 mW off the clock network and missed the clock by 0.81 ns; the others cost power in the
+repairs that they set off. None is in release 1.4.1. tree_small's tree is 0.3 ns shorter with a register spread of
+0.21 ns, bought with 10,465 more cells.

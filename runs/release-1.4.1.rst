@@ -140,7 +140,10 @@ The aims that were missed
   bank gates' copies, each a gate, a buffer and eight registers about 0.2 ns after the mean; the early ones on the
   root tree's shortest leaves. A skew bound of 0.10 ns for the tree builder halved the register spread in trial
   skew_10 (run record ports-1) but left an ``if_*`` setup path 1 ps under its margin; it is not in this release.
-- Power at the workload is 60.14 mW against 60.0 mW. No trial of this release aimed at it.
+- Power at the workload is 60.14 mW against 60.0 mW; registers (31.2 mW) and the clock network (12.1 mW) are most of
+  it. Three trials aimed at it (run record ports-1): pricing power in placement and the repairs reached 60.03 mW
+  with the clock missed by 0.81 ns, and slack spent for area and power and a tree of smaller buffers each cost power
+  in the repairs that they set off (62.63 and 63.53 mW).
 - The fill timed as grounded metal costs 0.200 ns in ``func`` and 0.382 ns in ``shift``, over the shares of the band,
   and ``func`` keeps +0.107 ns with the fill in, under the band. The worst path runs from a CIC output register
   through a 0.67 ns delay cell that the ECO's hold repair put there for a ``bb_*`` output's hold, on a branch shared

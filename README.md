@@ -54,7 +54,8 @@ Open, or checked only in part:
 - Release 1.4.1 misses three of its aims, each recorded with what limits it in run record release-1.4.1 and the
   trials in run records ports-1 and recovery-trials. `dsp_clk` skew is 0.341 ns against an aim under 0.2 ns; a
   tree-builder skew bound of 0.10 ns halved the register spread in trial skew_10 but left one `if_*` setup path 1 ps
-  under its margin, and sign-off did not run on it. Power at the workload is 60.14 mW against 60.0 mW. The density
+  under its margin, and sign-off did not run on it. Power at the workload is 60.14 mW against 60.0 mW; of three
+  trials on it, the one that came nearest (60.03 mW) missed the clock by 0.81 ns. The density
   fill timed as grounded metal costs 0.200 ns in `func` and 0.382 ns in `shift`, over the guard band's shares of
   0.094 and 0.292 ns, and `func` keeps +0.107 ns with the fill in, under the band of +0.25 ns: the ECO's hold repair
   put delay cells for the `bb_*` outputs' hold on branches that the CIC output registers share with the SNR

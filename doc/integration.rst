@@ -21,7 +21,7 @@ Views
 The hand-off set comes from one clean run of ``make release`` at the release commit. The LEF abstract, the two
 Liberty models, the two SDC files and the spare table are also kept in the repository under ``views/``, and every whole sign-off run
 holds them to the ones it has just built. The GDS, the netlist and the parasitics are not kept in the repository.
-The release records (runs release-1.1, release-1.1.1, release-1.2, release-1.3 and release-1.3.1) list every file with its size and SHA-256 sum, so the chip can match what it
+The release records (runs release-1.1, release-1.1.1, release-1.2, release-1.3, release-1.3.1, release-1.4 and release-1.4.1) list every file with its size and SHA-256 sum, so the chip can match what it
 received. The files under ``views/`` at a later commit are those of the layout that commit builds, which may not be
 a release; the chip takes the release commit's.
 

@@ -153,6 +153,45 @@ The aims that were missed
 The release run
 ---------------
 
-To be written from the clean ``make release`` of the release commit.
+A fresh clone of commit b4c228e with an empty build folder and no other folder beside it ran ``make release``:
+synthesis, the layout to the filled GDS, the hand-off views with the abstract, its check and the spare table, the
+sign-off command with ``--release``, the project's own checks with their broken copies, the kit's density rules as a
+record beside the verdict, a second stream of the final DEF, the layer comparison with its broken copy, and the
+release record. Commit b4c228e differs from b1ed09d in documents, in trial settings and in two settings that keep
+the values that b1ed09d's flow used, and its final DEF equals the one of run signoff-13 byte for byte (SHA-256
+``2002a786b1a81b1e...``), so every figure of that run is this release's.
+
+The verdict is SIGNOFF PASS at the release bars: 31 checks passed and 3 had nothing to judge. ``lock`` is one of the
+three, because the clone had no locked copy of the specification beside it; run signoff-13 compared it (3 of 3).
+``faults`` planted the four faults of the clipping status, and each failed the bench. ``mutants`` passed with the
+three survivors that run record function-2 accounts for (numbers 30, 33 and 93).
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  slack        42 of 42 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          12 of 12 items passed
+   SIGNOFF PASS trk_core: 31 passed; not applicable: lock, frozen, levels
+
+The record's hand-off files (``build/release/record.rst``, written by ``scripts/release_record.py``):
+
+.. code-block:: text
+
+   trk_core.gds        150280384  53724cce7bcf3b21fee50367034fa4ed7d05007e3ccd7c20c8eac52f2d551e5b
+   trk_core.v           16585095  b325d21ebdfd0148ca1eda5346637ee6d141cf516aa7969aec1756675b0ed3f9
+   trk_core_func.sdc      133312  bdfd540044fefea74c7877da921552128f3abcc6bf23757999bb1974699b0635
+   trk_core_shift.sdc     138265  c6e574db836ad70a0c214980fe6c59010021a2d81f5b566c25d97eeaff74fe2c
+   trk_core_slow.spef  112327064  88fda09f8655317622083cbca40112f75409816fb10e230038f4b1a36cc176fb
+   trk_core_fast.spef  112327064  c2b4c22db7d86e739a634d9db7dd5f9bc15a6d70c84702c8792cfbc769adaf4e
+   trk_core.lef            93615  f88a1e288b4b6ed64e068db4b75e3d8b26770cd50966c969b30b95271318eb3f
+   trk_core_slow.lib      473817  b3bb2ef9ee8cea2aebed46353f33166fb017a6090badd3f360bab6ef953cbc7c
+   trk_core_fast.lib      478786  a92beb8a2b4d0b5cd6d9b73b1e501291d1b6d437bb9794a5255b61615eb8b8f2
+
+The two SDC files are release 1.4's byte for byte. In the same run the project's own checks passed and each broken
+copy failed, the density record met every rule but TM2.c (the chip's, on ``signoff/pending``) and refused both of
+its bad inputs, a second stream of the final DEF gave the same GDS record by record, before and after fill, and the
+layer comparison found no mask changed between the GDS and itself and failed on the copy with one Activ box more.
 
 Release 1.4 stays buildable from its commit, f832b1a.

@@ -43,7 +43,7 @@ changed, and the commits, run records, changes and figures of every earlier rele
 ## What is closed and what is open
 
 Release 1.4.1 is signed off: run signoff-13 ended in SIGNOFF PASS with every check run, and the clean `make release`
-of its commit is run release-1.4.1. Release 1.4 (commit f832b1a) and release 1.3.1 (5cfb461) stay buildable from
+of commit b4c228e (run release-1.4.1) ended in SIGNOFF PASS at the release bars with the same final DEF. Release 1.4 (commit f832b1a) and release 1.3.1 (5cfb461) stay buildable from
 their commits. Closed: the specification (`doc/`), the bit-exact model, the RTL of every unit with `CLIP_STATUS`,
 the self-checking testbench with eleven runs and the four planted faults of the clipping status, the equivalence of
 the placed netlist with the RTL, the layout from floorplan to the filled GDS with every port group at release 1.0's

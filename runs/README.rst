@@ -828,3 +828,14 @@ commit, its run records and its figures, is in :doc:`release-history`.
      - 81,210
      - 1,197,145
      - :doc:`release-1.4.1`
+   * - release-1.4.1
+     - b4c228e
+     - clean ``make release``, PASS at the release bars; final DEF equal to signoff-13's
+     - +0.362
+     - 0
+     - +0.115
+     - 0
+     - 0
+     - 81,210
+     - 1,197,145
+     - :doc:`release-1.4.1`

@@ -273,3 +273,41 @@ threads, and sign-off's ``power`` check alone on each layout (run signoff-13: 60
 Pricing power took 0.37 mW off the clock network and missed the clock by 0.81 ns; the others cost power in the
 repairs that they set off. None is in release 1.4.1. tree_small's tree is 0.3 ns shorter with a register spread of
 0.21 ns, bought with 10,465 more cells.
+
+Four trials on the density fill's cost to timing, whose aims are the guard band's shares (0.094 ns in ``func``,
+0.292 ns in ``shift``). Each fills release 1.4.1's routed layout again with a wider space between the fill and the
+drawn shapes of some layers, and times the fill as grounded metal as ``make reports`` does
+(``scripts/fill_trial.sh``); the fill script itself refuses a fill under the kit's density limits. The layout and its
+release fill stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Fill space to drawn shapes (release: Metal2 0.5 um, Metal3 to Metal5 0.6 um)
+     - Densities after fill (limit: at least 35% over the die, 25% in each window)
+     - Setup lost, ``func`` and ``shift`` (ns)
+   * - base
+     - as released
+     - Metal2 39.2%, Metal3 41.8%, Metal4 41.5%, Metal5 37.2%
+     - 0.200, 0.382 (as ``make reports``)
+   * - space_1.2
+     - 1.2 um on Metal2 to Metal5
+     - Metal2 29.1%, Metal5 27.9%, windows down to 19.3%: refused
+     - not timed
+   * - space_0.8
+     - 0.8 um on Metal2 to Metal4
+     - Metal2 34.6%: refused
+     - not timed
+   * - space_m34
+     - 1.0 um on Metal3 and Metal4
+     - Metal3 34.0%, Metal4 34.5%: refused
+     - not timed
+   * - space_m34_0.8
+     - 0.8 um on Metal3 and Metal4
+     - Metal3 37.3%, Metal4 37.3%: met
+     - 0.178, 0.355
+
+The kit's minimum density bounds how far the fill can stand off the wires: the one fill that met it took a tenth off
+each loss, still over both shares, and sign-off and the kit's density deck did not run on it. It is not in release
+1.4.1.

@@ -148,7 +148,9 @@ The aims that were missed
   and ``func`` keeps +0.107 ns with the fill in, under the band. The worst path runs from a CIC output register
   through a 0.67 ns delay cell that the ECO's hold repair put there for a ``bb_*`` output's hold, on a branch shared
   with the SNR estimator. A hold repair that keeps 0.30 ns of setup (trial hold_keep) kept +0.267 ns with the fill,
-  but the port padding then left one port margin short by a picosecond or five.
+  but the port padding then left one port margin short by a picosecond or five. Four fill trials (run record
+  ports-1) moved the fill away from the wires: three fell under the kit's minimum density, and the one that met it,
+  0.8 um on Metal3 and Metal4, took the losses to 0.178 and 0.355 ns.
 
 The release run
 ---------------

@@ -59,7 +59,8 @@ Open, or checked only in part:
   fill timed as grounded metal costs 0.200 ns in `func` and 0.382 ns in `shift`, over the guard band's shares of
   0.094 and 0.292 ns, and `func` keeps +0.107 ns with the fill in, under the band of +0.25 ns: the ECO's hold repair
   put delay cells for the `bb_*` outputs' hold on branches that the CIC output registers share with the SNR
-  estimator. Keeping 0.30 ns of setup there (trial hold_keep) kept +0.267 ns with the fill but cost a port margin.
+  estimator. Keeping 0.30 ns of setup there (trial hold_keep) kept +0.267 ns with the fill but cost a port margin,
+  and a fill farther from the wires is bounded by the kit's minimum density (0.178 and 0.355 ns at best).
 - The ECO reads an output's setup at the fast corner and its hold at the slow corner too high, where no repair binds;
   sign-off times them (design review R7-2).
 - A fabric reset that drops the answer of a `CLIP_STATUS` read loses the clip that the read cleared. The interface

@@ -817,6 +817,17 @@ commit, its run records and its figures, is in :doc:`release-history`.
      - 80,003 to 91,675
      - 1,195,878 to 1,306,591
      - :doc:`ports-1`
+   * - fill trials base to space_m34_0.8
+     - b4c228e (``scripts/fill_trial.sh`` at 6c78af8)
+     - the density fill again on signoff-13's routed layout, timed as grounded metal (flow's extraction)
+     - +0.107 to +0.129 with the fill (flow)
+     - 0
+     - not changed
+     - not changed
+     - not run
+     - 81,210
+     - 1,197,145
+     - :doc:`ports-1`
    * - signoff-13
      - b1ed09d
      - whole sign-off of release 1.4.1's layout with ``--record``, PASS; 4 of 4 faults caught

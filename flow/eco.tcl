@@ -260,14 +260,14 @@ proc trim_port_padding {{floor ""}} {
 }
 
 # Port paths still under their hold margins after the rounds
-# The hold repair leaves some port paths under their margins: on release 1.4's layout the rpt_* outputs kept
-# +0.190 ns at the fast corner against release 1.0's +0.198, and the repair, run on them alone, padded no further
-# (RSZ-0064). Each such path is slowed on its own branch: a buffer or hold cell on the path whose output drives that
-# path alone, the one nearest the port first, is made one step slower, and the change stays only where the path's
-# hold slack rises and the path keeps its setup margin (setup_violation) with port_pad_setup_guard (settings.tcl);
-# until the path keeps the hold repair's margin. A cell delays a path about 2.5 times as much at the slow corner as at the fast one, so a
-# path whose two margins are both nearly spent may find no step. It runs after the port clock buffers, whose changes
-# move the port registers' clocks for setup.
+# The hold repair leaves some port paths under their margins: on release 1.4's layout the rpt_* outputs kept +0.190
+# ns at the fast corner against release 1.0's +0.198, and the repair, run on them alone, padded no further. Each
+# such path is slowed on its own branch: a buffer or hold cell on the path whose output drives that path alone, the
+# one nearest the port first, is made one step slower, and the change stays only where the path's hold slack rises
+# and the path keeps its setup margin (setup_violation) with port_pad_setup_guard (settings.tcl); until the path
+# keeps the hold repair's margin. A cell delays a path about 2.5 times as much at the slow corner as at the fast
+# one, so a path whose two margins are both nearly spent may find no step. It runs after the port clock buffers,
+# whose changes move the port registers' clocks for setup.
 set pad_steps {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set pad_rounds 6
 

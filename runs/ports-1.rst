@@ -21,7 +21,7 @@ Causes
   grow, made the fabric_clk leaves in front of the report framer's registers larger and took the ``rpt_*`` hold
   further down. Now a hold path counts under its margin below 30 ps, as a setup path does.
 - **Hold repair padded no further.** Run on the ``rpt_*`` outputs alone, the repair ended with ``rpt_data[16]`` at
-  16 ps in the margins' terms and said it could not repair all hold checks within the margin (RSZ-0064). A hold
+  16 ps in the margins' terms and said it could not repair all hold checks within the margin. A hold
   padding step behind the port clock buffers now slows a buffer or hold cell on the path's own branch, nearest the
   port first, one step at a time (``sg13g2_buf_1``, then the three delay cells), where the path's setup margin
   allows.

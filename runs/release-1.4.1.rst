@@ -170,7 +170,7 @@ three survivors that run record function-2 accounts for (numbers 30, 33 and 93).
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         there is no locked copy beside the clone, so nothing was compared
    PASS  slack        42 of 42 items passed
    PASS  electrical   19 of 19 items passed
    PASS  drc          3 of 3 items passed

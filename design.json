@@ -18,6 +18,7 @@
     "rtl/fft_butterfly.sv",
     "rtl/fft_engine.sv",
     "rtl/if_rx.sv",
+    "rtl/link_sync.sv",
     "rtl/loop_filter.sv",
     "rtl/loop_multiplier.sv",
     "rtl/nco.sv",

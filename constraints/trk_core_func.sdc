@@ -54,10 +54,12 @@ set_output_delay {*}$outside -min 0.0 [get_ports {rpt_valid rpt_data[*]}]
 # Reset inputs
 set_input_delay -clock dsp_clk 0.0 [get_ports dsp_rst_n]
 set_input_delay -clock fabric_clk 0.0 [get_ports fabric_rst_n]
-# Both resets are asserted asynchronously and reach only the first stages of the reset synchronizers, so their
-# wires get a bound of one DSP period.
+# Both resets are asserted and released asynchronously. Each reaches only the reset synchronizer and link reset
+# synchronizer of its own domain and the capture flop of the other domain's link reset synchronizer, which two
+# flops on that domain's clock follow, so their wires get a bound of one DSP period.
 set_max_delay -ignore_clock_latency 7.2727 -from [get_ports {dsp_rst_n fabric_rst_n}]
-# Their release is taken up by the synchronizers, so there is no hold check.
+# Their release, and their assertion in the other domain, are taken up by the synchronizers, so there is no hold
+# check.
 set_false_path -hold -from [get_ports {dsp_rst_n fabric_rst_n}]
 
 # Command FIFO, fabric_clk into dsp_clk

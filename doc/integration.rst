@@ -184,7 +184,9 @@ clock gates sit earlier in the trees than the registers they stop (``dsp_clk`` g
 ``fabric_clk`` gates at 0.30 to 0.44 ns, slow corner, the flow's final clock report), and the chip sees none of them
 at the pins.
 
-Both resets may be asserted at any time and need no relation to either clock. The block synchronizes each one.
+Both resets may be asserted at any time and need no relation to either clock. The block synchronizes each one into
+the other domain, its assertion as well as its release, so ``cmd_ready`` falls at the second ``fabric_clk`` edge
+after ``dsp_rst_n`` falls and not at once (interface, section Resets).
 
 Power
 -----

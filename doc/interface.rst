@@ -59,7 +59,8 @@ Ports
    * - ``cmd_ready``
      - out
      - ``fabric_clk``
-     - the core can take a command word; low while either domain is in reset
+     - the core can take a command word; low from the fall of ``fabric_rst_n``, and from the second edge after
+       ``dsp_rst_n`` falls, until both domains are out of reset (section Resets)
    * - ``rpt_valid``, ``rpt_data[31:0]``
      - out
      - ``fabric_clk``
@@ -460,7 +461,7 @@ Each domain has its own reset. The core treats a reset of one domain alone as fo
    * - DSP units, registers, time base, channels, acquisition
      - reset / unchanged
    * - command and report FIFOs
-     - held empty while either reset is asserted
+     - emptied on both sides by either reset, the other domain's side at its second clock edge after the reset falls
    * - fabric command framer
      - unchanged. After a DSP reset it accepts and discards the rest of a command packet that the reset cut /
        reset, and the host must start at a packet boundary
@@ -470,7 +471,8 @@ Each domain has its own reset. The core treats a reset of one domain alone as fo
      - reset, then a ``RESET`` report is sent / a partly received command and a partly sent report are dropped,
        and both restart at a packet boundary
    * - ``cmd_ready``
-     - low until both domains are out of reset
+     - low from the second ``fabric_clk`` edge after ``dsp_rst_n`` falls, and high again at the third edge after it
+       rises / low at once, and high again at the second ``fabric_clk`` edge after ``fabric_rst_n`` rises
    * - ``rpt_valid``
      - low during a fabric reset. During a DSP reset the framer may still pad a cut report
    * - ``bb_valid``
@@ -480,6 +482,10 @@ Each domain has its own reset. The core treats a reset of one domain alone as fo
        then drops its answer, the clip it reported is lost. A host that resets the fabric side while a
        ``CLIP_STATUS`` read has no answer must count that channel as clipped. ``LATENCY_MAX`` behaves the same way.
 
-Each reset is also synchronized into the other domain. A FIFO pointer that a reset clears could reach the other side
-before that side sees the reset, and a stale word would then look new. So each synchronized pointer passes one flop
-more than the reset level, and the reset level blocks FIFO reads and writes directly.
+Each reset is also synchronized into the other domain, where its assertion and its release both take effect at that
+domain's clock edges. ``cmd_ready`` therefore changes only at ``fabric_clk`` edges outside a fabric reset. It may
+still be high at the first two ``fabric_clk`` edges after ``dsp_rst_n`` falls, and a word taken there is a transfer
+that the framer counts, so a host that takes ``cmd_ready`` as it stood up to its output budget before an edge stays
+in step with the framer. A FIFO pointer that a reset clears could reach the other side before that side sees the
+reset, and a stale word would then look new. So each synchronized pointer passes one flop more than the reset level,
+and the reset level blocks FIFO reads and writes directly.

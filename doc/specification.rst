@@ -40,8 +40,8 @@ Units
      - ``cmd_rx``, ``rpt_tx``, ``cfg_regs``, ``time_base`` and the framers
      - packet decoding and encoding, registers, the 48-bit time base
    * - Crossing
-     - ``cdc_fifo``, ``sync_2ff``, ``rst_sync``
-     - command and report FIFOs with Gray pointers, synchronizers
+     - ``cdc_fifo``, ``sync_2ff``, ``rst_sync``, ``link_sync``
+     - command and report FIFOs with Gray pointers, synchronizers, reset and link reset synchronizers
    * - Wrappers
      - ``clk_gate``, ``sram_2p_256x32``, ``sram_1p_256x64``, ``sram_1p_256x32``
      - the kit's clock gate and SRAM macros

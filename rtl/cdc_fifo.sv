@@ -1,8 +1,10 @@
 // Asynchronous FIFO of eight flop words between two clock domains.
 // Each side keeps a binary and a Gray pointer, and the Gray pointer steps one code per word, so the other side
 // samples it through a synchronizer and compares Gray codes for full and empty. The resets given here are the
-// link resets of each side, which are asserted while either domain is in reset, so both sides hold the FIFO
-// empty together and no reset can make a stale word look new.
+// link resets of each side. Each follows its own domain's reset at once and the other domain's reset through a
+// synchronizer on its own clock, so each side is cleared, and its ready or valid level falls, only at an edge of its
+// own clock outside its own reset. Both sides are cleared for every reset of either domain, and no reset can make a
+// stale word look new.
 module cdc_fifo #(
   parameter int WIDTH = 32,
   parameter bit GATE_ON_PUSH = 1'b0

@@ -28,7 +28,6 @@ module trk_core
   // resets
   logic dsp_rst_sync_n;
   logic fabric_rst_sync_n;
-  logic link_rst_n;
   logic dsp_link_n;
   logic fabric_link_n;
 
@@ -115,9 +114,9 @@ module trk_core
 
   logic [7:0]            scan_tail;
 
-  // Reset synchronizers. The link resets are asserted while either port reset is, and hold both FIFOs empty.
-  assign link_rst_n = dsp_rst_n & fabric_rst_n;
-
+  // Reset synchronizers. Each domain's link reset clears that domain's side of both FIFOs and is the link level
+  // that its framers, decoder and arbiter read. It follows the domain's own reset at once and the other domain's
+  // reset through a synchronizer on its own clock, so it changes only at its own clock's edges outside its own reset.
   rst_sync u_dsp_rst (
     .clk(dsp_clk),
     .async_rst_n(dsp_rst_n),
@@ -132,19 +131,54 @@ module trk_core
     .rst_n(fabric_rst_sync_n)
   );
 
-  rst_sync u_dsp_link_rst (
+  link_sync u_dsp_link_rst (
     .clk(dsp_clk),
-    .async_rst_n(link_rst_n),
+    .own_rst_n(dsp_rst_n),
+    .other_rst_n(fabric_rst_n),
     .test_mode(test_mode),
-    .rst_n(dsp_link_n)
+    .link_n(dsp_link_n)
   );
 
-  rst_sync u_fabric_link_rst (
+  link_sync u_fabric_link_rst (
     .clk(fabric_clk),
-    .async_rst_n(link_rst_n),
+    .own_rst_n(fabric_rst_n),
+    .other_rst_n(dsp_rst_n),
     .test_mode(test_mode),
-    .rst_n(fabric_link_n)
+    .link_n(fabric_link_n)
   );
+
+`ifndef SYNTHESIS
+  // Simulation check: cmd_ready and each domain's link level change only at an edge of their own clock, outside
+  // their own domain's reset and test mode
+  realtime dsp_edge_time = -1.0;
+  realtime fabric_edge_time = -1.0;
+
+  always @(posedge dsp_clk) begin
+    dsp_edge_time = $realtime;
+  end
+
+  always @(posedge fabric_clk) begin
+    fabric_edge_time = $realtime;
+  end
+
+  always @(dsp_link_n) begin
+    if (dsp_rst_n === 1'b1 && test_mode === 1'b0 && $realtime > 0.0 && $realtime != dsp_edge_time) begin
+      $error("the DSP side's link level changed at %0t, between dsp_clk edges", $realtime);
+    end
+  end
+
+  always @(fabric_link_n) begin
+    if (fabric_rst_n === 1'b1 && test_mode === 1'b0 && $realtime > 0.0 && $realtime != fabric_edge_time) begin
+      $error("the fabric side's link level changed at %0t, between fabric_clk edges", $realtime);
+    end
+  end
+
+  always @(cmd_ready) begin
+    if (fabric_rst_n === 1'b1 && test_mode === 1'b0 && $realtime > 0.0 && $realtime != fabric_edge_time) begin
+      $error("cmd_ready changed at %0t, between fabric_clk edges", $realtime);
+    end
+  end
+`endif
 
   // time base
   time_base u_time (

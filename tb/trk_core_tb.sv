@@ -576,13 +576,18 @@ module trk_core_tb;
     packet_cut = 1'b0;
   endtask
 
+  int dsp_reset_edges = 0;
+
   always @(posedge fabric_clk) begin
     rpt_noise <= {rpt_noise[30:0], rpt_noise[31] ^ rpt_noise[21] ^ rpt_noise[1] ^ rpt_noise[0]};
     scan_in <= rpt_noise[7:0];
 
     // port levels
-    if (started && (!fabric_rst_n || !dsp_rst_n) && cmd_ready !== 1'b0)
+    // cmd_ready changes only at fabric_clk edges, so a DSP reset reaches it through the fabric side's synchronizer
+    // and it may still be high at the first two edges after dsp_rst_n falls
+    if (started && (!fabric_rst_n || (!dsp_rst_n && dsp_reset_edges >= 2)) && cmd_ready !== 1'b0)
       fail($sformatf("cmd_ready %b while a domain is in reset", cmd_ready));
+    dsp_reset_edges = dsp_rst_n ? 0 : dsp_reset_edges + 1;
     if (started && !fabric_rst_n && rpt_valid !== 1'b0)
       fail($sformatf("rpt_valid %b during fabric reset", rpt_valid));
     if (started && scan_out !== 8'h00)

@@ -328,19 +328,30 @@ before the synchronized write pointer shows it, which is the qualified crossing 
      - read multiplexer, by the synchronized write pointer
    * - ``dsp_rst_n``, ``fabric_rst_n``
      - reset
-     - the four ``rst_sync`` instances
+     - the two ``rst_sync`` and two ``link_sync`` instances
 
 Link resets
 ~~~~~~~~~~~
 
-A FIFO pointer that a reset clears could reach the other side before that side sees the reset, and the other side
-would then count stale words as new. A link reset in each domain avoids that. The two port resets are ANDed
-and the result goes through a ``rst_sync`` in each domain (``u_dsp_link_rst``, ``u_fabric_link_rst``), so each link
-reset is asserted at once when either port reset is asserted and released two edges of its own clock after both
-are released. Each link reset clears its side of both FIFOs, pointers and synchronizer flops included, so both
-FIFOs are empty while either domain is in reset. The link reset also gates ``wr_ready`` and ``rd_valid`` directly,
-and every synchronized pointer passes one flop more than the link reset, so a pointer cleared by a reset can never
-arrive ahead of the level that blocks its reader.
+Each domain has a link reset (``u_dsp_link_rst``, ``u_fabric_link_rst``, each a ``link_sync``). It clears that
+domain's side of both FIFOs, pointers and synchronizer flops included, and it is also the link level that the
+domain's framers, decoder and arbiter read. The domain's own port reset clears it at once, together with the rest of
+the domain. The other domain's port reset reaches it only through a synchronizer on its own clock. That reset clears
+a capture flop at once, so a reset of any length is seen, and two more flops follow before the output. The link
+reset therefore falls at the second edge of its own clock after the other port reset falls and rises at the third
+edge after it rises. Outside its own domain's reset it changes only at its own clock's edges, and so do
+``cmd_ready``, ``wr_ready``, ``rd_valid`` and every register input that reads it.
+
+Both sides of each FIFO are cleared for every reset of either domain, and both are empty from the second edge of the
+other domain's clock after the reset falls. The link level gates ``wr_ready`` and ``rd_valid`` directly, and every
+synchronized pointer passes one flop more than the link level, so a pointer cleared by a reset can never arrive
+ahead of the level that blocks its reader. For example, a DSP reset clears the DSP side at once. The fabric side
+goes on until the second ``fabric_clk`` edge, and the cleared read pointer of the command FIFO would reach its full
+comparison at the third edge, after the fabric side is cleared itself. A word that the framer writes before the
+second edge is counted by the framer and by the host and lost with the FIFO's contents.
+
+A simulation check in ``trk_core`` reports an error when ``cmd_ready`` or either link level changes between the
+edges of its own clock, outside its own domain's reset and test mode.
 
 Two assertions in ``cdc_fifo`` check the crossing in every simulation. The first checks that each Gray pointer
 changes in exactly one bit at every word, on the edge that launches it into the synchronizer. The second checks, on
@@ -372,16 +383,16 @@ Resets
      - the two framers
    * - ``u_dsp_link_rst``
      - ``dsp_clk``
-     - both, ANDed
+     - ``dsp_rst_n`` at once, ``fabric_rst_n`` synchronized
      - the DSP side of both FIFOs, and the link state seen by the decoder and arbiter
    * - ``u_fabric_link_rst``
      - ``fabric_clk``
-     - both, ANDed
+     - ``fabric_rst_n`` at once, ``dsp_rst_n`` synchronized
      - the fabric side of both FIFOs, and the link state seen by the framers
 
 Each ``rst_sync`` clears its two flops asynchronously and releases its output on the second edge of its clock after
-the input rises. With ``test_mode`` high it passes its input straight through, so the tester drives every reset in
-scan.
+the input rises. Each ``link_sync`` works as given in section Link resets. With ``test_mode`` high both pass their
+port resets straight through, so the tester drives every reset in scan.
 
 The outcome of a reset of one domain alone is given in the interface document. On the DSP side it works as follows.
 A DSP reset clears the decoder and arbiter with everything else, and the arbiter then sends ``RESET``. A fabric reset
@@ -402,9 +413,11 @@ other words, the first cycle in which the DSP domain runs and the time base read
 and 3, two edges after ``dsp_rst_n`` rises. A testbench should move ``dsp_rst_n`` away from the rising edges of
 ``dsp_clk`` so that edge 1 is not in doubt.
 
-``cmd_ready`` rises at the second edge of ``fabric_clk`` after the later of the two port resets is released, so a
-command word that the host presents early is taken at the third edge. ``rpt_valid`` stays low until the fabric reset is released and
-a report is available.
+``cmd_ready`` falls at once when ``fabric_rst_n`` falls, and at the second edge of ``fabric_clk`` after ``dsp_rst_n``
+falls, so it may still be high at the first two edges, and a word taken there counts as a transfer. It rises at the
+second ``fabric_clk`` edge after ``fabric_rst_n`` is released or the third after ``dsp_rst_n`` is released,
+whichever comes later, so a command word that the host presents early is taken at the edge after that.
+``rpt_valid`` stays low until the fabric reset is released and a report is available.
 
 Clock gates
 -----------
@@ -478,8 +491,10 @@ outputs are the channels' registered outputs, which also feed the acquisition ca
 
    * - Instance
      - Module
-   * - ``u_dsp_rst``, ``u_fabric_rst``, ``u_dsp_link_rst``, ``u_fabric_link_rst``
+   * - ``u_dsp_rst``, ``u_fabric_rst``
      - ``rst_sync``
+   * - ``u_dsp_link_rst``, ``u_fabric_link_rst``
+     - ``link_sync``
    * - ``u_time``
      - ``time_base``
    * - ``u_if_rx``, ``u_decim``

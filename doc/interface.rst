@@ -177,7 +177,7 @@ Reports
    * - 0x81
      - ``ACK``
      - 0
-     - opcode in bits 7:0
+     - opcode in bits 7:0, bits 15:8 0
      -
    * - 0x82
      - ``READ_DATA``
@@ -187,13 +187,14 @@ Reports
    * - 0x83
      - ``ERROR``
      - 1
-     - opcode in bits 7:0
+     - opcode in bits 7:0, bits 15:8 0
      - error code in bits 7:0
    * - 0x84
      - ``RESET``
      - 0
      - 0
-     - sent once each time the DSP domain leaves reset, power-on included
+     - sent once each time the DSP domain leaves reset, power-on included, ahead of every other report made after
+       that reset
    * - 0x90
      - ``LOOP``
      - 5
@@ -248,12 +249,12 @@ Periodic reports
 ``LOOP`` and ``SNR`` reports are periodic. Each channel has one waiting place for each kind. A report that finds the
 previous one of its kind and channel still waiting is dropped whole, and the dropped count of the next one that is
 delivered says how many were lost (saturating at 255). Every periodic report of a kind and channel takes the next
-sequence number, whether it is delivered or dropped, so the host can tell which were lost. A channel emits a
-``LOOP`` report at every ``REPORT_EVERY``-th update, counted from the channel's enable or from its last report (none
-when it is 0), and an ``SNR`` report at the end of every estimate. A new ``REPORT_EVERY`` counts from the next
-update. Answers, ``RESET`` and ``PEAKS`` reports always wait for room and are never
-dropped. The order between reports of different kinds is free. Within one kind and channel it is the order of the
-events.
+sequence number, whether it is delivered or dropped, so the host can tell which were lost. A channel emits a ``LOOP``
+report at every ``REPORT_EVERY``-th update, counted from the channel's enable or from its last report (none when it is
+0), and an ``SNR`` report at the end of every estimate. A new ``REPORT_EVERY`` applies from the next update, counted
+from the last due one, so a value at or below the count makes the next update due. Answers, ``RESET`` and ``PEAKS``
+reports always wait for room and are never dropped. The order between reports of different kinds is free. Within one
+kind and channel it is the order of the events.
 
 Registers
 ---------
@@ -373,7 +374,8 @@ Channel ``c`` has its registers at ``0x100 + 0x40c``. Values outside the stated 
    * - 0x14
      - ``LATENCY_MAX``
      - RO
-     - largest loop update latency in cycles since this register was last read; the read clears it
+     - largest loop update latency in cycles since this register was last read or the channel stopped; the read
+       clears it
    * - 0x15
      - ``UPDATE_COUNT``
      - RO
@@ -397,11 +399,13 @@ exact rule.
 Starting and stopping a channel
 -------------------------------
 
-Setting ``CTRL`` bit 0 arms the channel. It starts at the first predict applied after that. At the start the
-channel takes ``CIC_RATIO``, ``CIC_SHIFT``, ``PD_INTERVAL``, ``SNR_HALF`` and ``SNR_SYMBOLS`` and keeps them until it
-stops, and its CIC, update interval and symbol counts, its loop integrators and correction and its phase count all
-begin at zero. Gains, scales, the loop-closed bit and ``REPORT_EVERY`` take effect at once. Clearing bit 0 stops the
-channel two edges after the write and clears its state one edge later. A stopped channel produces no baseband, updates or reports.
+Setting ``CTRL`` bit 0 arms the channel. It starts at the first predict applied after that. At the start the channel
+takes ``CIC_RATIO``, ``CIC_SHIFT``, ``PD_INTERVAL``, ``SNR_HALF`` and ``SNR_SYMBOLS`` and keeps them until it stops,
+and its CIC, update interval and symbol counts, its loop integrators and correction and its phase count all begin at
+zero. Gains, scales, the loop-closed bit and ``REPORT_EVERY`` take effect at once. Clearing bit 0 stops the channel
+two edges after the write and clears its state one edge later. A stopped channel produces no baseband, updates or
+reports. A stopped channel reads 0 in ``PHASE_COUNT``, ``FREQ``, ``LATENCY_MAX`` and ``UPDATE_COUNT``, and
+``PREDICT_STATUS`` still shows a waiting predict.
 
 Where requests meet
 -------------------

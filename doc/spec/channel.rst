@@ -155,8 +155,9 @@ Three flip-flops on the free clock control the channel. ``enable_q`` follows ``c
 ``cfg.enable``, ``enable_q`` or ``running`` of the cycle before. The channel's state is cleared at every edge at which
 ``running`` is low, and the reset holds the gate open so that the same clear acts during reset. When ``cfg.enable``
 falls, ``running`` falls two edges later and the gate stays open for one more edge, which clears the state. The
-channel is therefore all zero whenever it is stopped, its status included. The clip flag of release 1.3.1 is the
-one exception: it is kept in ``cfg_regs`` and a stop leaves it as it is (section Clip status).
+channel is therefore all zero whenever it is stopped, its status included, apart from ``predict_pending``. The clip
+flag of release 1.3.1 is the one exception: it is kept in ``cfg_regs`` and a stop leaves it as it is (section Clip
+status).
 
 At the start edge the oscillator takes the predict, and the CIC ratio, CIC shift, update interval, half-symbol length
 and symbol count are taken from ``cfg``. They are kept until the channel stops. Samples are taken from the cycle after

@@ -180,7 +180,7 @@ channels' status and the acquisition results, and carries out the operations abo
      - none, bits 31:24 are ignored
    * - ``LOOP_SCALE``
      - 5:0, 13:8, 21:16
-     - a field above 48, the bits between the fields are ignored
+     - a field above 48; bits 7:6, 15:14 and 31:22 are ignored
    * - ``REPORT_EVERY``
      - 15:0
      - above 65,535
@@ -282,12 +282,12 @@ For example, with the stream stopped, loop reports 0 and 1 are due while report 
 dropped count 0, report 1 is dropped, and report 2, which finds the place empty again, is kept with sequence
 number 2 and dropped count 1.
 
-A channel's ``LOOP`` event is its loop update when it is due. The arbiter counts the channel's updates since
-``CTRL`` bit 0 was last set or since the last due update, and an update is due when that count, including the
-update itself, reaches ``REPORT_EVERY``. The count is held at 0 while bit 0 is clear and while ``REPORT_EVERY`` is
-0, in which case no update is due. With ``REPORT_EVERY`` unchanged since the start, the due updates are those whose
-number is a multiple of it. A new ``REPORT_EVERY`` applies from the next update, counted from the last due one.
-Every ``SNR`` event is a periodic event.
+A channel's ``LOOP`` event is its loop update when it is due. The arbiter counts the channel's updates since the last
+due update or since ``CTRL`` bit 0 last rose; a write that leaves bit 0 at 1 changes nothing. An update is due when
+that count, including the update itself, reaches or passes ``REPORT_EVERY``. The count is held at 0 while bit 0 is
+clear and while ``REPORT_EVERY`` is 0, in which case no update is due. With ``REPORT_EVERY`` unchanged since the
+start, the due updates are those whose number is a multiple of it. A new ``REPORT_EVERY`` applies from the next
+update, counted from the last due one. Every ``SNR`` event is a periodic event.
 
 The report words are those of the interface document. The ``LOOP`` report carries bits 31:0 of the two time tags,
 and its phase error and amplitude are sign-extended from 24 bits.

@@ -90,7 +90,8 @@
       "+test=twiddle_reset",
       "+test=cic_limits",
       "+test=snr",
-      "+test=clip_status"
+      "+test=clip_status",
+      "+test=report_count"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the testbench vectors of tests/cases/ from the reference model."""
 
+import copy
 import math
 import os
 import sys
@@ -1299,8 +1300,159 @@ def run_clip_status():
     return s
 
 
+# The testbench's clock edges in picoseconds. The half period of dsp_clk, 3.63635 ns, rounds to 3.636 ns at the
+# bench's 1 ps precision, and time 0 of the first epoch begins at the sixteenth rising edge of dsp_clk.
+BENCH_DSP_EDGE = 5006
+BENCH_DSP_PERIOD = 7272
+BENCH_FABRIC_EDGE = 13810
+BENCH_FABRIC_PERIOD = 16000
+BENCH_TIME_ZERO = 15
+
+
+def write_land(time):
+    """Cycles from the script's wait for `time` to a one-word WRITE_REG taking effect, in the first epoch.
+
+    The wait ends at the first fabric_clk edge after cycle `time` begins, the data word enters the command FIFO
+    three fabric_clk edges later, and the register holds the new value from the fourth dsp_clk edge after the first
+    one that samples the FIFO's write pointer. The command path must be idle. Found from the RTL simulation with
+    the register traced, for 250 writes spread over every phase between the clocks.
+    """
+    begin = BENCH_DSP_EDGE + BENCH_DSP_PERIOD * (time + BENCH_TIME_ZERO)
+    resume = BENCH_FABRIC_EDGE + BENCH_FABRIC_PERIOD * ((begin - BENCH_FABRIC_EDGE) // BENCH_FABRIC_PERIOD + 1)
+    sampled = (resume + 3 * BENCH_FABRIC_PERIOD - BENCH_DSP_EDGE) // BENCH_DSP_PERIOD + 1
+    return sampled + 4 - BENCH_TIME_ZERO - time
+
+
+def aimed_write(s, time, address, value):
+    """One register write placed exactly; returns the first cycle with the new value."""
+    land = write_land(time)
+    s.at(time, land=land)
+    s.write(address, [value])
+    return time + land
+
+
+def updates_ahead(model, cycles, channel=0):
+    """Times of a channel's loop updates in the next cycles, from a copy of the model."""
+    # the copy only reads the IF words, so it shares them
+    ahead = copy.deepcopy(model, {id(model.if_words): model.if_words})
+    seen = len(ahead.loop_events[channel])
+    ahead.advance(model.time + cycles)
+    return [time for time, _, _ in ahead.loop_events[channel][seen:]]
+
+
+def aim_at_update(earliest, updates, offset):
+    """The first wait time from earliest whose write lands offset cycles after one of the updates."""
+    for time in range(earliest, updates[-1]):
+        if time + write_land(time) - offset in updates:
+            return time
+    raise RuntimeError("no write from %d lands %d cycles after an update" % (earliest, offset))
+
+
+def due_updates(model, channel=0):
+    """Numbers of the loop updates that the model reported, counted from 1 in the epoch."""
+    times = [time for kind, c, _, _, time in model.records if kind == p.RPT_LOOP and c == channel]
+    return [number + 1 for number, (time, _, _) in enumerate(model.loop_events[channel]) if time in times]
+
+
+COUNT_OFFSET = 15e3
+PAUSE_RATIO = 64
+PAUSE_INTERVAL = 8
+PAUSE_START = 1200
+STOP_RATIO = 13
+STOP_SHIFT = 15
+# cycles from the wait for an aimed stop to the tag of the predict that starts the channel again, and the updates
+# that must pass before the next aimed write
+STOP_RESTART = 320
+STOP_SETTLE = 5
+
+
+def run_report_count():
+    s = Scenario("report_count")
+    base = p.channel_reg(0, 0)
+    ctrl = base + p.CH_CTRL
+    every = base + p.CH_REPORT_EVERY
+    frequency = hertz_to_freq(COUNT_OFFSET)
+    length = 28600
+    s.begin_epoch(if_words(carrier(length, 600, COUNT_OFFSET, noise=100, seed=101)))
+    s.case.timeout(500)
+
+    # REPORT_EVERY paused with a part count
+    s.at(300)
+    s.write(base, channel_setup(PAUSE_RATIO, 24, PAUSE_INTERVAL, report_every=3, ctrl=1))
+    s.cmd(p.predict(0, 0, frequency, 0, PAUSE_START))
+    s.wait_answers()
+    updates = updates_ahead(s.model, PAUSE_START + 18 * PAUSE_RATIO * PAUSE_INTERVAL)
+
+    # REPORT_EVERY = 0 half way between two updates, and a new value half way between two later ones. Each pause
+    # leaves a part count behind, 1 the first time and 2 the second, which the pause must clear.
+    for number, value in ((4, 0), (7, 3), (12, 0), (13, 2)):
+        middle = (updates[number - 1] + updates[number]) // 2
+        aimed_write(s, middle, every, value)
+
+    # stop half way to update 18
+    pause_end = (updates[16] + updates[17]) // 2
+    aimed_write(s, pause_end, ctrl, 0)
+    due = due_updates(s.model)
+    if due != [3, 10, 15, 17] or len(s.model.loop_events[0]) != 17:
+        raise RuntimeError("report_count: loop reports at updates %s of %d" % (due, len(s.model.loop_events[0])))
+    s.notes.append("loop reports at updates %s of the first 17" % ", ".join(map(str, due)))
+
+    # R = 13 and an update every 13 cycles for the stops. The channel starts soon after the stop, because the first
+    # aimed stop looks for its update within 2 * STOP_RESTART cycles of here.
+    s.write(base, channel_setup(STOP_RATIO, STOP_SHIFT, 1, report_every=1, ctrl=1))
+    s.cmd(p.predict(0, 0, frequency, 0, pause_end + 450))
+    s.wait_answers()
+
+    # Every output ends an interval, and its update's loop event comes 11 cycles later. The stops step from the
+    # cycle before one output to the cycle after its event, once with the report stream running and once with it
+    # stalled, so that the waiting place is full at the event. The stall begins only once every answer is in,
+    # because a waiting answer holds the decoder and would delay the aimed write.
+    stops = []
+    for stalled in (False, True):
+        for offset in range(-12, 2):
+            updates = updates_ahead(s.model, 2 * STOP_RESTART)
+            if stalled:
+                s.wait_answers()
+                s.case.rpt_ready(R_LOW)
+            time = aim_at_update(max(s.estimate + SCHEDULE_SLACK, updates[STOP_SETTLE]), updates, offset)
+            stop = aimed_write(s, time, ctrl, 0)
+            stops.append((stop, stop - offset))
+            if stalled:
+                s.case.wait_fabric(20)
+                s.case.rpt_ready(R_HIGH)
+                s.skip(50)
+            s.write(ctrl, [1])
+            s.cmd(p.predict(0, 0, frequency, 0, time + STOP_RESTART))
+
+    # REPORT_EVERY to 0 and back to 1, stepped across the cycle of an update
+    changes = []
+    for offset in range(-3, 4):
+        for value in (0, 1):
+            updates = updates_ahead(s.model, 2 * SCHEDULE_SLACK)
+            time = aim_at_update(max(s.estimate + SCHEDULE_SLACK, updates[STOP_SETTLE]), updates, offset)
+            changes.append(aimed_write(s, time, every, value))
+    s.wait_answers()
+    if s.estimate + SCHEDULE_SLACK > length:
+        raise RuntimeError("report_count: the script ends at %d, after the IF" % s.estimate)
+
+    s.model.advance(length + 1000)
+    times = [time for time, _, _ in s.model.loop_events[0]]
+    outputs = set(s.model.baseband_at[0])
+    window = sum(1 for stop, update in stops if update - chm.BASEBAND_TO_LOOP_EVENT in outputs
+                 and update - chm.BASEBAND_TO_LOOP_EVENT <= stop <= update)
+    late = sum(1 for stop, _ in stops for time in times if stop <= time < stop + STOP_RESTART)
+    on_update = sum(1 for change in changes if change in times)
+    if late != 6 or on_update != 2:
+        raise RuntimeError("report_count: %d updates after a stop, %d writes of REPORT_EVERY on an update"
+                           % (late, on_update))
+    s.notes.append("%d stops, %d from an output to its update and %d of them with the update after the enable"
+                   % (len(stops), window, late))
+    s.notes.append("%d writes of REPORT_EVERY, %d in the cycle of an update" % (len(changes), on_update))
+    return s
+
+
 RUNS = [run_workload, run_commands, run_dsp_reset, run_fabric_reset, run_doppler_rate, run_loop_reports,
-        run_if_gaps, run_twiddle_reset, run_cic_limits, run_snr, run_clip_status]
+        run_if_gaps, run_twiddle_reset, run_cic_limits, run_snr, run_clip_status, run_report_count]
 
 
 def main():

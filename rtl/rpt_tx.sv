@@ -51,7 +51,6 @@ module rpt_tx
   logic [NUM_CHANNELS-1:0][7:0]   loop_drops;
   logic [NUM_CHANNELS-1:0][15:0]  loop_updates;
   logic [NUM_CHANNELS-1:0]        loop_due;
-  logic [NUM_CHANNELS-1:0]        loop_due_next;
 
   // SNR report waiting places and counters
   logic [NUM_CHANNELS-1:0]        snr_full;
@@ -213,22 +212,12 @@ module rpt_tx
     end
   end
 
-  // Loop reports every REPORT_EVERY updates. The due flag is a register one cycle behind the count, which is safe
-  // because the updates of a channel are at least eight cycles apart.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      loop_due_next <= '0;
-    end else begin
-      for (int c = 0; c < NUM_CHANNELS; c++) begin
-        loop_due_next[c] <= cfg[c].report_every != 16'd0
-                            && 17'(loop_updates[c]) + 17'd1 >= 17'(cfg[c].report_every);
-      end
-    end
-  end
-
+  // Loop reports every REPORT_EVERY updates. Each update is judged with the enable and REPORT_EVERY of its own
+  // cycle, and the count is held at 0 while either is 0.
   always_comb begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      loop_due[c] = loop_event[c].valid && loop_due_next[c];
+      loop_due[c] = loop_event[c].valid && cfg[c].enable && cfg[c].report_every != 16'd0
+                    && 17'(loop_updates[c]) + 17'd1 >= 17'(cfg[c].report_every);
     end
   end
 
@@ -242,9 +231,9 @@ module rpt_tx
       loop_dropped <= '0;
     end else begin
       for (int c = 0; c < NUM_CHANNELS; c++) begin
-        if (!cfg[c].enable) begin
+        if (!cfg[c].enable || cfg[c].report_every == 16'd0) begin
           loop_updates[c] <= '0;
-        end else if (loop_event[c].valid && cfg[c].report_every != 16'd0) begin
+        end else if (loop_event[c].valid) begin
           loop_updates[c] <= loop_due[c] ? 16'd0 : loop_updates[c] + 16'd1;
         end
 

@@ -56,7 +56,7 @@ reason = "FIFO words written in one domain and read in the other only once the s
 scheme = "reset"
 from = ["dsp_rst_n", "fabric_rst_n"]
 modes = ["func"]
-reason = "port resets, asserted asynchronously and released through the two-flop reset synchronizers of each domain"
+reason = "port resets, asserted and released asynchronously: each clears its own domain's reset and link reset synchronizers, and reaches the other domain only through that domain's link reset synchronizer, a capture flop that it clears and two flops on the receiving clock, which carry its assertion as well as its release"
 
 # Committed hand-off views against the ones just built
 [[rebuilt]]
@@ -83,8 +83,8 @@ built = "build/views/trk_core_shift.sdc"
 committed = "views/trk_core_spares.csv"
 built = "build/views/trk_core_spares.csv"
 
-# Faults planted in the clipping status, which the mutants drawn over the whole RTL seldom reach; each must fail a
-# bench run
+# Faults planted in the clipping status and in the choice of the due loop updates, which the mutants drawn over the
+# whole RTL seldom reach; each must fail a bench run
 [[fault]]
 patch = "tests/faults/lost_set.patch"
 fails = "bench"
@@ -99,4 +99,17 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/lost_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/frozen_count.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stale_due.patch"
+fails = "bench"
+
+# A link level that falls at once with the other domain's reset, between the edges of its own clock
+[[fault]]
+patch = "tests/faults/link_at_once.patch"
 fails = "bench"

@@ -83,6 +83,13 @@ built = "build/views/trk_core_shift.sdc"
 committed = "views/trk_core_spares.csv"
 built = "build/views/trk_core_spares.csv"
 
+# Reset bypass in test mode, which the main testbench never enters
+[[extra_bench]]
+top = "reset_bypass_tb"
+files = ["tb/reset_bypass_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset_bypass"]
+
 # Faults planted in the clipping status and in the choice of the due loop updates, which the mutants drawn over the
 # whole RTL seldom reach; each must fail a bench run
 [[fault]]

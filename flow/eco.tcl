@@ -121,11 +121,19 @@ proc detoured_chains {} {
 # fast one), later repairs add delay of their own, and the setup repair leaves the port buffers and hold cells as
 # they are. So a port path can keep its hold margin with room to spare while its setup slack is short of its margin
 # (trial gates-20: if_data[43] 33 ps short of its setup margin with 92 ps of hold to spare; rpt_data[24] 25 ps short
-# with 57 ps). On each port path under its setup margin, the slowest kind of hold cell first: a hold cell is made one step
-# smaller, or taken out where it is a plain buffer, and a port buffer is made one step larger, each only where the
-# hold slack of every scene through the cell keeps hold_margin + trim_guard. A change in size is timed after it is
-# made and taken back if it fails; a buffer taken out is judged beforehand, by the hold slack through it less its
-# own delay and that of its output wire, which the merged net does not lose in full.
+# with 57 ps). On each port path under its setup margin, the slowest kind of hold cell first, then the path's other
+# cells from its start: a delay cell is made one step smaller; else a plain buffer is made one step larger; else a
+# plain hold buffer, or a buffer driven by another buffer, is taken out. Each change stays only where the hold slack
+# of every scene through the cell keeps hold_margin + trim_guard. A change in size is timed after it is made and
+# taken back unless the path gains; a buffer taken out is judged beforehand, by the hold slack through it less its
+# own delay and that of its output wire, which the merged net does not lose in full. Only a buffer behind another
+# buffer is taken out, so that no register or gate is left to drive the wire.
+# Any delay cell counts, and any plain buffer, because the hold padding turns port buffers into delay cells and the
+# repairs leave small buffers on port paths. On the layout of trial receiver_west_40, rpt_data[8] kept two buf_1 in a
+# row behind its register, 58 ps short of its setup margin with 70 ps of hold to spare; with those counted,
+# rpt_data[28] kept a dlygate4sd2_1 as its output buffer, 24 ps short with 83 ps, and rpt_data[21] a buf_1 hold
+# buffer driving its pin, 20 ps short with 69 ps, where a buf_2 gained 27 ps and a larger buffer inside the path lost
+# setup, its input loading the register's long wire.
 set trim_guard 0.015
 set trim_hold_steps {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 set trim_port_buffer_steps {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
@@ -200,7 +208,8 @@ proc trim_port_padding {{floor ""}} {
         foreach stage [path_stages $path] {
           set master [get_property [lindex $stage 0] ref_name]
           set rank [lsearch $::trim_hold_steps $master]
-          if {![string match hold* [get_full_name [lindex $stage 0]]] || $rank < 0} { set rank [llength $::trim_hold_steps] }
+          set delay_cell [expr {[string match hold* [get_full_name [lindex $stage 0]]] || [string match *dlygate* $master]}]
+          if {!$delay_cell || $rank < 0} { set rank [llength $::trim_hold_steps] }
           lappend order [list $rank $stage]
         }
         foreach entry [lsort -integer -index 0 $order] {
@@ -210,7 +219,15 @@ proc trim_port_padding {{floor ""}} {
           set master [get_property $cell ref_name]
           set hold_step [lsearch $::trim_hold_steps $master]
           set port_step [lsearch $::trim_port_buffer_steps $master]
-          if {[string match hold* $name] && $hold_step >= 0 && $hold_step < [llength $::trim_hold_steps] - 1} {
+          set delay_cell [expr {[string match hold* $name] || [string match *dlygate* $master]}]
+          set plain [expr {$port_step >= 0}]
+          set port_buffer [regexp {^(input|output)\d+$} $name]
+          set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+          set behind_buffer [expr {[llength $driver] == 1 &&
+            [lsearch $::trim_port_buffer_steps [get_property [get_cells -of_objects $driver] ref_name]] >= 0}]
+
+          # a delay cell one step smaller
+          if {$delay_cell && $hold_step >= 0 && $hold_step < [llength $::trim_hold_steps] - 1} {
             set smaller [lindex $::trim_hold_steps [expr {$hold_step + 1}]]
             replace_cell $cell $smaller
             set hold [worst_hold_through $output]
@@ -224,19 +241,11 @@ proc trim_port_padding {{floor ""}} {
             }
             replace_cell $cell $master
             lappend tried $name
-          } elseif {[string match hold* $name] && $master eq [lindex $::trim_hold_steps end]} {
-            set hold [hold_without $cell $input $output]
-            lappend tried $name
-            if {$hold ne "" && $hold >= $floor} {
-              puts [format "port padding: %s %s taken out, setup %+.4f, hold %+.4f expected" $name $master $slack $hold]
-              remove_buffers $cell
-              incr changes
-              # the merged net has no parasitics of its own until the wires are extracted again
-              lappend tried $port
-              set done 2
-              break
-            }
-          } elseif {[regexp {^(input|output)\d+$} $name] && $port_step >= 0 && $port_step < [llength $::trim_port_buffer_steps] - 1} {
+            continue
+          }
+
+          # a plain buffer one step larger
+          if {$plain && $port_step < [llength $::trim_port_buffer_steps] - 1} {
             set larger [lindex $::trim_port_buffer_steps [expr {$port_step + 1}]]
             replace_cell $cell $larger
             set hold [worst_hold_through $output]
@@ -249,8 +258,22 @@ proc trim_port_padding {{floor ""}} {
               break
             }
             replace_cell $cell $master
-            lappend tried $name
           }
+
+          # a hold buffer, or a buffer behind another buffer, taken out
+          if {$plain && !$port_buffer && ([string match hold* $name] || $behind_buffer)} {
+            set hold [hold_without $cell $input $output]
+            if {$hold ne "" && $hold >= $floor} {
+              puts [format "port padding: %s %s taken out, setup %+.4f, hold %+.4f expected" $name $master $slack $hold]
+              remove_buffers $cell
+              incr changes
+              # the merged net has no parasitics of its own until the wires are extracted again
+              lappend tried $port
+              set done 2
+              break
+            }
+          }
+          lappend tried $name
         }
         if {$done != 1} break
       }
@@ -498,7 +521,15 @@ while {[violations] && $round < $eco_rounds} {
 # sign-off reads them (run record ports-1), the IF input buffer of if_data[40] drove 56 fF at a 0.36 ns slew with
 # its path 3 ps under its setup margin, and a step larger would have kept 16 ps of hold above its margin, under the
 # rounds' floor of 35.
-if {[violations]} {
+# The trim and the padding judge a changed cell on the wires as they stood, and the new route can take a path back
+# under its margin: on the layout of trial receiver_west_40 with the trim's other buffers counted, rpt_data[8] and
+# rpt_data[21] came out 8 and 20 ps short of their setup margin after the route, with 69 ps of hold to spare each.
+# So the step runs again on the extracted wires while the count of violations falls, at most port_passes times.
+set port_passes 3
+set pass 0
+set left [violations]
+while {$left && $pass < $port_passes} {
+  incr pass
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
@@ -527,7 +558,10 @@ if {[violations]} {
     set wires $pnr_dir/9_eco
     release_margins
   }
-  puts "After the port clock buffers and hold padding: [violations] violations"
+  set before $left
+  set left [violations]
+  puts "After the port clock buffers and hold padding, pass $pass: $left violations"
+  if {!($skewed + $padded) || $left >= $before} break
 }
 
 budgets_on_wires [list read_corner_spefs $wires]

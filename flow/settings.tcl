@@ -72,7 +72,11 @@ set network_fill_limit 0.50
 # reaches west from the pins below the keep-out, so that its words sit by the cmd_* pins with their gates and
 # pointers. The command receiver is held in a wide box west of the network region at 28%, whose long south edge its
 # buses to the configuration registers cross; at 50% and 36%, and at 28% in a box as tall as wide, Metal2 ended one
-# to six edges over there (trials spares-2, -4, -9).
+# to six edges over there (trials spares-2, -4, -9). With release 1.4.2's RTL the router's tightest area was the box's
+# south-east corner beside the network region in every layout, where the buses meet the region's own north-south
+# wires and the columns of the TopMetal1 straps, whose stacked vias take Metal2 tracks; one to three gcell edges there
+# ended a track over at any Metal2 and Metal3 share from 0.35 to 0.45 and with the box 40 um wider. The box stands
+# 40 um clear of the region (run record release-1.4.2, trials receiver_west to receiver_west_40).
 set sram_pin_strip 60.0
 set fence_fill_limit 0.60
 # Synthesis moved the command FIFO's read multiplexer into the command receiver, whose names its cells carry, so the
@@ -100,7 +104,7 @@ set unit_fences {
     {{$east_strip - 196} 1200 $east_strip $keep_ly}
   }
   command_receiver {u_cmd_rx/*} {
-    {{$net_lx - 360} {$net_ly + 300} $net_lx {$net_ly + 480}}
+    {{$net_lx - 400} {$net_ly + 300} {$net_lx - 40} {$net_ly + 480}}
   }
 }
 
@@ -547,14 +551,16 @@ set sram_hold_margin 0.1
 # routed with none, and so did the layout of gates-31.
 # Release 1.3's fences send the command path's wires out of the framers' fence at its west end and the command
 # receiver's buses out of its box's south edge; at 0.50 on Metal2 and Metal3, one to five edges there ended a track
-# over with the layers about a third used (trials spares-9 to spares-11), so both give up less.
+# over with the layers about a third used (trials spares-9 to spares-11), so both give up less. With the receiver's
+# box moved west for release 1.4.2, one gcell edge across the framers' fence's west end ended a track over with
+# Metal3 at 0.45, and none with Metal2 and Metal3 at 0.40 (trials receiver_west and receiver_west_40).
 set routing_layers Metal2-Metal5
 # In release 1.4's layout, one Metal4 edge at the network region's west side ended a track over with Metal4 at 0.05
 # and stayed so with twice the router's rounds; at its full capacity none did (trials groute_rounds and
 # metal4_full in run record recovery-trials).
 set layer_adjustments {
-  Metal2 0.45
-  Metal3 0.45
+  Metal2 0.40
+  Metal3 0.40
   Metal4 0.0
   Metal5 0.15
 }

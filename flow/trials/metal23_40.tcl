@@ -1,0 +1,2 @@
+# Metal2 and Metal3 give up 0.40 of their tracks in global route
+set layer_adjustments {Metal2 0.40 Metal3 0.40 Metal4 0.0 Metal5 0.15}

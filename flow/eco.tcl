@@ -564,6 +564,76 @@ while {$left && $pass < $port_passes} {
   if {!($skewed + $padded) || $left >= $before} break
 }
 
+# Static nets
+# The layout tool holds a net constant where a tie cell or a port under case analysis drives it, and gives such a
+# net no slew, so neither its repairs nor its reports see it; sign-off's timer reads its slew as any other's. In
+# release 1.4.2's layout an inverter of scan_en drove 160 fF across 500 um at 1.00 ns, and a buffer on the tie net of
+# an SRAM's test pins 80 fF at 0.66 ns, against the 0.75 ns limit and the SRAMs' 0.60 ns. OpenROAD's timer reads
+# every net's slew on the extracted wires (static_slew.tcl), and each cell that drives a pin over its limit is made
+# one size larger, until none is over. A net that stays over after static_rounds, or whose driver has no larger
+# size, stops the stage.
+set static_rounds 3
+set static_timer {openroad -exit -no_init -no_splash}
+set static_steps {
+  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+}
+
+proc static_slew_drivers {} {
+  set def $::pnr_dir/9_eco_static.def
+  write_def $def
+  set ::env(STATIC_DEF) $def
+  set ::env(STATIC_SPEF) ${::wires}_slow.spef
+  set ::env(STATIC_OUT) $::pnr_dir/9_eco_static.txt
+  exec {*}$::static_timer flow/static_slew.tcl > $::pnr_dir/9_eco_static.log 2>@1
+  set drivers {}
+  set file [open $::env(STATIC_OUT)]
+  foreach line [split [string trim [read $file]] \n] {
+    if {$line eq ""} continue
+    lassign $line pin slew limit cell master
+    puts "static slew: $pin $slew ns against $limit, driven by $cell ($master)"
+    if {$cell eq "-"} { error "$pin is over its slew limit with no cell to drive it" }
+    dict set drivers $cell $master
+  }
+  close $file
+  file delete $def
+  return $drivers
+}
+
+set static_round 0
+while {[dict size [set drivers [static_slew_drivers]]]} {
+  if {[incr static_round] > $static_rounds} { error "static nets still over their slew limits after $static_rounds rounds" }
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  global_route -start_incremental
+  dict for {name master} $drivers {
+    set larger ""
+    foreach steps $static_steps {
+      set index [lsearch $steps $master]
+      if {$index >= 0 && $index < [llength $steps] - 1} { set larger [lindex $steps [expr {$index + 1}]] }
+    }
+    if {$larger eq ""} { error "$name ($master) drives a net over its slew limit and has no larger size" }
+    replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $larger
+    [$block findInst $name] setPlacementStatus PLACED
+    puts "static slew: $name $master to $larger"
+  }
+  lift_fences
+  join_fences
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $markers {*}$route_options
+  mend_tie_markers $markers
+  extracted_parasitics $pnr_dir/9_eco
+  set wires $pnr_dir/9_eco
+  release_margins
+  puts "After static round $static_round: [violations] violations"
+}
+
 budgets_on_wires [list read_corner_spefs $wires]
 check_route_markers $markers
 check_antennas -report_file $pnr_dir/9_eco_antenna.rpt

@@ -636,3 +636,53 @@ and three trials (R7-4). The findings and what covers them:
        and went over the area aim. Neither is in release 1.4.1.
      - run record ports-1 (trials skew_rounds, skew_bound, skew_10); sign-off's ``clocks`` figure in run
        signoff-13
+
+Findings of release 1.4.1's RTL
+-------------------------------
+
+Release 1.4.1's RTL was read against the interface document's streams and resets and the control section's periodic
+reports, with a host that takes ``cmd_ready`` anywhere within its output budget and resets that fall between clock
+edges. Three faults were found (R8-1 to R8-3); the mends, their tests and one weakness of the new tests (R8-4) are
+below, and run record function-3 gives the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 12 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R8-1
+     - Each link reset fell at once when the other domain's port reset fell. A DSP reset 5.1 ns before a
+       ``fabric_clk`` edge dropped ``cmd_ready`` after a host within its 8 ns budget had read it high, so host and
+       framer counted different words until a fabric reset. On the DSP side a fabric reset could split the decoder's
+       header registers between two values and write a register with the previous command's data.
+     - high
+     - ``link_sync``: the own domain's reset at once, the other domain's through a capture flop and two flops on
+       the own clock, so each link level and ``cmd_ready`` change only at their own clock's edges outside their own
+       domain's reset (specification, control section, Link resets).
+     - the simulation check in ``trk_core`` with the runs ``dsp_reset`` and ``fabric_reset``, which fire it on the
+       RTL before the mend; planted fault ``link_at_once``; the reset bypass bench for the test-mode path
+   * - R8-2
+     - ``REPORT_EVERY`` written to 0 in mid-period froze the update count, so the next ``LOOP`` report came two
+       updates after ``REPORT_EVERY`` was written back instead of three.
+     - medium
+     - The count is held at 0 while ``REPORT_EVERY`` is 0, as while ``CTRL`` bit 0 is clear.
+     - bench run ``report_count``; planted fault ``frozen_count``
+   * - R8-3
+     - The due decision was a register one cycle behind that never saw ``CTRL`` bit 0, so an update whose loop
+       event came after the channel's stop took a sequence number or counted as dropped, and an event in the cycle
+       of a ``REPORT_EVERY`` write was judged with the old value.
+     - medium
+     - Each event is judged with the enable and ``REPORT_EVERY`` of its own cycle.
+     - bench run ``report_count`` (28 stops and 14 ``REPORT_EVERY`` writes stepped across updates); planted fault
+       ``stale_due``
+   * - R8-4
+     - ``report_count`` places each write to the cycle from the testbench's clocks and an idle command path, in the
+       first epoch only. A change of the bench's clocks or of the command path's latency moves every write.
+     - low
+     - Open as a limit of the run. Built with every write a cycle early or late, the run fails on the mended RTL,
+       so a move shows as a failure and cannot hide a fault.
+     - run record function-3

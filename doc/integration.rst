@@ -2,18 +2,18 @@ Integration notes
 =================
 
 These notes are for the chip top that receives the hardened ``trk_core``. They cover what the chip needs to place,
-connect, time, power and test the block, and what it must check itself because the block could not. Release 1.4.1
-(run release-1.4.1, whose figures equal those of run signoff-13) is the current release: release 1.4 with every port
-group at release 1.0's margins, from a new ECO on the routed database (section Release 1.4.1). Release 1.4 has new
-base layers on the boundary of releases 1.1 to 1.3.1: the same outline, keep-out, pins, macros, TopMetal1 straps and
-abstract obstructions, with new antenna figures on the pins. Its RTL includes release 1.3.1's ``CLIP_STATUS``
-register, so the chip's software sees one behaviour on both. Its Liberty models, SDC, netlist, parasitics, GDS and
-spare table are new, and the chip must time against release 1.4.1's models under ``views/``. Sections Release 1.4.1
-and Release 1.4 give the figures that changed. Figures elsewhere in these notes come from the release layout of run
-release-1.3 (commit 56be271) or run signoff-9, unless a sentence names another run. Releases 1.3 and 1.3.1 (commits
-56be271 and 5cfb461), 1.2 (d480a4c), 1.1.1 (9f7ba79) and 1.1 (83c2f40) have the same boundary, and release 1.0
-(74d5264) the same outline, pins, keep-out and straps. What each port carries is in the interface document
-(Interface of the tracking receiver core, section Ports).
+connect, time, power and test the block, and what it must check itself because the block could not. Release 1.4.2 (run
+release-1.4.2; its figures are those of run signoff-15) is the current release: release 1.4.1's boundary with three
+faults of the RTL mended and new base layers (section Release 1.4.2). The outline, keep-out, pins, macros, TopMetal1
+straps and abstract obstructions are those of releases 1.1 to 1.4.1, with new antenna figures on the pins.
+``cmd_ready`` now falls at the second ``fabric_clk`` edge after ``dsp_rst_n`` falls (section Clocks and resets), and
+the chip's software sees the loop report count of the interface document's section Periodic reports. The Liberty
+models, SDC, netlist, parasitics, GDS and spare table are new, and the chip must time against release 1.4.2's models
+under ``views/``. Sections Release 1.4.2, Release 1.4.1 and Release 1.4 give the figures that changed. Figures
+elsewhere in these notes come from the release layout of run release-1.3 (commit 56be271) or run signoff-9, unless a
+sentence names another run. Releases 1.3 and 1.3.1 (commits 56be271 and 5cfb461), 1.2 (d480a4c), 1.1.1 (9f7ba79) and
+1.1 (83c2f40) have the same boundary, and release 1.0 (74d5264) the same outline, pins, keep-out and straps. What each
+port carries is in the interface document (Interface of the tracking receiver core, section Ports).
 
 Views
 -----
@@ -21,7 +21,8 @@ Views
 The hand-off set comes from one clean run of ``make release`` at the release commit. The LEF abstract, the two
 Liberty models, the two SDC files and the spare table are also kept in the repository under ``views/``, and every whole sign-off run
 holds them to the ones it has just built. The GDS, the netlist and the parasitics are not kept in the repository.
-The release records (runs release-1.1, release-1.1.1, release-1.2, release-1.3, release-1.3.1, release-1.4 and release-1.4.1) list every file with its size and SHA-256 sum, so the chip can match what it
+The release records (runs release-1.1, release-1.1.1, release-1.2, release-1.3, release-1.3.1, release-1.4,
+release-1.4.1 and release-1.4.2) list every file with its size and SHA-256 sum, so the chip can match what it
 received. The files under ``views/`` at a later commit are those of the layout that commit builds, which may not be
 a release; the chip takes the release commit's.
 
@@ -239,9 +240,9 @@ chain's length in shifts.
      - 1,069 or 1,070 each
    * - 7
      - ``fabric_clk``
-     - 356
+     - 357
 
-The chains hold the 87 spare flip-flops too (section Spare cells). ``scan_out`` is 0 whenever ``scan_en`` is 0, so
+The chains hold the 88 spare flip-flops too (section Spare cells). ``scan_out`` is 0 whenever ``scan_en`` is 0, so
 the chip may tie the scan outputs of a block that is not under test
 to an OR tree without masking.
 
@@ -320,14 +321,14 @@ obstructs all of that area, so a router that reads it keeps the chip's wires off
 Spare cells
 -----------
 
-Release 1.3's base layers hold 87 groups of spare cells, spread so that every register of the block has a group
-within 139 um, and denser in the command receiver, the configuration registers, the report path and the channel's
+Release 1.4.2's base layers hold 88 groups of spare cells (release 1.3's held 87), spread so that every register of
+the block has a group within 141 um, and denser in the command receiver, the configuration registers, the report path and the channel's
 control and output stages (specification, section Spare cells). ``views/trk_core_spares.csv`` lists every spare cell:
 its group and the group's reason, the flip-flop's clock domain, the fence it stands in, its instance name, kind,
 use (spare or tie), lower left corner in um and orientation. Each group has two two-input NAND and two NOR gates,
 two inverters, an AOI and an OAI gate, a two-input multiplexer, a buffer, a delay cell and a scan flip-flop with a
 reset pin, and three tie cells that hold every spare input low; every spare output is open. The flip-flops sit on
-the scan chains, 82 on ``dsp_clk`` and five on ``fabric_clk``, clocked from their domain's ungated branch and reset
+the scan chains, 83 on ``dsp_clk`` and five on ``fabric_clk``, clocked from their domain's ungated branch and reset
 by their domain's synchronized reset.
 
 A fix inside the block after tape-out comes from the block as a release of its own, made in metal and vias from
@@ -339,6 +340,48 @@ metal-only change in a flat database of the whole chip can wire the block's spar
 one's instance name, kind and place in the block's coordinates, to be moved by the block's placement in the chip.
 Such a change leaves the block's sign-off behind, and the chip must then time, check and verify the changed block
 itself.
+
+Release 1.4.2
+-------------
+
+Release 1.4.2 mends the link resets and the loop report count in the RTL (interface document, sections Resets and
+Periodic reports) and is laid out anew on release 1.4.1's boundary, so the chip takes the whole hand-off set of
+release 1.4.2.
+
+.. list-table:: Figures of release 1.4.2 that the chip uses (run signoff-15)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4.1
+     - Release 1.4.2
+   * - ``cmd_ready`` after ``dsp_rst_n`` falls
+     - low at once
+     - low from the second ``fabric_clk`` edge; a word taken at the first two edges is a transfer
+   * - ``dsp_clk`` mean latency and skew, slow corner; port skew
+     - 2.356 ns, 0.341 ns; 0.198 ns
+     - 2.119 ns, 0.192 ns; 0.116 ns
+   * - ``rpt_*`` output hold at the fast corner
+     - +0.209 ns
+     - +0.222 ns
+   * - closest port margins (path report): ``cmd_*`` setup, ``rpt_*`` setup
+     - +5.431 ns, +6.642 ns
+     - +5.379 ns, +6.623 ns (margins +5.373 ns, +6.612 ns)
+   * - ``func`` setup slack, slow corner
+     - +0.362 ns
+     - +0.350 ns
+   * - power at the workload
+     - 60.14 mW
+     - 61.12 mW
+   * - static IR drop, ``VDD`` and ``VSS``
+     - 0.048%, 0.050%
+     - 0.094%, 0.047%
+
+Every port group keeps release 1.0's margins, so the chip's budgets for the streams stand. The fill timed as grounded
+metal leaves the block's worst ``func`` path +0.088 ns in the flow's timing (``make reports`` of release 1.4.2's
+layout), under the guard band but positive; the chip should keep that in mind where it times the block with its
+own extraction. The clock latency table of section Clocks and resets is release 1.3's: the chip balances its
+registers on the IF and baseband interfaces against release 1.4.2's mean ``dsp_clk`` latency of 2.119 ns at the slow
+corner.
 
 Release 1.4.1
 -------------

@@ -350,15 +350,16 @@ gates made both trees deeper at the slow corner (mean latency of ``dsp_clk`` 1.8
 release 1.0's margins, the global-route repair also the ``shift`` mode's setup slack, and the ECO all margins, each
 port group's hold margin with its own guard alone (run records gates-trials-2 and gates-trials-3). Hold repair pads
 a port path in whole cells and the setup repair leaves hold cells and port buffers alone, so the ECO trims the
-padding of each port path under its setup margin where its hold margin allows: a hold cell one step smaller, a hold
-buffer taken out or a port buffer one step larger. The layout tool times the reference register of an output's
+padding of each port path under its setup margin where its hold margin allows: a delay cell one step smaller, a
+plain buffer of the path one step larger, or a hold buffer or a buffer driven by another buffer taken out (any delay
+cell and any plain buffer of the path since release 1.4.2, run record release-1.4.2). The layout tool times the reference register of an output's
 budget as a capturing register, early with reconvergence credit for setup and late less it for hold, and so read the
 ``rpt_*`` outputs' setup up to 51 ps and their hold 21 ps below sign-off; since release 1.4.1 the ECO times each
 output group against its clock's edge, the delay moved by the reference's late arrival at the slow corner and its
 early arrival at the fast one, as sign-off reads them. Behind its rounds and the port clock buffers, the ECO trims
 the padding once more, down to the hold margins, and slows a buffer or hold cell on the own branch of a port path
-that keeps less than the hold repair's margin, where the path keeps its setup margin; and its hold repair keeps the
-setup repair's margin (run record ports-1). The command FIFO's words stay 500 to 750 um from the ``cmd_*``
+that keeps less than the hold repair's margin, where the path keeps its setup margin, again on the extracted wires
+while the count of violations falls; and its hold repair keeps the setup repair's margin (run record ports-1). The command FIFO's words stay 500 to 750 um from the ``cmd_*``
 pins (release 1.0: 91 um), and the group's margin rests on those repairs: from the tree stage alone it reached
 global route about 0.7 ns short, and a fence that held the FIFO beside the pins kept it but took the report outputs'
 margin and left ten edges over in global route (trial gates-27). In release 1.2's layout (trial gates-31,
@@ -568,7 +569,10 @@ Release 1.2 left the command receiver spread over about 1.2 mm, and the command 
 - the whole command FIFO joins the framers' fence, which reaches 375 um west from the east edge between the east
   bank's top and the keep-out, so that its words, their gates and its write pointer sit by the ``cmd_*`` pins;
 - the command receiver sits in a box of 360 x 180 um west of the network region, where its cells were centred, at
-  25% of the box. Its long south edge gives its buses to the configuration registers room to leave;
+  25% of the box. Its long south edge gives its buses to the configuration registers room to leave. Since release
+  1.4.2 the box stands 40 um clear of the region, because at the region's edge those buses met the region's own
+  north-south wires in the columns of the TopMetal1 straps and left global route a track over there (run record
+  release-1.4.2);
 - synthesis moved the FIFO's read multiplexer across the hierarchy into the command receiver, whose names its cells
   carry. The two levels of logic behind the words (160 cells) therefore stay out of the receiver's box, so that the
   multiplexer sits by the words and 32 read data leave for the receiver instead of 256 words.
@@ -650,7 +654,8 @@ gone, and is seen to fail on broken copies (``tests/cases/spare_mutations.txt``)
 The spare flip-flops enter the chains by location, so the seven ``dsp_clk`` chains take the ``dsp_clk`` spares in their
 bands and chain 7 takes the ``fabric_clk`` ones. In release 1.3 (run signoff-9) 82 spares are on ``dsp_clk`` and five
 on ``fabric_clk``; chains 0 to 6 hold 1,069 or 1,070 flip-flops each and chain 7 356 (release 1.2: 1,057 or 1,058 and
-351), so the seven ``dsp_clk`` chains stay within one flip-flop of each other. The equivalence check, the scan shift
+351; release 1.4.2, with 83 spares on ``dsp_clk`` and the two capture flops of the link reset synchronizers: 1,069 or
+1,070 and 357), so the seven ``dsp_clk`` chains stay within one flip-flop of each other. The equivalence check, the scan shift
 simulation and the clock-gate activity check run on netlists with the spares in place, and the activity check counts
 the spare flip-flops apart from the RTL's banks. The four-state reset check runs on the RTL, which has no spares,
 and on the routed netlist, where each spare flip-flop is reset to 0 with its domain (``make xcheck-routed``, with a

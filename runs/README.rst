@@ -850,3 +850,58 @@ commit, its run records and its figures, is in :doc:`release-history`.
      - 81,210
      - 1,197,145
      - :doc:`release-1.4.1`
+   * - function-3
+     - 593623b
+     - function checks on the RTL of release 1.4.2 (``--only``), PASS; three new planted faults caught
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`function-3`
+   * - base (1.4.2)
+     - 593623b
+     - layout of the new RTL on release 1.4.1's flow, the flow's extraction
+     - +0.300
+     - 0
+     - +0.126
+     - 2
+     - 0
+     - 81,767
+     - 1,201,527 (flow)
+     - :doc:`release-1.4.2`
+   * - receiver_west_40
+     - 593623b
+     - trial: receiver's box 40 um west, Metal2 and Metal3 at 0.40; the flow's extraction
+     - +0.339
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 81,498
+     - 1,201,599 (flow)
+     - :doc:`release-1.4.2`
+   * - signoff-14
+     - 4208867
+     - whole sign-off with ``--record``, FAIL: ``electrical``, 13 pins of two constant nets over their slew limits
+     - +0.350
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 81,496
+     - 1,201,534
+     - :doc:`release-1.4.2`
+   * - signoff-15
+     - 24d8610
+     - whole sign-off of release 1.4.2's layout with ``--record``, PASS; 7 of 7 faults caught
+     - +0.350
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 81,496
+     - 1,201,537
+     - :doc:`release-1.4.2`

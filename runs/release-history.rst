@@ -6,6 +6,30 @@ release's name. Each section below gives a release's commit, its run records, wh
 before it and its figures, newest first. A figure is sign-off's unless its row names ``make reports`` or the flow,
 and rows that name ``make reports`` come from the reports of the release layout.
 
+Release 1.4.2
+-------------
+
+Release 1.4.2 mends three faults of release 1.4.1's RTL on a new layout with release 1.4.1's boundary: the outline,
+keep-out, pins, macros, straps and the abstract's outline and obstructions are unchanged, and the abstract has new
+antenna figures on its pins. Run records: :doc:`function-3` (the tests of the mends) and :doc:`release-1.4.2` (the
+layout trials and runs signoff-14 and signoff-15).
+
+- Each link reset follows its own domain's reset at once and the other domain's reset through a capture flop and
+  two flops on its own clock (``link_sync``), so ``cmd_ready`` and every register input that reads a link level
+  change only at their own clock's edges. ``cmd_ready`` now falls at the second ``fabric_clk`` edge after
+  ``dsp_rst_n`` falls, and rises at the third after it rises.
+- The report arbiter holds its loop update count at 0 while ``REPORT_EVERY`` is 0, and judges each update with the
+  enable and ``REPORT_EVERY`` of its own cycle.
+- A simulation check in ``trk_core``, the bench run ``report_count``, the extra bench ``reset_bypass`` and three
+  planted faults test the mends.
+- The command receiver's box stands 40 um clear of the network region, and Metal2 and Metal3 give up 0.40 of their
+  tracks in global route, which ended with edges a track over at the box's corner otherwise.
+- The ECO's trim of the port paths takes every delay cell and plain buffer of a path, runs again on the extracted
+  wires while it mends, and the ECO ends by reading the slew of the nets that the layout tool holds constant.
+
+Every port group keeps release 1.0's margins and the ``dsp_clk`` skew meets its aim (0.192 ns); power (61.12 mW)
+and cell area (1,201,537 um2) are over their aims. Its figures are in the README and in run record release-1.4.2.
+
 Release 1.4.1
 -------------
 

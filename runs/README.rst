@@ -905,3 +905,14 @@ commit, its run records and its figures, is in :doc:`release-history`.
      - 81,496
      - 1,201,537
      - :doc:`release-1.4.2`
+   * - release-1.4.2
+     - 00a2309
+     - clean ``make release``, PASS at the release bars; final DEF equal to signoff-15's
+     - +0.350
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 81,496
+     - 1,201,537
+     - :doc:`release-1.4.2`

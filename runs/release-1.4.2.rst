@@ -10,7 +10,8 @@ tracks in global route, the ECO's trim of the port paths takes every delay cell 
 the ECO mends the slew of nets that the layout tool holds constant. The outline, keep-out, pins, macros and straps
 are release 1.4.1's.
 
-Run signoff-15 is the whole sign-off with ``--record`` of commit 24d8610's layout in the project's checkout.
+Run signoff-15 is the whole sign-off with ``--record`` of commit 24d8610's layout in the project's checkout, and run
+release-1.4.2 the clean ``make release`` of commit 00a2309, with the same final DEF.
 
 Run signoff-15
 --------------
@@ -235,6 +236,51 @@ made of its output buffer, and ``rpt_data[21]`` a buf_1 hold buffer driving its 
 cell and plain buffer of the path (a larger buffer inside these paths lost setup, its input loading the register's
 long wire), and the last step runs again on the extracted wires while the count of violations falls, since the new
 route took two paths back under their margins.
+
+The release run
+---------------
+
+A fresh clone of commit 00a2309 with an empty build folder ran ``make release``: synthesis, the layout to the filled
+GDS, the hand-off views with the abstract, its check and the spare table, the sign-off command with ``--release``,
+the project's own checks with their broken copies, the kit's density rules as a record beside the verdict, a second
+stream of the final DEF, the layer comparison with its broken copy, and the release record. Commit 00a2309 is commit
+24d8610 with run signoff-15's figures in the run table, and its final DEF equals run signoff-15's byte for byte
+(SHA-256 ``caf94a4b190771c4...``), so every figure of that run is this release's.
+
+The verdict is SIGNOFF PASS at the release bars: 31 checks passed and 3 had nothing to judge. ``lock`` is one of the
+three, because the clone had no locked copy of the specification beside it; run signoff-15 compared it (3 of 3).
+``faults`` planted the seven faults, and each failed the bench. ``mutants`` passed without the extra bench, with the
+four survivors that run record function-3 accounts for (numbers 30, 33, 34 and 93).
+
+.. code-block:: text
+
+   N/A   lock         there is no locked copy beside the clone, so nothing was compared
+   PASS  slack        42 of 42 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          12 of 12 items passed
+   SIGNOFF PASS trk_core: 31 passed; not applicable: lock, frozen, levels
+
+The record's hand-off files (``build/release/record.rst``, written by ``scripts/release_record.py``):
+
+.. code-block:: text
+
+   trk_core.gds        150001396  412955fcc08a70137b34f38898e5f43fee7af21860f6a1714579b581a6225257
+   trk_core.v           16653653  0ad35f4bcb80fa36fd2bea4708238f2bb582675c7905215e04b7b2108e4b26c2
+   trk_core_func.sdc      138124  9b2ff5e3ea121a03f4e8da369314f3dffa9b29c9fda520184428a520303eb8da
+   trk_core_shift.sdc     144119  638e4ff4c63c77f4725aa5fa423b10de04e52f94058f32466727384a24b917ea
+   trk_core_slow.spef  112438761  d27ffe5efbff332e73fa9a454eb54f7b7b3133fb1d83e50f1bf115e7bef40583
+   trk_core_fast.spef  112438761  2c146c1fbacc1ab053e270b96235c8933f288bb2424e4ad587ce1ceaf19e3c47
+   trk_core.lef            94227  cb0d2f8d29a014f87f77b7ec84e9c4d605d388d8209321ac96546726f3ee068e
+   trk_core_slow.lib      477730  e36e79f384e5cf369c17088d7a82d61d39d82445d872e9613e8dfff3734faf89
+   trk_core_fast.lib      479905  d4bd285966753875d5249890fabc227efb11924db38240d6deb4cfd4ea708838
+
+In the same run the project's own checks passed and each broken copy failed, the density record met every rule but
+TM2.c (the chip's, on ``signoff/pending``) and refused both of its bad inputs, a second stream of the final DEF gave
+the same GDS record by record, before and after fill, and the layer comparison found no mask changed between the GDS
+and itself and failed on the copy with one Activ box more.
+
+Release 1.4.1 stays buildable from its commit, b4c228e.
 
 Missed aims and open items
 --------------------------

@@ -27,6 +27,9 @@ layout trials and runs signoff-14 and signoff-15).
 - The ECO's trim of the port paths takes every delay cell and plain buffer of a path, runs again on the extracted
   wires while it mends, and the ECO ends by reading the slew of the nets that the layout tool holds constant.
 
+Release 1.3.1's ``eco/`` folder, its three scripts, its two sign-off configurations and its spare table are back in
+the tree as they were at commit 5cfb461, where they run; nothing on main builds or tests them.
+
 Every port group keeps release 1.0's margins and the ``dsp_clk`` skew meets its aim (0.192 ns); power (61.12 mW)
 and cell area (1,201,537 um2) are over their aims. Its figures are in the README and in run record release-1.4.2.
 

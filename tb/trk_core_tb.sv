@@ -578,6 +578,12 @@ module trk_core_tb;
 
   int dsp_reset_edges = 0;
 
+  // fabric_clk edges since dsp_rst_n last fell, counted up to 4
+  int dsp_fall_edges = 4;
+
+  always @(negedge dsp_rst_n)
+    dsp_fall_edges = 0;
+
   always @(posedge fabric_clk) begin
     rpt_noise <= {rpt_noise[30:0], rpt_noise[31] ^ rpt_noise[21] ^ rpt_noise[1] ^ rpt_noise[0]};
     scan_in <= rpt_noise[7:0];
@@ -588,6 +594,14 @@ module trk_core_tb;
     if (started && (!fabric_rst_n || (!dsp_rst_n && dsp_reset_edges >= 2)) && cmd_ready !== 1'b0)
       fail($sformatf("cmd_ready %b while a domain is in reset", cmd_ready));
     dsp_reset_edges = dsp_rst_n ? 0 : dsp_reset_edges + 1;
+
+    // The report framer may still take a header from the FIFO at the first two edges after dsp_rst_n falls, and
+    // the reset can then cut that packet, so a header on the port at the first three edges may be padded
+    if (dsp_fall_edges < 4)
+      dsp_fall_edges = dsp_fall_edges + 1;
+    if (started && dsp_fall_edges <= 3 && dsp_fall_edges >= 1 && rpt_valid === 1'b1 && packet_position == 0
+        && fabric_rst_n)
+      cut_next = 1'b1;
     if (started && !fabric_rst_n && rpt_valid !== 1'b0)
       fail($sformatf("rpt_valid %b during fabric reset", rpt_valid));
     if (started && scan_out !== 8'h00)
@@ -732,9 +746,17 @@ module trk_core_tb;
             packet_cut = 1'b1;
           else if (rpt_valid === 1'b1)
             cut_next = 1'b1;
-          #(dsp_period * data);
-          @(negedge dsp_clk);
-          dsp_rst_n = 1'b1;
+
+          // A word taken at the first two fabric_clk edges after the fall is lost with the FIFO, so the script
+          // goes on after those edges even when the reset is shorter
+          fork
+            begin
+              #(dsp_period * data);
+              @(negedge dsp_clk);
+              dsp_rst_n = 1'b1;
+            end
+            repeat (2) @(posedge fabric_clk);
+          join
           first_after_reset = 1'b1;
           @(posedge fabric_clk);
         end

@@ -55,12 +55,18 @@ set_output_delay {*}$outside -min 0.0 [get_ports {rpt_valid rpt_data[*]}]
 set_input_delay -clock dsp_clk 0.0 [get_ports dsp_rst_n]
 set_input_delay -clock fabric_clk 0.0 [get_ports fabric_rst_n]
 # Both resets are asserted and released asynchronously. Each reaches only the reset synchronizer and link reset
-# synchronizer of its own domain and the capture flop of the other domain's link reset synchronizer, which two
-# flops on that domain's clock follow, so their wires get a bound of one DSP period.
+# synchronizer of its own domain and the capture flop and cleared flag of the other domain's link reset
+# synchronizer, which two flops on that domain's clock follow, so their wires get a bound of one DSP period.
 set_max_delay -ignore_clock_latency 7.2727 -from [get_ports {dsp_rst_n fabric_rst_n}]
 # Their release, and their assertion in the other domain, are taken up by the synchronizers, so there is no hold
 # check.
 set_false_path -hold -from [get_ports {dsp_rst_n fabric_rst_n}]
+
+# Link reset handshake
+# Each domain's cleared flag rises once per reset of the other domain and reaches it through a capture flop and
+# one more flop, which take up any arrival time, so one DSP period bounds the wire and there is no hold check.
+set_max_delay -ignore_clock_latency 7.2727 -to [get_pins {u_dsp_link_rst/cleared_seen*/D u_fabric_link_rst/cleared_seen*/D}]
+set_false_path -hold -to [get_pins {u_dsp_link_rst/cleared_seen*/D u_fabric_link_rst/cleared_seen*/D}]
 
 # Command FIFO, fabric_clk into dsp_clk
 # The write pointer crosses in Gray code, so its bits must arrive within one DSP period of each other.

@@ -46,6 +46,12 @@ set_input_delay {*}$outside -min 0.0 $fabric_inputs
 set_output_delay {*}$outside -max 16.0 $fabric_outputs
 set_output_delay {*}$outside -min 0.0 $fabric_outputs
 
+# Link reset handshake
+# Each domain's cleared flag into the other domain's synchronizer, bounded as in functional mode.
+set_max_delay -ignore_clock_latency 7.2727 -to [get_pins {u_dsp_link_rst/cleared_seen*/D u_fabric_link_rst/cleared_seen*/D}]
+# No hold check across the two trees, as in functional mode.
+set_false_path -hold -to [get_pins {u_dsp_link_rst/cleared_seen*/D u_fabric_link_rst/cleared_seen*/D}]
+
 # Command FIFO, fabric_clk into dsp_clk
 # No chain crosses between the clocks, and the FIFO's words matter only in functional capture. Its crossings keep
 # their functional bound, since the two clock trees are not balanced against each other.

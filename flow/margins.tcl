@@ -155,8 +155,8 @@ proc shift_margin_line {line} {
 
 proc release_margins {} {
   # func: two delays per port group, the dsp_clk setup uncertainty and one hold uncertainty; shift: one setup and
-  # one hold uncertainty and six bounded crossings
-  margin_sdc shift shift_margin_line 8
+  # one hold uncertainty and seven bounded crossings
+  margin_sdc shift shift_margin_line 9
   read_corner_offsets
   margin_sdc func func_margin_line [expr {2 * [dict size $::port_margins] + 2}]
   # the wires again, as for budgets_on_wires
@@ -181,7 +181,7 @@ proc shift_setup_line {line} {
 }
 
 proc port_margins {load} {
-  margin_sdc shift shift_setup_line 7
+  margin_sdc shift shift_setup_line 8
   set ::margins_ports_only 1
   set all $::port_margins
   set ::port_margins [dict filter $all script {ports margins} { expr {$ports in $::global_route_port_groups} }]

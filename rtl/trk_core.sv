@@ -30,6 +30,8 @@ module trk_core
   logic fabric_rst_sync_n;
   logic dsp_link_n;
   logic fabric_link_n;
+  logic dsp_link_cleared;
+  logic fabric_link_cleared;
 
   // DSP path
   logic [TIME_W-1:0]         time_now;
@@ -117,6 +119,8 @@ module trk_core
   // Reset synchronizers. Each domain's link reset clears that domain's side of both FIFOs and is the link level
   // that its framers, decoder and arbiter read. It follows the domain's own reset at once and the other domain's
   // reset through a synchronizer on its own clock, so it changes only at its own clock's edges outside its own reset.
+  // After its own reset it is held until the other domain has cleared its side for that reset, so neither side can
+  // run against the other's old pointers.
   rst_sync u_dsp_rst (
     .clk(dsp_clk),
     .async_rst_n(dsp_rst_n),
@@ -135,16 +139,20 @@ module trk_core
     .clk(dsp_clk),
     .own_rst_n(dsp_rst_n),
     .other_rst_n(fabric_rst_n),
+    .other_cleared(fabric_link_cleared),
     .test_mode(test_mode),
-    .link_n(dsp_link_n)
+    .link_n(dsp_link_n),
+    .cleared(dsp_link_cleared)
   );
 
   link_sync u_fabric_link_rst (
     .clk(fabric_clk),
     .own_rst_n(fabric_rst_n),
     .other_rst_n(dsp_rst_n),
+    .other_cleared(dsp_link_cleared),
     .test_mode(test_mode),
-    .link_n(fabric_link_n)
+    .link_n(fabric_link_n),
+    .cleared(fabric_link_cleared)
   );
 
 `ifndef SYNTHESIS

@@ -56,7 +56,13 @@ reason = "FIFO words written in one domain and read in the other only once the s
 scheme = "reset"
 from = ["dsp_rst_n", "fabric_rst_n"]
 modes = ["func"]
-reason = "port resets, asserted and released asynchronously: each clears its own domain's reset and link reset synchronizers, and reaches the other domain only through that domain's link reset synchronizer, a capture flop that it clears and two flops on the receiving clock, which carry its assertion as well as its release"
+gated_by = ["u_dsp_link_rst.cleared_seen", "u_fabric_link_rst.cleared_seen", "u_dsp_link_rst.cleared", "u_fabric_link_rst.cleared"]
+reason = "port resets, asserted and released asynchronously: each clears its own domain's reset and link reset synchronizers, and reaches the other domain only through that domain's link reset synchronizer, a capture flop that it clears and two flops on the receiving clock, which carry its assertion as well as its release, and the two flops of the cleared flag that it holds low, whose second flop returns to its own domain through two flops. The other domain's cleared flag, once captured, enables the release of a link reset, and the cleared flag holds itself"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dsp_link_rst.cleared", "u_fabric_link_rst.cleared"]
+reason = "each domain's flag that its side of the FIFOs was cleared after the other domain's reset, a level that rises once per reset at an edge of its own clock, through a capture flop and one more flop in the other domain's link reset synchronizer"
 
 # Committed hand-off views against the ones just built
 [[rebuilt]]
@@ -119,4 +125,9 @@ fails = "bench"
 # A link level that falls at once with the other domain's reset, between the edges of its own clock
 [[fault]]
 patch = "tests/faults/link_at_once.patch"
+fails = "bench"
+
+# A link level that leaves its own reset before the other domain has cleared its side of the FIFOs
+[[fault]]
+patch = "tests/faults/early_release.patch"
 fails = "bench"

@@ -659,30 +659,6 @@ def run_dsp_reset():
     s.cmd(p.read_reg(p.REG_SCRATCH))
     s.read(p.REG_ID)
     s.wait_answers()
-
-    # Short resets. Each follows a new number of command words in its epoch (13, 6, 10, 14 and 8), so it finds the
-    # command FIFO's pointers at a new value. The times and waits put the falls of dsp_rst_n at 4336, 632, 5512,
-    # 3152 and 6688 ps after a rising edge of dsp_clk, with the bench's clocks and the epochs above as they are.
-    # The testbench starts an epoch only at a rising edge of dsp_clk with dsp_rst_n low, so a reset that falls
-    # while dsp_clk is high is given one dsp_clk cycle more. Every reset ends before the next fabric_clk edge.
-    for time, wait, cycles, writes in ((600, 2, 0, 5), (900, 1, 1, 1), (700, 3, 0, 3), (750, 0, 1, 5),
-                                       (850, 4, 0, 2)):
-        s.read(p.REG_ID)
-        for index in range(writes):
-            s.write(p.REG_SCRATCH, [0x5C00_0000 | (s.epoch << 8) | index])
-        s.wait_answers()
-        s.at(time)
-        s.case.wait_fabric(wait)
-        s.case.note(s.epoch)
-        s.case.dsp_reset(cycles)
-        s.finish_epoch()
-
-        s.begin_epoch(idle(600))
-        value = 0xA500_0000 | s.epoch
-        s.write(p.REG_SCRATCH, [value])
-        if s.read(p.REG_SCRATCH) != value:
-            raise RuntimeError("dsp_reset: SCRATCH does not return %08x after a short reset" % value)
-        s.wait_answers()
     return s
 
 
@@ -1321,6 +1297,31 @@ def run_clip_status():
         raise RuntimeError("clip_status: a read did not clear the flag")
     s.wait_answers()
     clip_reads_hold("clip_status", s.model)
+
+    # Short DSP resets, each shorter than one fabric_clk period. The words answered since the last reset (13, 6,
+    # 10, 14 and 8) leave the command FIFO's pointers at a new value for every one. The times and fabric waits put
+    # the falls of dsp_rst_n at 5528, 3112, 680, 4320 and 1888 ps after a rising edge of dsp_clk with the bench's
+    # clocks, and they hold only while the epochs above stay as they are. The testbench counts a DSP reset only at
+    # a rising edge of dsp_clk with dsp_rst_n low, so a reset that falls while dsp_clk is high is given one cycle.
+    # The first one comes after the epoch's last baseband sample (time 5009).
+    for time, wait, cycles, writes in ((5525, 0, 0, 5), (675, 0, 1, 1), (650, 1, 1, 3), (1000, 0, 0, 5),
+                                       (650, 1, 1, 2)):
+        s.read(p.REG_ID)
+        for index in range(writes):
+            s.write(p.REG_SCRATCH, [0x5C00_0000 | (s.epoch << 8) | index])
+        s.wait_answers()
+        s.at(time)
+        s.case.wait_fabric(wait)
+        s.case.note(s.epoch)
+        s.case.dsp_reset(cycles)
+        s.finish_epoch()
+
+        s.begin_epoch(idle(600))
+        value = 0xA500_0000 | s.epoch
+        s.write(p.REG_SCRATCH, [value])
+        if s.read(p.REG_SCRATCH) != value:
+            raise RuntimeError("clip_status: SCRATCH does not return %08x after a short reset" % value)
+        s.wait_answers()
     return s
 
 

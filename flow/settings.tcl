@@ -87,6 +87,10 @@ set fence_fill_limit 0.60
 set fence_cone_exclusions {
   command_receiver u_cmd_fifo/store* 2
 }
+# The two link reset synchronizers stand in the framers' fence by the command FIFO that their levels gate. Left free,
+# their cleared flags tied them to each other and drew them 400 um west, which stretched the FIFO's write gating and
+# left the cmd_* port group 92 ps under release 1.0's margin after 3% of area in upsizing (run signoff-17; trial
+# link_both_fence).
 set unit_fences {
   baseband {gen_channel*/u_cic/out_*} {
     {$corner_lx $south_strip $core_ux $corner_uy}
@@ -99,7 +103,7 @@ set unit_fences {
   loop {u_loop/*} {
     {$net_lx $south_strip {$net_ux + 40} {$net_ly - 40}}
   }
-  framers {u_cmd_framer/* u_rpt_framer/* u_cmd_fifo/*} {
+  framers {u_cmd_framer/* u_rpt_framer/* u_cmd_fifo/* u_fabric_link_rst/* u_dsp_link_rst/*} {
     {$east_strip $east_uy $core_ux $keep_ly}
     {{$east_strip - 196} 1200 $east_strip $keep_ly}
   }

@@ -96,6 +96,14 @@ files = ["tb/reset_bypass_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=reset_bypass"]
 
+# Release edges of the link resets after resets of any length, at the rated clocks and with dsp_clk slower than
+# fabric_clk, which the main testbench never runs
+[[extra_bench]]
+top = "link_reset_tb"
+files = ["tb/link_reset_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=rated", "+test=slow_dsp"]
+
 # Faults planted in the clipping status and in the choice of the due loop updates, which the mutants drawn over the
 # whole RTL seldom reach; each must fail a bench run
 [[fault]]

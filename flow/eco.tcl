@@ -101,7 +101,11 @@ proc detoured_chains {} {
           set wire 0
           foreach a [lrange $points 0 end-1] b [lrange $points 1 end] { set wire [expr {$wire + [distance $a $b]}] }
           set direct [distance [lindex $points 0] [lindex $points end]]
-          if {$wire > $::chain_detour * max($direct, 1)} {
+          # The buffer at a port stays, since every port must meet a buffer (run signoff-18 failed on cmd_ready,
+          # left driven by a gate once its chain went)
+          if {[get_property $pin is_port]} { set run [lrange $run 0 end-1] }
+          if {[get_property $driver is_port]} { set run [lrange $run 1 end] }
+          if {[llength $run] && $wire > $::chain_detour * max($direct, 1)} {
             set names [lmap member $run { get_full_name [get_cells -of_objects $member] }]
             puts [format "chain of %d buffers from %s to %s: %.0f um of wire for %.0f um ($scene)" [llength $run] \
               [get_full_name $driver] [get_full_name $pin] [expr {double($wire) / $units}] [expr {double($direct) / $units}]]

@@ -686,3 +686,59 @@ below, and run record function-3 gives the runs.
      - Open as a limit of the run. Built with every write a cycle early or late, the run fails on the mended RTL,
        so a move shows as a failure and cannot hide a fault.
      - run record function-3
+
+Findings of release 1.4.2's RTL
+-------------------------------
+
+Release 1.4.2's link resets were read against the rule that a reset of any length is seen and that either reset
+empties both sides of both FIFOs, with resets of a few nanoseconds placed between the edges of the two clocks. One
+fault was found (R9-1). Its mend, its test and three weaknesses that remain (R9-2 to R9-4) are below, and run
+record function-4 gives the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 12 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R9-1
+     - A DSP reset shorter than about two ``fabric_clk`` periods released the DSP side of both FIFOs at its second
+       ``dsp_clk`` edge, before the fabric side had been cleared at its second ``fabric_clk`` edge after the fall.
+       The DSP side's synchronizers took the fabric side's old pointers, so the decoder read old command words as
+       a new packet (0xBAD7D51B as the header of a 215-word packet) and the host's next commands went unanswered.
+     - high
+     - Each ``link_sync`` keeps a ``cleared`` flag for the other domain, which the other domain's port reset
+       holds low and which rises two edges after this side's link level is first seen low after that reset. The
+       other domain's link level rises at the third edge of its own clock after the flag (specification, control
+       section, Link resets).
+     - bench run ``clip_status``, which ends with five DSP resets of 5.4 to 10.2 ns after commands, each followed
+       by a write and a read; ``cdc_fifo``'s assertion on words in flight; planted fault ``early_release``
+   * - R9-2
+     - The main testbench runs only the rated clocks, where a short fabric reset never showed the fault because
+       the DSP side is cleared within two ``dsp_clk`` periods, so no run of it reaches the fabric side's wait.
+       Sign-off drew that as mutant survivor 29 (``u_fabric_link_rst.cleared_seen`` stuck at 1).
+     - medium
+     - The extra bench ``tb/link_reset_tb.sv`` checks the release edges of ``cmd_ready`` after fabric and DSP resets
+       of 2.5 to 170 ns at the rated clocks, and runs short fabric resets after traffic with ``dsp_clk`` at 40 ns,
+       slower than ``fabric_clk``. It fails with the fabric side's flag tied high and with ``early_release``.
+       Sign-off counts an extra bench outside a release only, and other clock ratios are not run.
+     - extra bench ``link_reset`` (runs ``rated`` and ``slow_dsp``); run record function-4
+   * - R9-3
+     - After a fabric reset ``cmd_ready`` now rises at the third or fourth ``fabric_clk`` edge after the release,
+       and the fifth at the latest, instead of the second, since the fabric side waits for the DSP side's flag.
+     - low
+     - Stated in the interface document (section Resets) and the control section (Release timing). A host that
+       waits for ``cmd_ready`` is not affected.
+     - the locked testbench's check that the first command word is taken in the first cycle of ``cmd_ready``
+   * - R9-4
+     - The testbench counts a DSP reset only at a ``dsp_clk`` edge with ``dsp_rst_n`` low. A reset that falls and
+       rises within the high half of ``dsp_clk`` is therefore not run. The three short resets that fall while
+       ``dsp_clk`` is high are given one cycle, so each of the five holds over exactly one ``dsp_clk`` edge. The
+       resets end the run ``clip_status``, since the locked runs cannot change and the bench keeps to twelve runs.
+     - low
+     - Open as a limit of the testbench. Such a reset clears the DSP side asynchronously like any other, and the
+       fabric side's capture flop sees it, so the same wait applies.
+     - run record function-4

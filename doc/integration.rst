@@ -2,18 +2,18 @@ Integration notes
 =================
 
 These notes are for the chip top that receives the hardened ``trk_core``. They cover what the chip needs to place,
-connect, time, power and test the block, and what it must check itself because the block could not. Release 1.4.2 (run
-release-1.4.2; its figures are those of run signoff-15) is the current release: release 1.4.1's boundary with three
-faults of the RTL mended and new base layers (section Release 1.4.2). The outline, keep-out, pins, macros, TopMetal1
-straps and abstract obstructions are those of releases 1.1 to 1.4.1, with new antenna figures on the pins.
-``cmd_ready`` now falls at the second ``fabric_clk`` edge after ``dsp_rst_n`` falls (section Clocks and resets), and
-the chip's software sees the loop report count of the interface document's section Periodic reports. The Liberty
-models, SDC, netlist, parasitics, GDS and spare table are new, and the chip must time against release 1.4.2's models
-under ``views/``. Sections Release 1.4.2, Release 1.4.1 and Release 1.4 give the figures that changed. Figures
-elsewhere in these notes come from the release layout of run release-1.3 (commit 56be271) or run signoff-9, unless a
-sentence names another run. Releases 1.3 and 1.3.1 (commits 56be271 and 5cfb461), 1.2 (d480a4c), 1.1.1 (9f7ba79) and
-1.1 (83c2f40) have the same boundary, and release 1.0 (74d5264) the same outline, pins, keep-out and straps. What each
-port carries is in the interface document (Interface of the tracking receiver core, section Ports).
+connect, time, power and test the block, and what it must check itself because the block could not. Release 1.4.3 (run
+release-1.4.3; its figures are those of run signoff-19) is the current release: release 1.4.2's boundary with one
+fault of the RTL mended and new base layers (section Release 1.4.3). The outline, keep-out, pins, macros, TopMetal1
+straps and abstract obstructions are those of releases 1.1 to 1.4.2, with new antenna figures on the pins.
+After a fabric reset ``cmd_ready`` now rises at the third to fifth ``fabric_clk`` edge after the release, where it
+rose at the second (section Clocks and resets). The Liberty models, SDC, netlist, parasitics, GDS and spare table are
+new, and the chip must time against release 1.4.3's models under ``views/``. Sections Release 1.4.3, Release 1.4.2,
+Release 1.4.1 and Release 1.4 give the figures that changed. Figures elsewhere in these notes come from the release
+layout of run release-1.3 (commit 56be271) or run signoff-9, unless a sentence names another run. Releases 1.4.2
+(commit 00a2309), 1.3 and 1.3.1 (commits 56be271 and 5cfb461), 1.2 (d480a4c), 1.1.1 (9f7ba79) and 1.1 (83c2f40) have
+the same boundary, and release 1.0 (74d5264) the same outline, pins, keep-out and straps. What each port carries is
+in the interface document (Interface of the tracking receiver core, section Ports).
 
 Views
 -----
@@ -22,7 +22,7 @@ The hand-off set comes from one clean run of ``make release`` at the release com
 Liberty models, the two SDC files and the spare table are also kept in the repository under ``views/``, and every whole sign-off run
 holds them to the ones it has just built. The GDS, the netlist and the parasitics are not kept in the repository.
 The release records (runs release-1.1, release-1.1.1, release-1.2, release-1.3, release-1.3.1, release-1.4,
-release-1.4.1 and release-1.4.2) list every file with its size and SHA-256 sum, so the chip can match what it
+release-1.4.1, release-1.4.2 and release-1.4.3) list every file with its size and SHA-256 sum, so the chip can match what it
 received. The files under ``views/`` at a later commit are those of the layout that commit builds, which may not be
 a release; the chip takes the release commit's.
 
@@ -187,7 +187,11 @@ at the pins.
 
 Both resets may be asserted at any time and need no relation to either clock. The block synchronizes each one into
 the other domain, its assertion as well as its release, so ``cmd_ready`` falls at the second ``fabric_clk`` edge
-after ``dsp_rst_n`` falls and not at once (interface, section Resets).
+after ``dsp_rst_n`` falls and not at once (interface, section Resets). Each domain also leaves its own reset only
+after the other domain has cleared its side of the FIFOs, so a reset of any length, a few nanoseconds included,
+empties both sides. After a fabric reset ``cmd_ready`` therefore rises at the third to fifth ``fabric_clk`` edge
+after the release, depending on where the release falls between the ``dsp_clk`` edges, and the chip's software
+must wait for ``cmd_ready`` rather than count edges.
 
 Power
 -----
@@ -237,12 +241,12 @@ chain's length in shifts.
      - Flops
    * - 0 to 6
      - ``dsp_clk``
-     - 1,069 or 1,070 each
+     - 1,070 each
    * - 7
      - ``fabric_clk``
-     - 357
+     - 360
 
-The chains hold the 88 spare flip-flops too (section Spare cells). ``scan_out`` is 0 whenever ``scan_en`` is 0, so
+The chains hold the 86 spare flip-flops too (section Spare cells). ``scan_out`` is 0 whenever ``scan_en`` is 0, so
 the chip may tie the scan outputs of a block that is not under test
 to an OR tree without masking.
 
@@ -321,14 +325,14 @@ obstructs all of that area, so a router that reads it keeps the chip's wires off
 Spare cells
 -----------
 
-Release 1.4.2's base layers hold 88 groups of spare cells (release 1.3's held 87), spread so that every register of
+Release 1.4.3's base layers hold 86 groups of spare cells (release 1.4.2's held 88), spread so that every register of
 the block has a group within 141 um, and denser in the command receiver, the configuration registers, the report path and the channel's
 control and output stages (specification, section Spare cells). ``views/trk_core_spares.csv`` lists every spare cell:
 its group and the group's reason, the flip-flop's clock domain, the fence it stands in, its instance name, kind,
 use (spare or tie), lower left corner in um and orientation. Each group has two two-input NAND and two NOR gates,
 two inverters, an AOI and an OAI gate, a two-input multiplexer, a buffer, a delay cell and a scan flip-flop with a
 reset pin, and three tie cells that hold every spare input low; every spare output is open. The flip-flops sit on
-the scan chains, 83 on ``dsp_clk`` and five on ``fabric_clk``, clocked from their domain's ungated branch and reset
+the scan chains, 81 on ``dsp_clk`` and five on ``fabric_clk``, clocked from their domain's ungated branch and reset
 by their domain's synchronized reset.
 
 A fix inside the block after tape-out comes from the block as a release of its own, made in metal and vias from
@@ -340,6 +344,48 @@ metal-only change in a flat database of the whole chip can wire the block's spar
 one's instance name, kind and place in the block's coordinates, to be moved by the block's placement in the chip.
 Such a change leaves the block's sign-off behind, and the chip must then time, check and verify the changed block
 itself.
+
+Release 1.4.3
+-------------
+
+Release 1.4.3 mends the link resets for DSP resets shorter than about two ``fabric_clk`` periods, which could let the
+decoder read old command words after the reset (specification, control section, Link resets). It is laid out anew
+on release 1.4.2's boundary with both link reset synchronizers in the framers' fence, so the chip takes the whole
+hand-off set of release 1.4.3.
+
+.. list-table:: Figures of release 1.4.3 that the chip uses (run signoff-19)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4.2
+     - Release 1.4.3
+   * - ``cmd_ready`` after ``fabric_rst_n`` rises
+     - high at the second ``fabric_clk`` edge
+     - high at the third or fourth edge, the fifth at the latest
+   * - ``dsp_clk`` mean latency and skew, slow corner; port skew
+     - 2.119 ns, 0.192 ns; 0.116 ns
+     - 2.346 ns, 0.271 ns; 0.136 ns
+   * - ``rpt_*`` output hold at the fast corner
+     - +0.222 ns
+     - +0.201 ns (release 1.0's margin +0.198 ns)
+   * - closest port margins (path report): ``cmd_*`` setup, ``rpt_*`` setup
+     - +5.379 ns, +6.623 ns
+     - +5.379 ns, +6.625 ns (margins +5.373 ns, +6.612 ns)
+   * - ``func`` setup slack, slow corner
+     - +0.350 ns
+     - +0.340 ns
+   * - power at the workload
+     - 61.12 mW
+     - 61.17 mW
+   * - static IR drop, ``VDD`` and ``VSS``
+     - 0.094%, 0.047%
+     - 0.044%, 0.037%
+
+Every port group keeps release 1.0's margins, so the chip's budgets for the streams stand. The fill timed as grounded
+metal leaves the block's worst ``func`` path +0.034 ns in the flow's timing (``make reports`` of release 1.4.3's
+layout), under the guard band but positive; the chip should keep that in mind where it times the block with its
+own extraction. The chip balances its registers on the IF and baseband interfaces against release 1.4.3's mean
+``dsp_clk`` latency of 2.346 ns at the slow corner.
 
 Release 1.4.2
 -------------

@@ -60,7 +60,7 @@ Ports
      - out
      - ``fabric_clk``
      - the core can take a command word; low from the fall of ``fabric_rst_n``, and from the second edge after
-       ``dsp_rst_n`` falls, until both domains are out of reset (section Resets)
+       ``dsp_rst_n`` falls, until the link is back after both resets (section Resets)
    * - ``rpt_valid``, ``rpt_data[31:0]``
      - out
      - ``fabric_clk``
@@ -476,7 +476,9 @@ Each domain has its own reset. The core treats a reset of one domain alone as fo
        and both restart at a packet boundary
    * - ``cmd_ready``
      - low from the second ``fabric_clk`` edge after ``dsp_rst_n`` falls, and high again at the third edge after it
-       rises / low at once, and high again at the second ``fabric_clk`` edge after ``fabric_rst_n`` rises
+       rises / low at once, and high again at the third ``fabric_clk`` edge after the DSP side has been cleared
+       for the reset, which at the rated clocks is the third or fourth edge after ``fabric_rst_n`` rises and the
+       fifth at the latest
    * - ``rpt_valid``
      - low during a fabric reset. During a DSP reset the framer may still pad a cut report
    * - ``bb_valid``
@@ -492,4 +494,7 @@ still be high at the first two ``fabric_clk`` edges after ``dsp_rst_n`` falls, a
 that the framer counts, so a host that takes ``cmd_ready`` as it stood up to its output budget before an edge stays
 in step with the framer. A FIFO pointer that a reset clears could reach the other side before that side sees the
 reset, and a stale word would then look new. So each synchronized pointer passes one flop more than the reset level,
-and the reset level blocks FIFO reads and writes directly.
+and the reset level blocks FIFO reads and writes directly. A domain's side of the FIFOs also leaves its own reset only
+after the other domain has cleared its side for that reset, which the other domain reports through a synchronizer, so a
+reset of a few nanoseconds cannot let one side run against the other side's old pointers. The specification's
+control section (Link resets, Release timing) gives the edges.

@@ -573,6 +573,9 @@ Release 1.2 left the command receiver spread over about 1.2 mm, and the command 
   1.4.2 the box stands 40 um clear of the region, because at the region's edge those buses met the region's own
   north-south wires in the columns of the TopMetal1 straps and left global route a track over there (run record
   release-1.4.2);
+- since release 1.4.3 both link reset synchronizers join the framers' fence too. Their cleared flags wire them to
+  each other, and left free they settled 400 um west of the FIFO, which stretched the FIFO's write gating and left
+  the ``cmd_*`` port group 92 ps under release 1.0's margin (run record release-1.4.3);
 - synthesis moved the FIFO's read multiplexer across the hierarchy into the command receiver, whose names its cells
   carry. The two levels of logic behind the words (160 cells) therefore stay out of the receiver's box, so that the
   multiplexer sits by the words and 32 read data leave for the receiver instead of 256 words.
@@ -655,7 +658,8 @@ The spare flip-flops enter the chains by location, so the seven ``dsp_clk`` chai
 bands and chain 7 takes the ``fabric_clk`` ones. In release 1.3 (run signoff-9) 82 spares are on ``dsp_clk`` and five
 on ``fabric_clk``; chains 0 to 6 hold 1,069 or 1,070 flip-flops each and chain 7 356 (release 1.2: 1,057 or 1,058 and
 351; release 1.4.2, with 83 spares on ``dsp_clk`` and the two capture flops of the link reset synchronizers: 1,069 or
-1,070 and 357), so the seven ``dsp_clk`` chains stay within one flip-flop of each other. The equivalence check, the scan shift
+1,070 and 357; release 1.4.3, with 81 spares on ``dsp_clk`` and six flip-flops in each link reset synchronizer: 1,070
+and 360), so the seven ``dsp_clk`` chains stay within one flip-flop of each other. The equivalence check, the scan shift
 simulation and the clock-gate activity check run on netlists with the spares in place, and the activity check counts
 the spare flip-flops apart from the RTL's banks. The four-state reset check runs on the RTL, which has no spares,
 and on the routed netlist, where each spare flip-flop is reset to 0 with its domain (``make xcheck-routed``, with a

@@ -326,6 +326,9 @@ before the synchronized write pointer shows it, which is the qualified crossing 
    * - ``u_cmd_fifo.store``, ``u_rpt_fifo.store``
      - qualified
      - read multiplexer, by the synchronized write pointer
+   * - ``u_dsp_link_rst.cleared``, ``u_fabric_link_rst.cleared``
+     - synchronizer
+     - ``cleared_seen`` and ``stage[0]`` in the other domain's ``link_sync``, two stages
    * - ``dsp_rst_n``, ``fabric_rst_n``
      - reset
      - the two ``rst_sync`` and two ``link_sync`` instances
@@ -338,9 +341,25 @@ domain's side of both FIFOs, pointers and synchronizer flops included, and it is
 domain's framers, decoder and arbiter read. The domain's own port reset clears it at once, together with the rest of
 the domain. The other domain's port reset reaches it only through a synchronizer on its own clock. That reset clears
 a capture flop at once, so a reset of any length is seen, and two more flops follow before the output. The link
-reset therefore falls at the second edge of its own clock after the other port reset falls and rises at the third
-edge after it rises. Outside its own domain's reset it changes only at its own clock's edges, and so do
+reset therefore falls at the second edge of its own clock after the other port reset falls and stays low until the
+third edge after it rises. Outside its own domain's reset it changes only at its own clock's edges, and so do
 ``cmd_ready``, ``wr_ready``, ``rd_valid`` and every register input that reads it.
+
+After its own reset, a side must not run until the other side has been cleared for that reset, or it would compare
+its cleared pointers with the other side's old ones and take old words as new. So each ``link_sync`` also keeps a
+``cleared`` flag for the other domain. The other domain's port reset clears ``link_low`` and ``cleared`` at once
+and holds them low. After that reset ``link_low`` samples the inverted link level at every edge and ``cleared``
+takes it and keeps it. The flag therefore rises at the second edge of its own clock after the link level falls, or
+at the second edge after the other reset rises if the link level is already low then. It always rises, because
+the link level stays low until the third edge after the other reset rises. The flag then stays high until the other port reset falls again. The other domain takes the flag into
+a capture flop (``cleared_seen``, cleared by its own port reset), which gates the first of its two link flops, so
+its link level rises at the third edge of its own clock after the flag rises. None of this depends on the ratio of
+the clocks.
+
+For example, after a DSP reset longer than one ``fabric_clk`` period the fabric side is already cleared, its flag
+rises at the second ``fabric_clk`` edge after ``dsp_rst_n`` rises, and the DSP side's link level rises at the third
+``dsp_clk`` edge after that. After a DSP reset of a few nanoseconds the fabric side is cleared at the second
+``fabric_clk`` edge after the fall, and the DSP side waits for it.
 
 Both sides of each FIFO are cleared for every reset of either domain, and both are empty from the second edge of the
 other domain's clock after the reset falls. The link level gates ``wr_ready`` and ``rd_valid`` directly, and every
@@ -348,7 +367,9 @@ synchronized pointer passes one flop more than the link level, so a pointer clea
 ahead of the level that blocks its reader. For example, a DSP reset clears the DSP side at once. The fabric side
 goes on until the second ``fabric_clk`` edge, and the cleared read pointer of the command FIFO would reach its full
 comparison at the third edge, after the fabric side is cleared itself. A word that the framer writes before the
-second edge is counted by the framer and by the host and lost with the FIFO's contents.
+second edge is counted by the framer and by the host and lost with the FIFO's contents. A side that leaves its link
+reset while the other is still held there reads the other side's cleared pointers, and words written after the
+other side is released are new ones.
 
 A simulation check in ``trk_core`` reports an error when ``cmd_ready`` or either link level changes between the
 edges of its own clock, outside its own domain's reset and test mode.
@@ -414,9 +435,15 @@ and 3, two edges after ``dsp_rst_n`` rises. A testbench should move ``dsp_rst_n`
 ``dsp_clk`` so that edge 1 is not in doubt.
 
 ``cmd_ready`` falls at once when ``fabric_rst_n`` falls, and at the second edge of ``fabric_clk`` after ``dsp_rst_n``
-falls, so it may still be high at the first two edges, and a word taken there counts as a transfer. It rises at the
-second ``fabric_clk`` edge after ``fabric_rst_n`` is released or the third after ``dsp_rst_n`` is released,
-whichever comes later, so a command word that the host presents early is taken at the edge after that.
+falls, so it may still be high at the first two edges, and a word taken there counts as a transfer. After a DSP
+reset it rises at the third ``fabric_clk`` edge after ``dsp_rst_n`` is released. After a fabric reset it rises at
+the third ``fabric_clk`` edge after the DSP side's ``cleared`` flag rises (section Link resets). For a fabric reset
+longer than two ``dsp_clk`` periods the flag rises at the second ``dsp_clk`` edge after ``fabric_rst_n`` is
+released, or at the third if the release falls within a recovery time of a ``dsp_clk`` edge. At the rated clocks
+``cmd_ready`` therefore rises at the third or fourth ``fabric_clk`` edge after the release, and at the fifth at the
+latest.
+When both resets overlap, the later of these edges counts. A command word that the host presents early is taken at
+the edge after ``cmd_ready`` rises.
 ``rpt_valid`` stays low until the fabric reset is released and a report is available.
 
 Clock gates

@@ -916,3 +916,80 @@ commit, its run records and its figures, is in :doc:`release-history`.
      - 81,496
      - 1,201,537
      - :doc:`release-1.4.2`
+   * - function-4
+     - ef91ebe
+     - RTL function checks of the link resets that wait for the other side (in runs signoff-18 and signoff-19)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`function-4`
+   * - signoff-16
+     - 3b47375
+     - whole sign-off with ``--record``, FAIL: ``lock`` (changed ``dsp_reset`` vectors) and ``faults`` (tree changed during the run)
+     - +0.329
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 82,008
+     - 1,247,879
+     - :doc:`release-1.4.3`
+   * - signoff-17
+     - 42bec00
+     - whole sign-off with ``--record``, PASS; ``cmd_*`` 92 ps and ``rpt_*`` 2 ps under release 1.0's margins
+     - +0.329
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 82,008
+     - 1,247,879
+     - :doc:`release-1.4.3`
+   * - link_fabric_fence
+     - 42bec00
+     - trial: the fabric side's link reset synchronizer in the framers' fence; the flow's extraction
+     - +0.302
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - 81,396
+     - 1,200,761 (flow)
+     - :doc:`release-1.4.3`
+   * - link_both_fence
+     - 42bec00
+     - trial: both link reset synchronizers in the framers' fence; the flow's extraction
+     - +0.343
+     - 0
+     - +0.133
+     - 0
+     - 0
+     - 81,335
+     - 1,198,896 (flow)
+     - :doc:`release-1.4.3`
+   * - signoff-18
+     - 9d2d4ee
+     - whole sign-off with ``--record``, FAIL: ``electrical``, ``cmd_ready`` left without its output buffer
+     - +0.349
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 81,335
+     - 1,198,896
+     - :doc:`release-1.4.3`
+   * - signoff-19
+     - 3349422
+     - whole sign-off of release 1.4.3's layout with ``--record``, PASS; 8 of 8 faults caught
+     - +0.340
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 81,333
+     - 1,198,899
+     - :doc:`release-1.4.3`

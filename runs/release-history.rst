@@ -6,6 +6,26 @@ release's name. Each section below gives a release's commit, its run records, wh
 before it and its figures, newest first. A figure is sign-off's unless its row names ``make reports`` or the flow,
 and rows that name ``make reports`` come from the reports of the release layout.
 
+Release 1.4.3
+-------------
+
+Release 1.4.3 mends one fault of release 1.4.2's RTL on a new layout with release 1.4.2's boundary: the outline,
+keep-out, pins, macros, straps and the abstract's outline and obstructions are unchanged, and the abstract has new
+antenna figures on its pins. Run records: :doc:`function-4` (the tests of the mend) and :doc:`release-1.4.3` (the
+layout trials and runs signoff-16 to signoff-19).
+
+- Each link reset synchronizer keeps a flag that its side of the FIFOs has been cleared after the other domain's
+  reset, and a domain leaves its own link reset only at the third edge of its clock after the other domain's flag,
+  so a DSP reset of a few nanoseconds can no longer let the DSP side read the fabric side's old pointers. After a
+  fabric reset ``cmd_ready`` rises at the third to fifth ``fabric_clk`` edge after the release (was the second).
+- The bench run ``clip_status`` ends with five short DSP resets, the extra bench ``link_reset`` checks the release
+  edges at the rated clocks and with ``dsp_clk`` at 40 ns, and the planted fault ``early_release`` puts the fault back.
+- Both link reset synchronizers stand in the framers' fence by the command FIFO.
+- The ECO keeps a port's own buffer when it takes out a doubled-back chain of buffers.
+
+Every port group keeps release 1.0's margins and the cell area (1,198,899 um2) is under its aim; power (61.17 mW)
+and the ``dsp_clk`` skew (0.271 ns) are over theirs. Its figures are in the README and in run record release-1.4.3.
+
 Release 1.4.2
 -------------
 

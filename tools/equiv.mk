@@ -17,8 +17,8 @@ else
 EQUIV_CLOCKS ?= dsp_clk fabric_clk
 endif
 
-# The first two-input NAND of the placed netlist becomes a NOR
-EQUIV_MUTATION := $$changed ||= s/^(\s+)sg13g2_nand2_1 /$$1sg13g2_nor2_1 /
+# The first two-input NAND of the configuration registers in the placed netlist becomes a NOR
+EQUIV_MUTATION := $$changed ||= s/^(\s+)sg13g2_nand2_1 (\\u_cfg\/)/$$1sg13g2_nor2_1 $$2/
 
 .PHONY: equiv equiv-mutant
 

@@ -993,3 +993,14 @@ commit, its run records and its figures, is in :doc:`release-history`.
      - 81,333
      - 1,198,899
      - :doc:`release-1.4.3`
+   * - release-1.4.3
+     - 0e8de40
+     - clean ``make release``, PASS at the release bars; final DEF equal to signoff-19's
+     - +0.340
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 81,333
+     - 1,198,899
+     - :doc:`release-1.4.3`

@@ -41,7 +41,7 @@ Runs
      - SIGNOFF PASS, 31 passed
    * - release-1.4.3
      - 0e8de40
-     - RELEASE_OUTCOME
+     - clean ``make release``: SIGNOFF PASS at the release bars, final DEF equal to signoff-19's
 
 The link reset synchronizers
 ----------------------------
@@ -215,7 +215,50 @@ stays open with the power, 1.17 mW over its aim.
 The release run
 ---------------
 
-RELEASE_RUN
+A fresh clone of commit 0e8de40 with an empty build folder ran ``make release`` in 50 minutes: synthesis, the
+layout to the filled GDS, the hand-off views with the abstract, its check and the spare table, the sign-off command
+with ``--release``, the project's own checks with their broken copies, the kit's density rules as a record beside
+the verdict, a second stream of the final DEF, the layer comparison with its broken copy, and the release record.
+Commit 0e8de40 is commit 3349422 with run signoff-19's figures in the run table, and its final DEF equals run
+signoff-19's byte for byte (SHA-256 ``9cccfa663444602d...``), so every figure of that run is this release's.
+
+The verdict is SIGNOFF PASS at the release bars: 31 checks passed and 3 had nothing to judge. ``lock`` is one of the
+three, because the clone had no locked copy of the specification beside it; run signoff-19 compared it (3 of 3).
+``record`` held the run's figures to run signoff-19's in ``runs/signoff.csv`` (17 of 17). ``faults`` planted the
+eight faults, and each failed the bench. ``mutants`` passed without the extra benches, with survivors 29, 31, 34 and
+93; survivor 29 is the one that the extra bench ``link_reset`` catches outside a release (run record function-4).
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  slack        42 of 42 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  faults       8 of 8 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS trk_core: 31 passed; not applicable: lock, frozen, levels
+
+The record's hand-off files (``build/release/record.rst``, written by ``scripts/release_record.py``):
+
+.. code-block:: text
+
+   trk_core.gds        150468578  0f7daf2da516c3d1bb35d19013b848d9bed3802a515f8a2d03a86c5e171a740c
+   trk_core.v           16607615  7c759d43f2eaead2e1ead6da572eee5d5a7cd5f1a4a11fd84a5a5652d49a7a0f
+   trk_core_func.sdc      138573  dfe5d0d565f249acfa8d8e28019dc380adee3dfcc6d94ec6132c0b79ffaa9379
+   trk_core_shift.sdc     144574  ce606bb621817644162317a8a61a52684bb1337c965d74efee9e8acb41a137c9
+   trk_core_slow.spef  112236739  d2799ed910842fc85e78b3d4537d7fe431f358f2daf5c1aaf529ef905b595e69
+   trk_core_fast.spef  112236739  c391cfd07557a0c5f25fc59df853f836f7b5f173ee3e6010026e6db2c58e3548
+   trk_core.lef            94277  23a841976e985f35ae44293ac32b5725bb0f8085441d2baa6b61842efba7384d
+   trk_core_slow.lib      477172  9577e0acfb67f76cadd060a353ca373428e62a3e70b95f9af175908ff347ca07
+   trk_core_fast.lib      483395  10acc2c6d24552cffcf2ca7e7cd0f115b9db14131bb759dd18da3bef71db9bdf
+
+In the same run the project's own checks passed and each broken copy failed, the density record met every rule but
+TM2.c (the chip's, on ``signoff/pending``) and refused both of its bad inputs, a second stream of the final DEF gave
+the same GDS record by record, before and after fill, and the layer comparison found no mask changed between the GDS
+and itself and failed on the copy with one Activ box more.
+
+Release 1.4.2 stays buildable from its commit, 00a2309.
 
 Missed aims and open items
 --------------------------
